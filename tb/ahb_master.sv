@@ -25,7 +25,7 @@ module ahb_master (
 
   // The master is driven from the calling process, so its outputs change a
   // hold time after the edge instead of through nonblocking assignments.
-  localparam real HOLD_NS = 0.1;
+  localparam real HOLD_NS = AHB_HOLD_NS;
 
   bit in_data_phase = 1'b0;
 
@@ -102,6 +102,15 @@ module ahb_master (
       return;
     end
     #HOLD_NS;
+    start_transfer(write, offset, write_data, read_data, response);
+  endtask
+
+  // Drives the address phase at once, so the caller must stand a hold time
+  // after a rising edge of hclk.
+  task automatic start_transfer(input bit write, input bit [5:0] offset,
+                                input bit [31:0] write_data, output bit [31:0] read_data,
+                                output int response);
+    read_data = '0;
     address_phase(write, offset);
     do begin
       @(posedge hclk or negedge hresetn);

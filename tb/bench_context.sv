@@ -9,6 +9,10 @@ package bench_context;
 
   import fetch_model::*;
 
+  // Outputs of the AHB master and the fabric reset change this long after
+  // a rising edge of hclk.
+  localparam real AHB_HOLD_NS = 0.1;
+
   localparam int AHB_OKAY    = 0;
   localparam int AHB_ERROR   = 1;
   localparam int AHB_ABORTED = 2;
@@ -55,6 +59,16 @@ package bench_context;
   endclass
 
   // ==========================================================================
+  // Walk record
+  // ==========================================================================
+
+  typedef struct {
+    longint unsigned accepted;
+    longint unsigned due;
+    vpn_t            vpn;
+  } walk_record_t;
+
+  // ==========================================================================
   // Shared state
   // ==========================================================================
 
@@ -88,6 +102,9 @@ package bench_context;
     bit              inject_after_valid;
     block_t          inject_after;
     bit              progress_watch;
+    pc_t             trap_handlers [$];
+    int              interrupt_percent;
+    bit              drop_trap_updates;
     pc_t             current_pc;
     bit              path_active;
     bit              redirect_waiting;
@@ -98,6 +115,8 @@ package bench_context;
     int              walk_latency_max;
     int              warm_hits_min;
     int              warm_hits_max;
+    walk_record_t    walk_records [$];
+    int              fixed_walk_latency;
 
     // Refill
     ready_pattern    refill_ready;
@@ -108,6 +127,7 @@ package bench_context;
     int              error_beat [line_t];
     bit              error_seen [line_t];
     bit              single_request [line_t];
+    bit              keep_line_in_reset;
 
     // Resets
     bit              hold_valids_in_reset;
@@ -127,12 +147,17 @@ package bench_context;
     longint unsigned younger_redirects;
     longint unsigned back_to_back_redirects;
     longint unsigned walks;
+    longint unsigned redirects_in_walks;
+    longint unsigned page_fault_traps;
+    longint unsigned access_fault_traps;
+    longint unsigned interrupts;
     longint unsigned activity_cycle;
     longint unsigned progress_cycle;
     int unsigned     line_requests [line_t];
     bit              ppn_translated [ppn_t];
     bit              refill_outstanding;
     line_t           outstanding_line;
+    line_t           first_line;
     int              beats_taken;
 
     function new();
@@ -161,6 +186,9 @@ package bench_context;
       progress_watch       = 1'b1;
       path_active          = 1'b0;
       redirect_waiting     = 1'b0;
+      interrupt_percent    = 0;
+      drop_trap_updates    = 1'b0;
+      fixed_walk_latency   = 0;
       walk_latency_min     = 3;
       walk_latency_max     = 12;
       warm_hits_min        = 4;
@@ -169,6 +197,7 @@ package bench_context;
       beat_latency_max     = 12;
       beat_gap_max         = 2;
       beat_credit          = -1;
+      keep_line_in_reset   = 1'b0;
       hold_valids_in_reset = 1'b0;
       clear_counts();
     endfunction
@@ -201,12 +230,29 @@ package bench_context;
       younger_redirects  = 0;
       back_to_back_redirects = 0;
       walks              = 0;
+      redirects_in_walks = 0;
+      page_fault_traps   = 0;
+      access_fault_traps = 0;
+      interrupts         = 0;
       activity_cycle     = cycle;
       progress_cycle     = cycle;
       refill_outstanding = 1'b0;
       beats_taken        = 0;
       line_requests.delete();
       error_seen.delete();
+      walk_records.delete();
+    endfunction
+
+    // A redirect taken at this edge meets a walk when a walk request for
+    // another page was taken 2 to 10 edges earlier and is still unanswered.
+    function bit walk_owed_elsewhere(vpn_t vpn);
+      while (walk_records.size() > 0 && walk_records[0].accepted + 10 < cycle)
+        void'(walk_records.pop_front());
+      foreach (walk_records[index])
+        if (walk_records[index].accepted + 2 <= cycle && walk_records[index].due > cycle
+            && walk_records[index].vpn != vpn)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void fail(string message);

@@ -60,6 +60,7 @@ module branch_agent (
     bit [2:0]        last_slot;
     bit              last_call;
     bit              last_return;
+    bit              no_update;
   } kept_block_t;
 
   typedef struct {
@@ -240,6 +241,37 @@ module branch_agent (
     bench.current_pc    = expected_pc;
   endfunction
 
+  // ==========================================================================
+  // Traps
+  // ==========================================================================
+
+  function automatic pc_t trap_handler();
+    return bench.trap_handlers[random.below(bench.trap_handlers.size())];
+  endfunction
+
+  // An interrupt taken before a slot ends the block there. The update of the
+  // entry then holds only the branches before that slot and no exit.
+  function automatic void take_interrupt(kept_block_t block, int slot);
+    redirect_t redirect;
+    block.last_slot     = slot;
+    block.last_call     = 1'b0;
+    block.last_return   = 1'b0;
+    block.no_update     = bench.drop_trap_updates;
+    kept.push_back(block);
+    redirect            = '{default: '0};
+    redirect.ftq_id     = dec_ftq_id;
+    redirect.slot       = slot;
+    redirect.taken      = 1'b1;
+    redirect.pc         = trap_handler();
+    redirect.owned      = 1'b1;
+    redirect.serial     = block.serial;
+    redirect.not_before = bench.cycle + longint'(random.range(bench.resolve_delay_min,
+                                                                    bench.resolve_delay_max));
+    expected_pc         = redirect.pc;
+    bench.interrupts++;
+    plan_redirect(redirect);
+  endfunction
+
   function automatic void take_faulted_block();
     kept_block_t block;
     redirect_t   redirect;
@@ -263,6 +295,7 @@ module branch_agent (
     block.block       = dec_pc;
     block.ftq_id      = dec_ftq_id;
     block.last_slot   = expected_pc[2:0];
+    block.no_update   = bench.drop_trap_updates && bench.trap_handlers.size() > 0;
     block.commit_cycle = bench.cycle + longint'(random.range(bench.commit_delay_min,
                                                                    bench.commit_delay_max));
     kept.push_back(block);
@@ -274,6 +307,15 @@ module branch_agent (
     redirect.owned      = 1'b1;
     redirect.fixes_page = dec_page_fault;
     redirect.serial     = block.serial;
+    if (bench.trap_handlers.size() > 0) begin
+      redirect.pc         = trap_handler();
+      redirect.fixes_page = 1'b0;
+      expected_pc         = redirect.pc;
+      if (dec_page_fault)
+        bench.page_fault_traps++;
+      else
+        bench.access_fault_traps++;
+    end
     redirect.not_before = bench.cycle + longint'(random.range(bench.resolve_delay_min,
                                                                     bench.resolve_delay_max));
     plan_redirect(redirect);
@@ -286,6 +328,7 @@ module branch_agent (
     pc_t         pc;
     pc_t         predicted;
     int          entry;
+    int          interrupt_slot;
     bit [31:0]   word;
     entry = expected_pc[2:0];
     if (dec_pc != block_of(expected_pc))
@@ -307,7 +350,14 @@ module branch_agent (
     block.ftq_id       = dec_ftq_id;
     block.commit_cycle = bench.cycle + longint'(random.range(bench.commit_delay_min,
                                                                    bench.commit_delay_max));
+    interrupt_slot = 8;
+    if (bench.trap_handlers.size() > 0 && random.chance(bench.interrupt_percent))
+      interrupt_slot = random.range(entry, dec_pred_slot);
     for (int slot = entry; slot <= dec_pred_slot; slot++) begin
+      if (slot == interrupt_slot) begin
+        take_interrupt(block, slot);
+        return;
+      end
       pc   = {dec_pc, slot[2:0]};
       word = bench.image.fetch(pc);
       if (!bench.path.execute(pc, word, step))
@@ -437,6 +487,8 @@ module branch_agent (
       bench.back_to_back_redirects++;
     bench.activity_cycle = bench.cycle;
     last_redirect_cycle  = bench.cycle;
+    if (!redirect.start && bench.walk_owed_elsewhere(vpn_of(redirect.pc)))
+      bench.redirects_in_walks++;
     if (redirect.start) begin
       if (bench.cycle < release_cycle + 256)
         bench.fail($sformatf("first redirect taken %0d cycles after the core reset",
@@ -527,6 +579,9 @@ module branch_agent (
       bench.updates_taken++;
       bench.activity_cycle = bench.cycle;
     end
+    // Bad input: with drop_trap_updates a trapped entry gets no update.
+    if (!update_busy && update_due() && kept[0].no_update)
+      void'(kept.pop_front());
     if (bench.inject_pending && !planned_valid && outgoing.size() == 0 && kept.size() > 0
         && !discarding && (!bench.inject_after_valid || kept[$].block == bench.inject_after))
       inject_redirect();

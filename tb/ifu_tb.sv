@@ -81,9 +81,8 @@ module ifu_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
-
-  // The slave is alone on its bus, so the bus ready is its own.
-  assign ahb_hready = ahb_hreadyout;
+  logic         bus_hresp;
+  logic [31:0]  bus_hrdata;
 
   // ==========================================================================
   // Design and neighbours
@@ -219,8 +218,8 @@ module ifu_tb;
     .ahb_hwrite (ahb_hwrite),
     .ahb_hwdata (ahb_hwdata),
     .ahb_hready (ahb_hready),
-    .ahb_hresp  (ahb_hresp),
-    .ahb_hrdata (ahb_hrdata)
+    .ahb_hresp  (bus_hresp),
+    .ahb_hrdata (bus_hrdata)
   );
 
   redirect_latency_checker u_latency (
@@ -238,6 +237,26 @@ module ifu_tb;
     .itlb_req_ready     (itlb_req_ready),
     .itlb_req_vpn       (itlb_req_vpn)
   );
+
+  // ==========================================================================
+  // Shared AHB-Lite bus
+  // ==========================================================================
+
+  // The slave that took the last address phase owns the data phase and
+  // drives the bus ready, response and read data. Any other address phase
+  // goes to a default slave that ends every data phase at once with OKAY.
+  logic block_owns_phase = 1'b0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      block_owns_phase <= 1'b0;
+    else if (ahb_hready)
+      block_owns_phase <= ahb_hsel;
+  end
+
+  assign ahb_hready = block_owns_phase ? ahb_hreadyout : 1'b1;
+  assign bus_hresp  = block_owns_phase ? ahb_hresp : 1'b0;
+  assign bus_hrdata = block_owns_phase ? ahb_hrdata : 32'd0;
 
   // ==========================================================================
   // Clock generation
@@ -283,9 +302,12 @@ module ifu_tb;
                            itlb_req_valid, rfl_req_valid, rfl_beat_ready));
   endfunction
 
+  // A slave in reset is ready with OKAY, so that a data phase cut by the
+  // reset ends at once.
   function automatic void check_fabric_quiet(string when);
-    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
-      bench.fail($sformatf("hreadyout %b hresp %b %s", ahb_hreadyout, ahb_hresp, when));
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      bench.fail($sformatf("hreadyout %b hresp %b %s, 1 and 0 expected", ahb_hreadyout,
+                           ahb_hresp, when));
   endfunction
 
   always @(negedge rst_n) begin
@@ -462,12 +484,18 @@ module ifu_tb;
     rst_n   = 1'b0;
     hresetn = 1'b0;
     wait_cycles(12);
-    #(period_ns * 0.3);
-    hresetn = 1'b1;
+    fabric_release();
     wait_cycles(3);
     #(period_ns * 0.4);
     rst_n = 1'b1;
     wait_path_active();
+  endtask
+
+  // AHB-Lite releases its reset a hold time after a rising edge of hclk.
+  task automatic fabric_release();
+    @(posedge hclk);
+    #AHB_HOLD_NS;
+    hresetn = 1'b1;
   endtask
 
   task automatic core_reset(int cycles);
@@ -1001,6 +1029,193 @@ module ifu_tb;
   endtask
 
   // ==========================================================================
+  // Redirects while walks are owed
+  // ==========================================================================
+
+  // Each redirect goes to another page a few cycles after a walk request,
+  // so its own answer comes after the answer owed to the flushed block. The
+  // rivals share a set with the first loop line and keep moving it between
+  // ways. Their pages always hit, so that a redirect to a rival reaches its
+  // refill before the next walk, and every other page walks for about 40
+  // cycles once its few warm hits are spent.
+  task automatic run_walks();
+    pc_t             targets [$];
+    pc_t             target;
+    vpn_t            walked;
+    longint unsigned walks;
+    int              rival;
+    line_t           mover_line;
+    builder.build_loop(6, 1'b1, 1'b0);
+    mover_line = builder.loop_lines[0];
+    for (int index = 0; index < 4; index++)
+      targets.push_back(builder.add_spoke($sformatf("rival%0d", index),
+                                          int'(builder.loop_entries[0][10:4])));
+    for (int index = 0; index < 4; index++)
+      targets.push_back(builder.add_spoke($sformatf("far%0d", index)));
+    foreach (builder.loop_entries[index])
+      targets.push_back(builder.loop_entries[index]);
+    foreach (bench.image.pages[vpn])
+      bench.image.pages[vpn].walk = 1'b1;
+    for (int index = 0; index < 4; index++)
+      bench.image.pages[vpn_of(targets[index])].walk = 1'b0;
+    bench.walk_latency_min  = 35;
+    bench.walk_latency_max  = 45;
+    bench.warm_hits_min     = 2;
+    bench.warm_hits_max     = 8;
+    bench.resolve_delay_min = 1;
+    bench.resolve_delay_max = 2;
+    bench.beat_latency_min  = 4;
+    bench.beat_latency_max  = 10;
+    cycle_limit = 40000;
+    power_on();
+    wait_instructions(6 * 8 * 4);
+
+    rival = 0;
+    repeat (60) begin
+      walks = bench.walks;
+      while (bench.walks == walks)
+        @(posedge clk);
+      walked = bench.walk_records[$].vpn;
+      wait_cycles(bench.random.range(0, 5));
+      // Rivals in turn keep the round robin evicting the loop line
+      if (bench.random.below(3) != 0 && vpn_of(targets[rival % 4]) != walked) begin
+        target = targets[rival % 4];
+        rival++;
+      end else begin
+        do
+          target = targets[bench.random.below(targets.size())];
+        while (vpn_of(target) == walked);
+      end
+      inject(pc_offset(target, bench.random.below(4)));
+    end
+    wait_instructions(400);
+    bench.note($sformatf("%0d redirects met an owed walk, loop line refilled %0d times",
+                         bench.redirects_in_walks, bench.line_requests[mover_line]));
+    if (bench.redirects_in_walks < 20)
+      bench.fail($sformatf("%0d redirects to another page met an owed walk, 20 needed",
+                           bench.redirects_in_walks));
+    if (bench.line_requests[mover_line] < 5)
+      bench.fail($sformatf("loop line %09h refilled %0d times, so it seldom moved", mover_line,
+                           bench.line_requests[mover_line]));
+  endtask
+
+  // ==========================================================================
+  // Traps to handlers
+  // ==========================================================================
+
+  // Refused pages and failing refills trap at their entry slot, and
+  // interrupts stop path blocks before a random slot. Every trap goes to a
+  // handler that returns to the loop, and the entry that it names still gets
+  // its update.
+  task automatic run_traps();
+    string name;
+    builder.build_loop(6, 1'b1, 1'b1);
+    for (int index = 0; index < 2; index++)
+      bench.trap_handlers.push_back(builder.add_spoke($sformatf("handler%0d", index)));
+    for (int index = 0; index < 3; index++) begin
+      void'(builder.add_spoke($sformatf("refused%0d", index), -1, -1, 1'b1));
+      void'(builder.add_spoke($sformatf("broken%0d", index)));
+    end
+    bench.interrupt_percent = 4;
+    void'($value$plusargs("interrupt_percent=%d", bench.interrupt_percent));
+    bench.decode_ready.set(85, 3);
+    bench.commit_delay_min  = 2;
+    bench.commit_delay_max  = 30;
+    cycle_limit = 40000;
+    power_on();
+    wait_instructions(6 * 6 * 4);
+
+    for (int index = 0; index < 40; index++) begin
+      wait_cycles(bench.random.range(20, 60));
+      if (index % 2 == 0) begin
+        name = $sformatf("refused%0d", bench.random.below(3));
+      end else begin
+        name = $sformatf("broken%0d", bench.random.below(3));
+        bench.error_beat[bench.image.line_of(builder.labels[name])] = bench.random.below(2);
+      end
+      inject(pc_offset(builder.labels[name], bench.random.below(8)));
+    end
+    wait_instructions(400);
+    bench.note($sformatf("%0d page fault traps, %0d access fault traps, %0d interrupts",
+                         bench.page_fault_traps, bench.access_fault_traps, bench.interrupts));
+    if (bench.page_fault_traps < 10 || bench.access_fault_traps < 10 || bench.interrupts < 10
+        || bench.page_fault_traps + bench.access_fault_traps + bench.interrupts < 40)
+      bench.fail($sformatf("%0d page fault traps, %0d access fault traps and %0d interrupts, %s",
+                           bench.page_fault_traps, bench.access_fault_traps, bench.interrupts,
+                           "40 in all and 10 of each needed"));
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Refill writes during a decode stall
+  // ==========================================================================
+
+  // Beat 0 of a line is written and beat 1 held. A redirect then runs the
+  // stream through a line of the same set in another way into the loop, and
+  // decode stalls until the queues are full. Beat 1 and the tag write land
+  // during the stall, at a different point of it on each refill.
+  task automatic run_refill_stall();
+    int              set;
+    int              stall;
+    int              beat_delay;
+    line_t           line;
+    pc_t             resident;
+    pc_t             incoming;
+    builder.build_loop(6, 1'b1, 1'b0);
+    for (int index = 0; index < 8; index++) begin
+      set = builder.free_set();
+      void'(builder.add_spoke($sformatf("resident%0d", index), set));
+      void'(builder.add_spoke($sformatf("incoming%0d", index), set));
+    end
+    bench.beat_latency_min = 4;
+    bench.beat_latency_max = 8;
+    cycle_limit = 40000;
+    power_on();
+    wait_instructions(6 * 8 * 10);
+
+    for (int index = 0; index < 8; index++) begin
+      resident = builder.labels[$sformatf("resident%0d", index)];
+      incoming = builder.labels[$sformatf("incoming%0d", index)];
+      inject(resident);
+      wait_cycles(60);
+
+      // Beat 0 written, beat 1 held
+      bench.progress_watch       = 1'b0;
+      line                       = bench.image.line_of(incoming);
+      bench.single_request[line] = 1'b1;
+      bench.beat_credit          = 0;
+      inject(incoming);
+      wait_refill(line);
+      bench.beat_credit = 1;
+      wait_beats(1);
+      wait_cycles(bench.random.range(0, 4));
+
+      // Through the other way of the set, then a stall with beat 1 inside
+      inject(resident);
+      wait_cycles(bench.random.range(0, 8));
+      stall      = 20 + 6 * index;
+      beat_delay = bench.random.range(0, 12);
+      bench.decode_stall = 1'b1;
+      wait_cycles(beat_delay);
+      bench.beat_credit = 1;
+      wait_cycles(stall - beat_delay - 6);
+      if (bench.refill_outstanding)
+        bench.fail($sformatf("beat 1 of line %09h not taken within %0d cycles of a stall", line,
+                             stall - 6));
+      wait_cycles(6);
+      bench.decode_stall = 1'b0;
+      bench.beat_credit  = -1;
+      wait_cycles(60);
+      bench.progress_watch = 1'b1;
+
+      // The line refilled during the stall hits
+      inject(incoming);
+      wait_cycles(60);
+    end
+    wait_instructions(400);
+  endtask
+
+  // ==========================================================================
   // Registers, enables, flush and counters
   // ==========================================================================
 
@@ -1184,8 +1399,15 @@ module ifu_tb;
     bit [31:0]       data;
     int              response;
     longint unsigned busy_cycles;
+    longint unsigned walks;
+    longint unsigned start;
+    line_t           cold_line;
     builder.build_loop(6, 1'b1, 1'b0);
     void'(builder.add_spoke("cold"));
+    void'(builder.add_spoke("walked"));
+    bench.image.pages[vpn_of(builder.labels["walked"])].walk = 1'b1;
+    bench.walk_latency_min = 60;
+    bench.walk_latency_max = 80;
     cycle_limit = 30000;
     power_on();
     reset_checks = 1'b1;
@@ -1202,8 +1424,18 @@ module ifu_tb;
     bench.commit_delay_max = 20;
     bench.progress_watch   = 1'b0;
     bench.beat_credit      = 0;
+    cold_line              = bench.image.line_of(builder.labels["cold"]);
     inject(builder.labels["cold"]);
-    wait_refill(bench.image.line_of(builder.labels["cold"]));
+    wait_refill(cold_line);
+
+    // A redirect while the line waits for its beats leaves a walk owed
+    walks = bench.walks;
+    inject(builder.labels["walked"]);
+    start = bench.cycle;
+    while (bench.walks == walks && bench.cycle < start + 100)
+      @(posedge clk);
+    if (bench.walks == walks)
+      bench.fail("no walk within 100 cycles of a redirect made while a line was outstanding");
     bench.hold_valids_in_reset = 1'b1;
     fork
       begin
@@ -1216,6 +1448,9 @@ module ifu_tb;
         while (!u_ahb.in_data_phase)
           @(posedge hclk);
         #0.43;
+        if (!bench.refill_outstanding || bench.beats_taken != 0
+            || bench.walk_records.size() == 0 || bench.walk_records[$].due <= bench.cycle)
+          bench.fail("core reset did not meet both a line waiting for its beats and an owed walk");
         rst_n = 1'b0;
       end
     join
@@ -1229,6 +1464,8 @@ module ifu_tb;
     #(period_ns * 0.55);
     bench.hold_valids_in_reset = 1'b0;
     bench.clear_counts();
+    if ($test$plusargs("first_redirect_to_cold"))
+      bench.start_pc = builder.labels["cold"];
     rst_n = 1'b1;
 
     // First cycles after the reset
@@ -1246,6 +1483,16 @@ module ifu_tb;
     bench.commit_delay_max = 6;
     bench.progress_watch   = 1'b1;
     wait_path_active();
+
+    // The first fetch misses on its own line, whose words reach decode
+    start = bench.cycle;
+    while (bench.miss_requests == 0 && bench.cycle < start + 100)
+      @(posedge clk);
+    if (bench.miss_requests == 0 || bench.first_line != bench.image.line_of(builder.start_pc)
+        || bench.first_line == cold_line)
+      bench.fail($sformatf("first miss after the core reset for line %09h, start line %09h",
+                           bench.first_line, bench.image.line_of(builder.start_pc)));
+    wait_instructions(8);
 
     // No flush follows the reset, so each line of the loop is refilled once
     wait_instructions(6 * 6 * 30);
@@ -1319,8 +1566,7 @@ module ifu_tb;
       bench.fail("fetch did not restart within 40 cycles of the fabric reset");
     bench.progress_watch = 1'b1;
     wait_hclk(10);
-    #0.83;
-    hresetn = 1'b1;
+    fabric_release();
     release_hclk = hclk_cycles;
     register_expect(REGISTER_CTRL, 32'h7);
     if (hclk_cycles > release_hclk + 8)
@@ -1345,13 +1591,69 @@ module ifu_tb;
     #0.29;
     hresetn = 1'b0;
     wait_hclk(4);
-    #0.52;
-    hresetn = 1'b1;
+    fabric_release();
     register_write(REGISTER_CTRL, 32'h3);
     register_expect(REGISTER_CTRL, 32'h3);
+
+    // An access whose address phase is taken at the first, second or third
+    // edge after the release, each after a reset of its own
+    for (int edge_number = 1; edge_number <= 3; edge_number++)
+      for (int access = 0; access < 3; access++)
+        access_after_release(edge_number, access);
     register_write(REGISTER_CTRL, 32'h7);
     wait_instructions(400);
     check_counters();
+  endtask
+
+  task automatic access_after_release(int edge_number, int access);
+    bit [31:0]       data;
+    bit [31:0]       expected;
+    int              response;
+    longint unsigned release_hclk;
+    string           what;
+    register_write(REGISTER_CTRL, 32'h3);
+    wait_hclk(bench.random.range(1, 3));
+    #0.47;
+    hresetn = 1'b0;
+    wait_hclk(4);
+    fabric_release();
+    release_hclk = hclk_cycles;
+    if (edge_number > 1) begin
+      wait_hclk(edge_number - 1);
+      #AHB_HOLD_NS;
+    end
+    case (access)
+      0: begin
+        what     = "write of CTRL";
+        expected = 32'h5;
+        u_ahb.start_transfer(1'b1, REGISTER_CTRL, expected, data, response);
+      end
+      1: begin
+        what     = "read of CTRL";
+        expected = 32'h7;
+        u_ahb.start_transfer(1'b0, REGISTER_CTRL, '0, data, response);
+      end
+      default: begin
+        what     = "read of STATUS";
+        expected = 32'h1;
+        u_ahb.start_transfer(1'b0, REGISTER_STATUS, '0, data, response);
+      end
+    endcase
+    if (response != AHB_OKAY)
+      bench.fail($sformatf("%s taken at edge %0d after the fabric reset ended with response %0d",
+                           what, edge_number, response));
+    if (access > 0 && data !== expected)
+      bench.fail($sformatf("%s taken at edge %0d after the fabric reset gave %08h, expected %08h",
+                           what, edge_number, data, expected));
+    if (hclk_cycles > release_hclk + 8)
+      bench.fail($sformatf("%s taken at edge %0d after the fabric reset took %0d hclk cycles",
+                           what, edge_number, hclk_cycles - release_hclk));
+    if (access == 0) begin
+      register_read(REGISTER_CTRL, data);
+      if (data !== expected)
+        bench.fail($sformatf("%s taken at edge %0d after the fabric reset left CTRL at %08h",
+                             what, edge_number, data));
+    end
   endtask
 
   // ==========================================================================
@@ -1363,6 +1665,13 @@ module ifu_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+
+    // Bad inputs that show the checks of the walk, trap, reset and stall runs
+    // failing
+    bench.keep_line_in_reset = $test$plusargs("keep_line_in_reset");
+    bench.drop_trap_updates  = $test$plusargs("drop_trap_updates");
+    void'($value$plusargs("walk_latency=%d", bench.fixed_walk_latency));
+    void'($value$plusargs("beat_gap=%d", bench.beat_gap_max));
     bench.test_name = test;
     bench.seed(64'(seed) * 64'd1000003 + 64'(test.len()));
     builder = new(bench.image, bench.random);
@@ -1376,15 +1685,20 @@ module ifu_tb;
       "calls":        run_calls();
       "branchless":   run_branchless();
       "ahb":          run_ahb();
+      "walks":        run_walks();
+      "traps":        run_traps();
+      "refill_stall": run_refill_stall();
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
       default:        bench.fail($sformatf("no run named %s", test));
     endcase
     $display("FIGURE cycles %0d", bench.cycle);
-    $display({"run %s: %0d instructions, %0d blocks, %0d redirects, %0d updates, ",
-              "%0d I-TLB requests, %0d misses, %0d mispredictions"},
-             test, bench.instructions, bench.blocks_taken, bench.redirects_taken,
-             bench.updates_taken, bench.itlb_requests, bench.miss_requests, bench.mispredictions);
+    $display("%s", $sformatf({"run %s: %0d instructions, %0d blocks, %0d redirects, ",
+                              "%0d updates, %0d I-TLB requests, %0d misses, ",
+                              "%0d mispredictions"},
+                             test, bench.instructions, bench.blocks_taken, bench.redirects_taken,
+                             bench.updates_taken, bench.itlb_requests, bench.miss_requests,
+                             bench.mispredictions));
     if (!bench.failed)
       $display("BENCH PASS");
     $finish;

@@ -58,6 +58,8 @@ module itlb_agent (
       if (bench.image.pages[vpn].walk) begin
         if (!warm_hits.exists(vpn) || warm_hits[vpn] == 0) begin
           latency        = random.range(bench.walk_latency_min, bench.walk_latency_max);
+          if (bench.fixed_walk_latency > 0)
+            latency = bench.fixed_walk_latency;
           bench.walks++;
           warm_hits[vpn] = random.range(bench.warm_hits_min, bench.warm_hits_max);
         end else begin
@@ -70,6 +72,8 @@ module itlb_agent (
       response.due = last_due + 1;
     last_due = response.due;
     responses.push_back(response);
+    if (latency > 1)
+      bench.walk_records.push_back('{accepted: now, due: response.due, vpn: vpn});
     bench.itlb_requests++;
     bench.activity_cycle = now;
   endfunction
@@ -90,6 +94,7 @@ module itlb_agent (
       end
       responses.delete();
       warm_hits.delete();
+      bench.walk_records.delete();
       itlb_req_ready  <= bench.hold_valids_in_reset && reset_edges < 2;
       itlb_resp_valid <= bench.hold_valids_in_reset && reset_edges < 2;
     end else begin

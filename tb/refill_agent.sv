@@ -27,6 +27,7 @@ module refill_agent (
   bit              error_in_refill = 1'b0;
   int              beats_taken     = 0;
   longint unsigned beat_due        = 0;
+  int              beats_owed      = 0;
   random_source    random;
   bit              in_reset        = 1'b0;
   int              reset_edges     = 0;
@@ -59,6 +60,8 @@ module refill_agent (
       error_beat = bench.error_beat[requested];
       bench.error_beat.delete(requested);
     end
+    if (bench.miss_requests == 0)
+      bench.first_line = requested;
     outstanding  = 1'b1;
     beats_taken  = 0;
     beat_due     = now + longint'(random.range(bench.beat_latency_min,
@@ -97,6 +100,22 @@ module refill_agent (
   endfunction
 
   // ==========================================================================
+  // Beats owed at the port
+  // ==========================================================================
+
+  // Counted from the port alone, so that a memory side that keeps a line
+  // across a core reset fails here whatever the model's own state says.
+  function automatic void check_beat_owed();
+    if (rfl_beat_valid && beats_owed == 0)
+      bench.fail($sformatf("beat without a request: beat offered with no beat owed, line %09h",
+                           line));
+    if (rfl_beat_valid && rfl_beat_ready)
+      beats_owed--;
+    if (rfl_req_valid && rfl_req_ready)
+      beats_owed += 2;
+  endfunction
+
+  // ==========================================================================
   // Cycle
   // ==========================================================================
 
@@ -110,7 +129,8 @@ module refill_agent (
       end else begin
         reset_edges++;
       end
-      outstanding    = 1'b0;
+      beats_owed     = 0;
+      outstanding    = outstanding && bench.keep_line_in_reset;
       rfl_req_ready  <= bench.hold_valids_in_reset && reset_edges < 2;
       rfl_beat_valid <= bench.hold_valids_in_reset && reset_edges < 2;
     end else begin
@@ -120,6 +140,7 @@ module refill_agent (
         bench.fail("unknown bits on the refill port");
       if (rfl_beat_ready && !outstanding && !rfl_req_valid)
         bench.fail("rfl_beat_ready high outside a refill");
+      check_beat_owed();
       if (rfl_beat_valid && rfl_beat_ready)
         beat_taken(bench.cycle);
       if (rfl_req_valid && !bench.path_active)
