@@ -5,6 +5,7 @@
 
 module ahb_registers (
   input  logic        hclk,
+  input  logic        bus_reset_n,
   input  logic        hreset_n,
   input  logic        clk,
   input  logic        core_reset_n,
@@ -60,6 +61,12 @@ module ahb_registers (
   logic [2:0]   release_count;
   logic         fabric_running;
   logic         address_valid;
+  logic         early_pending;
+  logic         early_write;
+  logic [3:0]   early_address;
+  logic         phase_valid;
+  logic         phase_write;
+  logic [3:0]   phase_address;
   logic         address_taken;
   logic         select_control;
   logic         select_flush;
@@ -154,20 +161,48 @@ module ahb_registers (
   end
 
   // --------------------------------------------------------------------------
+  // Early address phase
+  // --------------------------------------------------------------------------
+
+  assign address_valid = ahb_hsel && ahb_htrans[1] && ahb_hready;
+
+  // The bus leaves reset two edges before the registers behind the
+  // synchroniser. An address phase taken in that gap is held here, with its
+  // data phase extended, until the registers can serve it. This flop is
+  // cleared by the raw reset; its input is 0 while masters drive IDLE in
+  // reset, so an asynchronous release cannot upset it.
+  always_ff @(posedge hclk or negedge bus_reset_n) begin
+    if (!bus_reset_n) begin
+      early_pending <= 1'b0;
+    end else begin
+      early_pending <= !hreset_n && (early_pending || address_valid);
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (address_valid && !early_pending) begin
+      early_write   <= ahb_hwrite;
+      early_address <= ahb_haddr;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Address phase
   // --------------------------------------------------------------------------
 
-  assign address_valid  = ahb_hsel && ahb_htrans[1] && ahb_hready;
-  assign address_taken  = address_valid && bus_ready;
-  assign select_control = ahb_haddr == OFFSET_CONTROL;
-  assign select_flush   = ahb_haddr == OFFSET_FLUSH;
-  assign select_status  = ahb_haddr == OFFSET_STATUS;
-  assign select_counter = ahb_haddr[3:2] == COUNTER_BANK;
+  assign phase_valid    = early_pending || address_valid;
+  assign phase_write    = early_pending ? early_write : ahb_hwrite;
+  assign phase_address  = early_pending ? early_address : ahb_haddr;
+  assign address_taken  = phase_valid && bus_ready;
+  assign select_control = phase_address == OFFSET_CONTROL;
+  assign select_flush   = phase_address == OFFSET_FLUSH;
+  assign select_status  = phase_address == OFFSET_STATUS;
+  assign select_counter = phase_address[3:2] == COUNTER_BANK;
   assign refuse_access  = (select_flush || select_counter) && !core_running_hclk;
-  assign wait_access    = (select_flush && !fabric_running) || (select_counter && !ahb_hwrite);
+  assign wait_access    = (select_flush && !fabric_running) || (select_counter && !phase_write);
 
   always_comb begin
-    if (!address_valid || ahb_hwrite || refuse_access) begin
+    if (!phase_valid || phase_write || refuse_access) begin
       next_read_source = READ_NONE;
     end else if (select_control) begin
       next_read_source = READ_CONTROL;
@@ -215,16 +250,17 @@ module ahb_registers (
       crossing_wait     <= !(counter_done || flush_released);
       counter_requested <= counter_ask || (counter_requested && !counter_done);
     end else begin
-      bus_ready     <= !(address_valid && (refuse_access || wait_access));
-      bus_error     <= address_valid && refuse_access;
-      crossing_wait <= address_valid && !refuse_access && wait_access;
-      write_control <= address_valid && ahb_hwrite && select_control;
-      write_flush   <= address_valid && ahb_hwrite && select_flush && !refuse_access;
+      bus_ready     <= !(phase_valid && (refuse_access || wait_access));
+      bus_error     <= phase_valid && refuse_access;
+      crossing_wait <= phase_valid && !refuse_access && wait_access;
+      write_control <= phase_valid && phase_write && select_control;
+      write_flush   <= phase_valid && phase_write && select_flush && !refuse_access;
       read_source   <= next_read_source;
     end
   end
 
-  assign ahb_hreadyout = hreset_n && bus_ready;
+  // The ready output is high in reset, as AHB-Lite asks of a slave.
+  assign ahb_hreadyout = !early_pending && (!hreset_n || bus_ready);
   assign ahb_hresp     = hreset_n && bus_error;
 
   // --------------------------------------------------------------------------
@@ -242,7 +278,9 @@ module ahb_registers (
 
   // Request toggles
   assign flush_busy   = flush_request != flush_acknowledge_hclk;
-  assign flush_accept = ahb_hreadyout && write_flush && ahb_hwdata[0] && !flush_busy;
+  // The port's ready is 1 in reset, so the end of the data phase is taken from
+  // the registers. A write cut off by the reset then never toggles the request.
+  assign flush_accept = hreset_n && bus_ready && write_flush && ahb_hwdata[0] && !flush_busy;
 
   // The toggles clear one cycle after fabric_running falls, so the core side
   // never sees the change before it sees the reset.
@@ -259,8 +297,8 @@ module ahb_registers (
   // The core side samples counter_select without a synchroniser. It is loaded
   // a cycle before the request toggles and holds until the read ends.
   always_ff @(posedge hclk) begin
-    if (address_taken && select_counter && !ahb_hwrite) begin
-      counter_select <= ahb_haddr[1:0];
+    if (address_taken && select_counter && !phase_write) begin
+      counter_select <= phase_address[1:0];
     end
   end
 

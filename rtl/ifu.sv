@@ -324,6 +324,7 @@ module ifu #(
 
   ahb_registers u_ahb_registers (
     .hclk           (hclk),
+    .bus_reset_n    (hresetn),
     .hreset_n       (hreset_n),
     .clk            (clk),
     .core_reset_n   (core_reset_n),
