@@ -79,10 +79,15 @@ set_output_delay {*}$fabric_clock -min 0   $fabric_scan_out
 # ----------------------------------------------------------------------------
 
 # rst_n and hresetn assert asynchronously at the reset synchronisers and at the
-# valid and ready outputs that they force low. Each is bounded to one period of
+# valid and ready outputs that they force. Each is bounded to one period of
 # its own clock, and its release is retimed by its synchroniser.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
+
+# The bus leaves reset one hclk period after the release leaves its source
+# flop, and the slave's early address flop must be out of reset by then. With
+# the bus's own 800 ps budget and 35 ps of uncertainty, 1.1 ns remains.
+set_max_delay 1100 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks hclk]
 
 # No clock launches the resets, so they have no hold check.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
