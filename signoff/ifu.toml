@@ -108,6 +108,13 @@ to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 reason = "the core reset asserts at once and is released through its two-stage synchroniser"
 
 [[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["hresetn"]
+to     = ["u_ahb_registers.early_pending"]
+reason = "the flop that holds an address phase taken before the synchroniser releases the slave is cleared by the raw fabric reset; its input is 0 until masters leave reset, so the release cannot upset it, and the constraints bound the release to 1.1 ns so that it is out of reset before the first address phase"
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["hresetn"]
