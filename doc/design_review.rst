@@ -76,8 +76,9 @@ The serious findings are listed below.
    * - R8
      - Ready and valid are registers with synchronous reset and complete a transfer at
        the first edge inside a reset.
-     - The asynchronously asserted reset-synchroniser output forces each domain's valid
-       and ready outputs to 0 at once (interface 4.4).
+     - The asynchronously asserted reset-synchroniser output forces the core's valid
+       and ready outputs to 0 at once (interface 4.4). The AHB slave's ready output is 1
+       in reset instead (R22).
      - Bench ``test=core_reset`` and ``test=fabric_reset``: each reset alone in
        mid-traffic with valid held high, checked at the first edge.
    * - R9
@@ -139,11 +140,64 @@ The minor findings are listed below.
      - Its hit gates only valid bits, never the 256-bit write enables (spec 2.4).
      - Placed slack of the I-TLB input paths at SS (runs/).
 
-2. Changes after the review
+2. Second review
+================
+
+A second review of the plan worked five more cases through it. Each case was then run
+on the design as it stood, by a directed bench run that the case names. The cases are
+listed below with the outcome.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - No.
+     - Failing case
+     - Outcome and fix
+     - Cover
+   * - R19
+     - An I-TLB walk outlives a redirect. If its late answer were taken as the
+       restart's translation, the way-find would compare, or refill, the wrong page.
+     - Held. Every accepted request gets one answer in order (interface 2.4), and the
+       block drops the answers that it owes to flushed blocks before it uses one.
+     - Bench ``test=walks``: walks of about 40 cycles, redirects to other pages and way
+       restarts during them.
+   * - R20
+     - A block that traps never commits. If no update released its entry, every trap
+       would leak one entry, and fetch would hang after 16.
+     - Held once settled. A trap is a redirect naming the trapping slot, and its entry
+       gets an update with no exit when the trap is taken (interface 2.3).
+     - Bench ``test=traps``: 57 traps to handlers elsewhere (20 page faults, 20 access
+       faults, 17 interrupts). With the trapped blocks' updates left out, the run stops
+       making progress.
+   * - R21
+     - A core reset forgets an accepted miss. If the memory side kept it, its beats
+       would fill the next line that misses.
+     - Held. The memory side and the I-TLB must be reset with ``rst_n`` (interface 4.4).
+       The bench fails on a beat that no request since the reset asked for.
+     - Bench ``test=core_reset``: core reset between a miss request and its beats.
+   * - R22
+     - The AHB slave held its ready output low in reset, and lost an address phase taken
+       in the two edges before its synchroniser released it. On a bus with several
+       slaves that write ended OKAY and had no effect.
+     - Failed, and fixed. The ready output is 1 in reset, and an address phase taken
+       before the registers leave reset is held with its data phase extended (spec 4,
+       interface 4.4).
+     - Bench ``test=fabric_reset`` on a shared-bus model, with accesses at the first,
+       second and third edge after the release. It failed on the design before the fix.
+   * - R23
+     - A refill write during a decode stall could destroy a block held only at the macro
+       outputs.
+     - Held. F1 to F4 never stall, so F2 takes the outputs at the edge after every read.
+       The macro models return unknown data after a write and in a cycle without
+       enable.
+     - Bench ``test=refill_stall``: beats and tag writes during long decode stalls.
+
+3. Changes after the review
 ===========================
 
-The specification resolves two points differently from the plan, with the same
-outcome at the ports. They are listed below.
+The specification resolves three points differently from the plan. The first two have
+the same outcome at the ports. They are listed below.
 
 .. list-table:: Changes
    :header-rows: 1
@@ -156,3 +210,34 @@ outcome at the ports. They are listed below.
        holding the pipeline, so no late input reaches the loop macros' pins.
    * - First fetch after reset
      - Fetch waits for the first redirect, which gives the start address.
+   * - AHB ready in reset
+     - The slave's ready output is 1 in reset, not 0, and one flop that the raw fabric
+       reset clears holds an address phase taken before the synchroniser releases the
+       registers (R22).
+
+This last change was reviewed in the same way, against the requirements and the plan,
+and two more cases were found. They are listed below.
+
+.. list-table:: Review of the change
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - No.
+     - Failing case
+     - Fix
+     - Cover
+   * - R24
+     - A FLUSH write cut off by the fabric reset toggled the flush request at the first
+       edge inside the reset, because the port's ready is now 1 there. If the request
+       crossed faster than the fall of ``fabric_running``, the core started a flush.
+     - The flush request takes the end of the data phase from the registers, which are
+       in reset at once (spec 4).
+     - Not shown by a test. In a simulation without delays both crossings arrive in the
+       same cycle, so the old design passes too. The fix rests on reading the RTL.
+   * - R25
+     - Only the 2 ns bound of the reset port limited the new flop's release. A release
+       slower than one ``hclk`` period after the port could miss the first address
+       phase.
+     - The release from ``hresetn`` to every ``hclk`` register is bounded to 1.1 ns
+       (spec 4).
+     - Sign-off slack of that bound at SS (runs/).

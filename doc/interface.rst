@@ -104,6 +104,15 @@ the block commits, whether or not the block holds a branch. The update releases 
 oldest entry. It trains the direction counters with each executed conditional branch
 and, for a taken indirect jump whose predicted target was wrong, writes the BTB.
 
+An exception or an interrupt is sent as a redirect that names the entry and slot of the
+instruction that traps or is interrupted, with ``bru_redirect_taken`` at 1 and the
+handler's address. That entry stays allocated, like any entry that a redirect names, and
+gets its update when the trap is taken, even though the trapping instruction does not
+commit. This update holds only the conditional branches before the trapping slot and has
+``bru_update_exit_valid`` at 0. A block delivered with a fault bit traps in this way at
+its entry slot, so its update has both masks at 0. The queue therefore never keeps an
+entry that no update will release.
+
 ``bru_redirect_ready`` is 1 from the end of the initialisation sweep on, and 0 during a
 core reset. ``bru_update_ready`` is 0 while a predictor write waits in each of the two
 write buffers (section 4.3), which lasts at most three cycles.
@@ -274,9 +283,12 @@ are listed below.
 ----------
 
 Each reset asserts asynchronously and is released through a two-stage synchroniser in
-its own domain. While a domain is in reset, its valid and ready outputs are 0 from the
-moment that its reset input falls, so no port completes a transfer at an edge inside
-the reset. The outputs of each domain are listed below with their values in reset.
+its own domain. While the core domain is in reset, its valid and ready outputs are 0 from
+the moment that ``rst_n`` falls, so no core port completes a transfer at an edge inside
+the reset. The AHB-Lite slave instead holds ``ahb_hreadyout`` at 1 while ``hresetn`` is
+0, as the AMBA AHB protocol specification requires of a slave in reset (section 7.1.2),
+and takes no address phase, because masters drive IDLE during reset. The outputs of each
+domain are listed below with their values in reset.
 
 ==============================  =================================================
 Outputs                         Value while the owning reset is asserted
@@ -285,7 +297,7 @@ dec_valid, bru_redirect_ready   0
 bru_update_ready                0
 itlb_req_valid                  0
 rfl_req_valid, rfl_beat_ready   0
-ahb_hreadyout                   0
+ahb_hreadyout                   1
 ahb_hresp                       0
 ==============================  =================================================
 
@@ -296,6 +308,14 @@ until the sweep after the reset has ended.
 
 A fabric reset (``hresetn``) alone returns CTRL to 0x7 and ends any AHB transfer. The
 core side keeps running and sees the new enables within four cycles.
+
+``hresetn`` must be released after a rising edge of ``hclk``, as the AHB protocol requires,
+and reach the port within the AHB input delay of 800 ps. The slave then takes every
+address phase from the next rising edge on. The registers
+behind the synchroniser leave reset two edges later. An address phase that the slave
+takes in those two edges is held, and its data phase is extended with ``ahb_hreadyout``
+at 0 until the registers leave reset. It is then served as any other transfer, so no
+access that follows the reset is lost.
 
 After either reset ends, the core side takes the synchronised flush request as its
 baseline, so a reset of one side alone never starts a flush. The memory side, the I-TLB

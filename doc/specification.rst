@@ -400,8 +400,19 @@ crosses into ``hclk`` as a level.
 
 Each reset asserts asynchronously and is released through a ``reset_sync`` of two
 stages. Registers after it reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The asynchronously asserted output of each reset synchroniser also
-forces that domain's valid and ready outputs to 0 at once.
+asynchronous reset. The asynchronously asserted output of the core reset synchroniser
+also forces the core's valid and ready outputs to 0 at once.
+
+The AHB slave's ready output is 1 in reset, as AHB requires. The bus leaves reset two
+``hclk`` edges before the slave's registers, so one flop, ``early_pending``, is cleared by
+``hresetn`` itself and not by its synchroniser. It records an address phase taken in
+those two edges, with its address and direction in two plain registers, and holds the
+ready output at 0 until the registers leave reset and take the transfer as their own.
+Its input is 0 while the bus is in reset and at the first edge after the release,
+because masters drive IDLE until they have left reset, so the release cannot make it
+metastable. It must leave reset before the next edge, when the first address phase can
+be taken, so the path from ``hresetn`` to every ``hclk`` register is bounded to 1.1 ns.
+The flop is not scanned.
 
 Scan uses 8 chains. Chains 0 to 6 hold ``clk`` registers and chain 7 the ``hclk``
 registers, so no chain changes clock. Clock gates take ``scan_en`` on their test
@@ -539,7 +550,9 @@ removed to reach a size.
 
 The RTL is frozen at the commit that trains the direction counters through a mux
 (section 2.8). From then on every RTL change cites a report line, a review finding or
-a failing test. The figures at freeze, from the sign-off run signoff-3 and the floorplan
+a failing test. One change has followed, for finding R22 of the design review: the AHB
+slave's ready output in reset and the address phase held across the synchroniser
+(section 4). The figures at freeze, from the sign-off run signoff-3 and the floorplan
 report of its layout, are listed below.
 
 =====================================  ===============
