@@ -275,6 +275,8 @@ module ifu #(
   logic loop_clk;
   logic pipe_clk;
   logic queue_clk;
+  logic output_clk;
+  logic output_load;
   logic track_clk;
   logic refill_clk;
 
@@ -300,6 +302,14 @@ module ifu #(
     .enable      (f4_valid),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
+  );
+
+  // Decode output register
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
   );
 
   // FTQ entries and return stack entries
@@ -758,6 +768,7 @@ module ifu #(
   instruction_queue u_instruction_queue (
     .clk              (clk),
     .queue_clk        (queue_clk),
+    .output_clk       (output_clk),
     .reset_n          (core_reset_n),
     .redirect         (redirect),
     .f4_valid         (f4_valid),
@@ -773,6 +784,7 @@ module ifu #(
     .f4_access_fault  (f4_access_mark),
     .count            (queue_count),
     .decode_valid     (decode_valid),
+    .output_load      (output_load),
     .dec_valid        (dec_valid),
     .dec_ready        (dec_ready),
     .dec_pc           (dec_pc),

@@ -6,6 +6,7 @@
 module instruction_queue (
   input  logic         clk,
   input  logic         queue_clk,
+  input  logic         output_clk,
   input  logic         reset_n,
   input  logic         redirect,
 
@@ -25,6 +26,9 @@ module instruction_queue (
   // Occupancy for the credits
   output logic [2:0]   count,
   output logic         decode_valid,
+
+  // Decode output register gate
+  output logic         output_load,
 
   // Decode port
   output logic         dec_valid,
@@ -125,20 +129,21 @@ module instruction_queue (
   end
 
   // The register loads whenever decode can take a block, from the queue when
-  // it holds one, so dec_ready reaches only the enables.
-  assign next_block = (count != 3'd0) ? storage[head] : incoming;
+  // it holds one, so dec_ready reaches only its clock gate. The gate is off
+  // while decode stalls, which holds the register's clock pins still in the
+  // idle state.
+  assign next_block  = (count != 3'd0) ? storage[head] : incoming;
+  assign output_load = !reset_n || from_queue || bypass;
 
-  always_ff @(posedge clk) begin
-    if (load_free && (count != 3'd0 || f4_valid)) begin
-      output_data <= next_block[WIDTH-1:CONTROL];
-    end
+  always_ff @(posedge output_clk) begin
+    output_data <= next_block[WIDTH-1:CONTROL];
   end
 
   // The flags are reset so that no decode output but the data is unknown
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (!reset_n) begin
       output_control <= '0;
-    end else if (load_free && (count != 3'd0 || f4_valid)) begin
+    end else begin
       output_control <= next_block[CONTROL-1:0];
     end
   end
