@@ -484,15 +484,17 @@ the cells' power from the workload.
 
 ``clk`` enters on the north edge above the loop centre. A trunk on M6 and M7 runs to a
 cluster of root clock gates on the east side of the data array, one for each register
-group: the loop macros, the predictor macros, the F1 and F2 registers, the F3 and F4
-registers, the FTQ storage and the queue storage. Leaf trees hang below them. The 14
-loop macros share one branch below a single gate, so that common-path credit covers
-most of their clock path. The other macro clock pins hang on the register tree,
+group: the loop macros, the F2 to F4 block registers, the FTQ and return stack entries,
+the queue storage, the decode output register and the refill beat register. Leaf trees
+hang below them. The 14 loop macros share one branch below a single gate, so that
+common-path credit covers most of their clock path. The other macro clock pins hang on the register tree,
 balanced with the flops. Every clock buffer and gate is SLVT, because a tree of seven
 stages at about 45 ps each reaches 350 ps at SS only in SLVT.
 
 In the idle state (decode stalled, queues full) every root gate is off, and only the
-handshake and occupancy registers, under a tenth of the total, stay clocked. The trunk
+handshake and occupancy registers, under a tenth of the total, stay clocked. The decode
+output register has a gate of its own, whose enable is the register's load condition,
+because its 346 bits would otherwise stay clocked while decode stalls. The trunk
 above the gates runs in both states and is kept short.
 
 9. Budgets
@@ -550,9 +552,11 @@ removed to reach a size.
 
 The RTL is frozen at the commit that trains the direction counters through a mux
 (section 2.8). From then on every RTL change cites a report line, a review finding or
-a failing test. One change has followed, for finding R22 of the design review: the AHB
-slave's ready output in reset and the address phase held across the synchroniser
-(section 4). The figures at freeze, from the sign-off run signoff-3 and the floorplan
+a failing test. Two changes have followed. The first, for finding R22 of the design
+review, sets the AHB slave's ready output in reset and holds an address phase across the
+synchroniser (section 4). The second gives the decode output register a clock gate
+(section 8), after the idle-power check read 15.32% against 15% on the layout of the
+first change (runs/route-9.rst). The figures at freeze, from the sign-off run signoff-3 and the floorplan
 report of its layout, are listed below.
 
 =====================================  ===============
