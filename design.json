@@ -69,12 +69,9 @@
       "+test=random +seed=2",
       "+test=loops",
       "+test=miss",
-      "+test=refill_stall",
       "+test=tlb",
-      "+test=walks",
       "+test=calls",
       "+test=branchless",
-      "+test=traps",
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset"

@@ -80,6 +80,7 @@ package bench_context;
     longint unsigned cycle;
     bit              failed;
     bit [63:0]       seed_value;
+    int unsigned     seed_count;
     random_source    random;
     program_image    image;
     fetch_path       path;
@@ -161,17 +162,26 @@ package bench_context;
     int              beats_taken;
 
     function new();
-      test_name            = "";
-      period_ns            = 1.176;
-      cycle                = 0;
-      failed               = 1'b0;
-      seed_value           = 1;
-      random               = new(1);
+      test_name    = "";
+      period_ns    = 1.176;
+      cycle        = 0;
+      failed       = 1'b0;
+      seed_value   = 1;
+      seed_count   = 0;
+      random       = new(1);
+      decode_ready = new();
+      itlb_ready   = new();
+      refill_ready = new();
+      set_defaults();
+    endfunction
+
+    // Program, settings and counts of a run, or of the next part of one
+    function void set_defaults();
       image                = new();
       path                 = new(image);
-      decode_ready         = new();
-      itlb_ready           = new();
-      refill_ready         = new();
+      decode_ready.set(100);
+      itlb_ready.set(100);
+      refill_ready.set(100);
       decode_stall         = 1'b0;
       resolve_delay_min    = 1;
       resolve_delay_max    = 4;
@@ -199,16 +209,22 @@ package bench_context;
       beat_credit          = -1;
       keep_line_in_reset   = 1'b0;
       hold_valids_in_reset = 1'b0;
+      trap_handlers.delete();
+      error_beat.delete();
+      single_request.delete();
+      ppn_translated.delete();
       clear_counts();
     endfunction
 
     function void seed(bit [63:0] value);
       seed_value = value;
       random     = new(value);
+      seed_count++;
     endfunction
 
     // Each agent draws from a generator of its own, so the order in which a
-    // simulator runs the processes of one edge changes nothing.
+    // simulator runs the processes of one edge changes nothing. An agent
+    // takes a new generator at the first reset after each seed.
     function random_source agent_random(int agent);
       random_source source;
       source = new(seed_value ^ (64'(agent) << 40));

@@ -100,6 +100,7 @@ module branch_agent (
   longint unsigned last_redirect_cycle = 0;
   int              update_waits        = 0;
   random_source    random;
+  int unsigned     drawn_seed_count    = 0;
   bit              in_reset            = 1'b0;
   int              reset_edges         = 0;
 
@@ -599,8 +600,10 @@ module branch_agent (
       if (!in_reset) begin
         in_reset    = 1'b1;
         reset_edges = 0;
-        if (random == null)
-          random = bench.agent_random(2);
+        if (random == null || drawn_seed_count != bench.seed_count) begin
+          random           = bench.agent_random(2);
+          drawn_seed_count = bench.seed_count;
+        end
       end else begin
         reset_edges++;
       end

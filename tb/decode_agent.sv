@@ -15,8 +15,9 @@ module decode_agent (
   import bench_context::*;
 
   random_source random;
-  bit in_reset    = 1'b0;
-  int reset_edges = 0;
+  int unsigned  drawn_seed_count = 0;
+  bit           in_reset         = 1'b0;
+  int           reset_edges      = 0;
 
   initial dec_ready = 1'b0;
 
@@ -25,8 +26,10 @@ module decode_agent (
       if (!in_reset) begin
         in_reset    = 1'b1;
         reset_edges = 0;
-        if (random == null)
-          random = bench.agent_random(1);
+        if (random == null || drawn_seed_count != bench.seed_count) begin
+          random           = bench.agent_random(1);
+          drawn_seed_count = bench.seed_count;
+        end
       end else begin
         reset_edges++;
       end

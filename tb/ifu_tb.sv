@@ -411,12 +411,18 @@ module ifu_tb;
   program_builder  builder;
   longint unsigned cycle_limit = 0;
   string           test        = "workload";
+  string           part        = "workload";
+  longint unsigned part_start  = 0;
   int              seed        = 1;
 
+  function automatic string run_label();
+    return part == test ? test : {test, ", part ", part};
+  endfunction
+
   always @(posedge clk)
-    if (cycle_limit != 0 && bench.cycle > cycle_limit)
+    if (cycle_limit != 0 && bench.cycle > part_start + cycle_limit)
       bench.fail($sformatf("watchdog: run %s still going after %0d cycles, %0d instructions",
-                           test, cycle_limit, bench.instructions));
+                           run_label(), cycle_limit, bench.instructions));
 
   task automatic wait_cycles(int count);
     repeat (count)
@@ -1066,6 +1072,10 @@ module ifu_tb;
     bench.resolve_delay_max = 2;
     bench.beat_latency_min  = 4;
     bench.beat_latency_max  = 10;
+
+    // Bad input
+    void'($value$plusargs("walk_latency=%d", bench.fixed_walk_latency));
+
     cycle_limit = 40000;
     power_on();
     wait_instructions(6 * 8 * 4);
@@ -1118,6 +1128,10 @@ module ifu_tb;
     end
     bench.interrupt_percent = 4;
     void'($value$plusargs("interrupt_percent=%d", bench.interrupt_percent));
+
+    // Bad input
+    bench.drop_trap_updates = $test$plusargs("drop_trap_updates");
+
     bench.decode_ready.set(85, 3);
     bench.commit_delay_min  = 2;
     bench.commit_delay_max  = 30;
@@ -1169,6 +1183,10 @@ module ifu_tb;
     end
     bench.beat_latency_min = 4;
     bench.beat_latency_max = 8;
+
+    // Bad input
+    void'($value$plusargs("beat_gap=%d", bench.beat_gap_max));
+
     cycle_limit = 40000;
     power_on();
     wait_instructions(6 * 8 * 10);
@@ -1406,8 +1424,12 @@ module ifu_tb;
     void'(builder.add_spoke("cold"));
     void'(builder.add_spoke("walked"));
     bench.image.pages[vpn_of(builder.labels["walked"])].walk = 1'b1;
-    bench.walk_latency_min = 60;
-    bench.walk_latency_max = 80;
+    bench.walk_latency_min   = 60;
+    bench.walk_latency_max   = 80;
+
+    // Bad inputs
+    bench.keep_line_in_reset = $test$plusargs("keep_line_in_reset");
+    void'($value$plusargs("walk_latency=%d", bench.fixed_walk_latency));
     cycle_limit = 30000;
     power_on();
     reset_checks = 1'b1;
@@ -1657,6 +1679,44 @@ module ifu_tb;
   endtask
 
   // ==========================================================================
+  // Parts of a run
+  // ==========================================================================
+
+  // The generators of a part are seeded from the run's seed and the length
+  // of the part's name, as those of a run of that name would be.
+  function automatic bit [63:0] part_seed(string name);
+    return 64'(seed) * 64'd1000003 + 64'(name.len());
+  endfunction
+
+  // Each format is one literal, because Verilator prints a concatenated
+  // format as a number.
+  function automatic void summarize();
+    string counts;
+    counts = $sformatf("%0d instructions, %0d blocks, %0d redirects, %0d updates",
+                       bench.instructions, bench.blocks_taken, bench.redirects_taken,
+                       bench.updates_taken);
+    $display("run %s: %s, %0d I-TLB requests, %0d misses, %0d mispredictions", run_label(),
+             counts, bench.itlb_requests, bench.miss_requests, bench.mispredictions);
+  endfunction
+
+  // Both resets fall before the program and the settings are replaced, so
+  // no agent checks the old stream against the new program. The part then
+  // powers on as a run of its own would.
+  task automatic next_part(string name);
+    summarize();
+    @(posedge clk);
+    #(period_ns * 0.35);
+    bench.seed(part_seed(name));
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    bench.set_defaults();
+    builder    = new(bench.image, bench.random);
+    run_blocks = {};
+    part       = name;
+    part_start = bench.cycle;
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1665,40 +1725,38 @@ module ifu_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-
-    // Bad inputs that show the checks of the walk, trap, reset and stall runs
-    // failing
-    bench.keep_line_in_reset = $test$plusargs("keep_line_in_reset");
-    bench.drop_trap_updates  = $test$plusargs("drop_trap_updates");
-    void'($value$plusargs("walk_latency=%d", bench.fixed_walk_latency));
-    void'($value$plusargs("beat_gap=%d", bench.beat_gap_max));
     bench.test_name = test;
-    bench.seed(64'(seed) * 64'd1000003 + 64'(test.len()));
+    part            = test;
+    bench.seed(part_seed(test));
     builder = new(bench.image, bench.random);
     case (test)
       "workload":     run_workload();
       "redirect":     run_redirect();
       "random":       run_random();
       "loops":        run_loops();
-      "miss":         run_miss();
-      "tlb":          run_tlb();
+      "miss": begin
+        run_miss();
+        next_part("refill_stall");
+        run_refill_stall();
+      end
+      "tlb": begin
+        run_tlb();
+        next_part("walks");
+        run_walks();
+      end
       "calls":        run_calls();
-      "branchless":   run_branchless();
+      "branchless": begin
+        run_branchless();
+        next_part("traps");
+        run_traps();
+      end
       "ahb":          run_ahb();
-      "walks":        run_walks();
-      "traps":        run_traps();
-      "refill_stall": run_refill_stall();
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
       default:        bench.fail($sformatf("no run named %s", test));
     endcase
     $display("FIGURE cycles %0d", bench.cycle);
-    $display("%s", $sformatf({"run %s: %0d instructions, %0d blocks, %0d redirects, ",
-                              "%0d updates, %0d I-TLB requests, %0d misses, ",
-                              "%0d mispredictions"},
-                             test, bench.instructions, bench.blocks_taken, bench.redirects_taken,
-                             bench.updates_taken, bench.itlb_requests, bench.miss_requests,
-                             bench.mispredictions));
+    summarize();
     if (!bench.failed)
       $display("BENCH PASS");
     $finish;

@@ -27,10 +27,11 @@ module itlb_agent (
 
   response_t       responses [$];
   int              warm_hits [vpn_t];
-  longint unsigned last_due    = 0;
+  longint unsigned last_due         = 0;
   random_source    random;
-  bit              in_reset    = 1'b0;
-  int              reset_edges = 0;
+  int unsigned     drawn_seed_count = 0;
+  bit              in_reset         = 1'b0;
+  int              reset_edges      = 0;
 
   initial begin
     itlb_req_ready  = 1'b0;
@@ -87,8 +88,10 @@ module itlb_agent (
       if (!in_reset) begin
         in_reset    = 1'b1;
         reset_edges = 0;
-        if (random == null)
-          random = bench.agent_random(3);
+        if (random == null || drawn_seed_count != bench.seed_count) begin
+          random           = bench.agent_random(3);
+          drawn_seed_count = bench.seed_count;
+        end
       end else begin
         reset_edges++;
       end

@@ -20,17 +20,18 @@ module refill_agent (
   import fetch_model::*;
   import bench_context::*;
 
-  bit              outstanding     = 1'b0;
-  line_t           line            = '0;
+  bit              outstanding      = 1'b0;
+  line_t           line             = '0;
   bit [255:0]      beats [2];
-  int              error_beat      = -1;
-  bit              error_in_refill = 1'b0;
-  int              beats_taken     = 0;
-  longint unsigned beat_due        = 0;
-  int              beats_owed      = 0;
+  int              error_beat       = -1;
+  bit              error_in_refill  = 1'b0;
+  int              beats_taken      = 0;
+  longint unsigned beat_due         = 0;
+  int              beats_owed       = 0;
   random_source    random;
-  bit              in_reset        = 1'b0;
-  int              reset_edges     = 0;
+  int unsigned     drawn_seed_count = 0;
+  bit              in_reset         = 1'b0;
+  int              reset_edges      = 0;
 
   initial begin
     rfl_req_ready  = 1'b0;
@@ -124,8 +125,10 @@ module refill_agent (
       if (!in_reset) begin
         in_reset    = 1'b1;
         reset_edges = 0;
-        if (random == null)
-          random = bench.agent_random(4);
+        if (random == null || drawn_seed_count != bench.seed_count) begin
+          random           = bench.agent_random(4);
+          drawn_seed_count = bench.seed_count;
+        end
       end else begin
         reset_edges++;
       end
