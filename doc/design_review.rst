@@ -160,16 +160,16 @@ listed below with the outcome.
        restart's translation, the way-find would compare, or refill, the wrong page.
      - Held. Every accepted request gets one answer in order (interface 2.4), and the
        block drops the answers that it owes to flushed blocks before it uses one.
-     - Bench ``test=walks``: walks of about 40 cycles, redirects to other pages and way
-       restarts during them.
+     - Bench ``test=tlb``, its walk part: walks of about 40 cycles, redirects to other
+       pages and way restarts during them.
    * - R20
      - A block that traps never commits. If no update released its entry, every trap
        would leak one entry, and fetch would hang after 16.
      - Held once settled. A trap is a redirect naming the trapping slot, and its entry
        gets an update with no exit when the trap is taken (interface 2.3).
-     - Bench ``test=traps``: 57 traps to handlers elsewhere (20 page faults, 20 access
-       faults, 17 interrupts). With the trapped blocks' updates left out, the run stops
-       making progress.
+     - Bench ``test=branchless``, its trap part: 57 traps to handlers elsewhere (20 page
+       faults, 20 access faults, 17 interrupts). With the trapped blocks' updates left
+       out, the run stops making progress.
    * - R21
      - A core reset forgets an accepted miss. If the memory side kept it, its beats
        would fill the next line that misses.
@@ -191,7 +191,8 @@ listed below with the outcome.
      - Held. F1 to F4 never stall, so F2 takes the outputs at the edge after every read.
        The macro models return unknown data after a write and in a cycle without
        enable.
-     - Bench ``test=refill_stall``: beats and tag writes during long decode stalls.
+     - Bench ``test=miss``, its refill stall part: beats and tag writes during long
+       decode stalls.
 
 3. Changes after the review
 ===========================
