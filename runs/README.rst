@@ -22,6 +22,9 @@ route-5  finish               3.8     0        9.4    0         5    22,533
 route-6  finish, sign-off     16.3    0        9.8    0         5    22,526
 route-7  finish, sign-off     43.6    0        9.0    0         0    22,585
 route-8  finish, sign-off     44.2    0        9.0    0         0    22,585
+route-9  finish, sign-off     44.9    0        9.8    0         0    22,451
+route-10 route, ECO stopped   27.8    0        10.1   0         43   22,544
+route-11 finish, sign-off     51.7    0        9.8    0         0    22,534
 place-1  placement            -131.8  --       --     --        --   --
 =======  ===================  ======  =======  =====  ========  ===  =========
 
@@ -36,6 +39,7 @@ signoff-1   route-4        23.1   10.6  5           0      FAIL, 11 checks
 signoff-2   build/ifu2     44.8   10.0  0           0      FAIL, 3 checks
 signoff-3   build/ifu3     48.2   9.4   0           0      PASS, own check open
 signoff-4   build/ifu4     48.9   9.4   0           0      PASS
+signoff-5   route-11       60.8   9.6   0           0      PASS
 ==========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -53,6 +57,11 @@ The records are the following.
 - route-7.rst: gaps between stacked macros clear the router; the ECO moves
   close trunk pins apart where a trunk net left M6 and M7. Route-8 is the
   same flow with that ECO.
+- route-9.rst: the AHB slave change; the idle-power ratio went over its
+  limit, and the decode output register got a clock gate.
+- route-10.rst: 43 router shorts where the data row gap meets the western
+  NLP column; capacity cuts over the band cleared them only with global
+  overflow, so none was taken. Route-11 is the layout of signoff-5.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both
@@ -73,3 +82,5 @@ following.
   1.42 um trunk jog on M2.
 - signoff-4.rst: the trunk ECO clears it; SIGNOFF PASS and every own check
   passes.
+- signoff-5.rst: the RTL of the second review and the decode output
+  register's gate; SIGNOFF PASS and every own check passes.
