@@ -362,7 +362,7 @@ def check_loop_reach(report, layout, masters, settings, boxes):
             if net not in drivers:
                 return None
             instance, _pin = drivers[net]
-            if not re.match(r"(BUF|HB|INV)", components[instance]["master"]):
+            if not re.match(r"(BUF|HB|INV|CKINV)", components[instance]["master"]):
                 return instance
             net = loads.get(instance, {}).get("A")
         return None
@@ -489,7 +489,7 @@ def check_scan(report, layout, masters, settings):
                 master = components[instance]["master"]
                 if master.startswith("SDFH") and pin == "SI":
                     reached.append((instance, pin))
-                elif re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                elif re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A":
                     frontier.extend(outputs.get(instance, []))
         return reached
 
@@ -502,7 +502,7 @@ def check_scan(report, layout, masters, settings):
                 return None
             driver, pin = drivers[net]
             master = components[driver]["master"]
-            if not re.match(r"(BUF|INV|HB)", master):
+            if not re.match(r"(BUF|INV|HB|CKINV)", master):
                 return driver
             net = loads.get(driver, {}).get("A")
         return None
