@@ -119,6 +119,14 @@ proc place_macros {core_x core_y} {
         set way [name_index $inst g_way]
         set x [expr {$core_x + [lindex $nlp_x [expr {$way / 2}]]}]
         set y [expr {$core_y + $loop_y - $nlp_height * (1 - $way % 2)}]
+
+        # The western pair stands level with the upper data row. The row gap
+        # then runs on through the column to the loop channel, so that its
+        # nets need not all climb over the NLP macros at one corner, where
+        # the router was left with shorts.
+        if {$way / 2 == 0} {
+            set y [expr {$core_y + [lindex $data_y 1] + $nlp_height * ($way % 2)}]
+        }
         place_macro -macro_name [$inst getName] -location [list $x $y] \
             -orientation [lindex {MY R0} [expr {$way / 2}]]
     }
