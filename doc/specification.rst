@@ -462,7 +462,12 @@ Control           north band                                   AHB slave, synchr
 ================  ===========================================  ==========================================
 
 Every macro is placed R0 or MY, so that its pins, which all lie on one long edge on M4,
-face the logic that it serves. Facing pairs of data macros share a vertical channel
+face the logic that it serves. The NLP macros stand in two stacked pairs on either side
+of the loop channel. The eastern pair meets at the loop centre's height. The western
+pair stands level with the upper data row, so that the gap between the two data rows
+runs on through the western column into the loop channel. Without that opening, every
+net from the row gap to the loop climbed over the western NLP column at one corner, and
+the router was left with shorts there (runs/route-10.rst). Facing pairs of data macros share a vertical channel
 wide enough for about five hold buffers at each input. Every address pin of the 14 loop
 macros lies within about 150 um (Manhattan) of the F0 select. Ports sit on the edge of
 their neighbour: ``dec_`` west, ``rfl_`` and ``itlb_`` east, ``bru_`` south, ``ahb_``,

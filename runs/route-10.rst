@@ -62,7 +62,26 @@ The cut clears the router on both netlists, but only by leaving global
 overflow in the band, which the detailed router then resolves. Setup after
 the global route fell by 3 ps on route-10 at 0.5. Since the flow starts the
 detailed route only from a global route without overflow, the cut was not
-taken into the flow. The band needs its tracks, and the lasting remedy is in
-the floorplan, for example a gap between the stacked NLP macros level with
-the data row gap, which lets cells and low metal through the column. That
-was not tried, and the knot stays listed in the README as a weakness.
+taken into the flow.
+
+5. Fix in the floorplan
+=======================
+
+The band needs its tracks, so the remedy went into the floorplan. The western
+NLP pair now stands 8.83 um higher, level with the upper data row, and the
+data row gap runs on through the western column into the loop channel. Cells
+and M1 to M4 then pass where the nets met the column's corner. Both netlists
+were laid out again through the route stage, at 8 threads, with that
+floorplan. The results are listed below.
+
+==========================  ========  ==========  ==========  ==============
+Netlist                     Overflow  Violations  Router (s)  Setup, GR (ps)
+==========================  ========  ==========  ==========  ==============
+route-10 (old floorplan)    0         43          320         27.8
+route-10, new floorplan     0         0           27          30.7
+signoff-5 (old floorplan)   0         0           173         42.5
+signoff-5, new floorplan    0         0           33          50.9
+==========================  ========  ==========  ==========  ==============
+
+The router needs a fifth to a tenth of its former time, which shows how much
+of its work the corner had been. The change is in the flow from signoff-6 on.
