@@ -21,9 +21,17 @@ set_dont_use $dont_use_cells
 # Port buffers
 # ============================================================================
 
-# Every port that switches meets a buffer of its own ahead of the logic,
-# which the repairs below keep. Clock ports get theirs from the tree.
+# Every port that switches meets a buffer of its own ahead of the logic.
+# Clock ports get theirs from the tree. Timing repair once moved a load of a
+# port's buffer onto the port's own net, which left the port unbuffered, so
+# the nets between the ports and their buffers are held.
 buffer_ports
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk hclk}} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
 
 # The core reset's buffer drives only the asynchronous pins of its
 # synchroniser, which no later repair times, so it is kept from removal.
