@@ -26,8 +26,9 @@ proc read_extracted {spef} {
     }
 }
 
-# Setup, and hold and data limits with scan_en free; the clock tree's own
-# slews are left to its stage
+# Setup, and hold and data limits with scan_en free. A limit miss on a pin
+# of a clock net counts as a clock miss, and the net is kept for the clock
+# slew repair below.
 proc misses {} {
     set setup [worst_slack -max]
     with_scan_free {
@@ -37,15 +38,26 @@ proc misses {} {
         }
     }
     set data 0
-    set clock 0
+    set ::clock_miss_nets {}
     foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)$} $limits] {
-        if {[get_property [get_pins $pin] is_clock]} {
-            incr clock
+        set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend ::clock_miss_nets $net
         } else {
             incr data
         }
     }
-    return [list $setup $hold $data $clock]
+    set ::clock_miss_nets [lsort -unique $::clock_miss_nets]
+    return [list $setup $hold $data [llength $::clock_miss_nets]]
+}
+
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
 }
 
 # ============================================================================
@@ -161,8 +173,61 @@ while {[llength $strays] && $trunk_rounds < $eco_rounds} {
 
 read_extracted $build_dir/7_eco.spef
 set routed_timing [timing_summary]
+set_max_transition -clock_path $eco_clock_slew [all_clocks]
 lassign [misses] setup hold data_misses clock_misses
 puts "routed: setup $setup ps, hold $hold ps, $data_misses data and $clock_misses clock limit misses"
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# The tree builder sizes from its estimate of the wires. A clock net that
+# reads slow once routed gets the next larger clock buffer as its driver, and
+# the nets of that buffer are routed again.
+set clock_rounds 0
+while {$clock_misses > 0 && $clock_rounds < $eco_rounds} {
+    incr clock_rounds
+    set drivers {}
+    foreach net $clock_miss_nets {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set size [lsearch -exact $clock_cells [[$driver getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_cells] - 1} {
+            puts "clock net [$net getName]: driver [$driver getName] has no larger clock buffer"
+            continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster [lindex $clock_cells [expr {$size + 1}]]]
+        lappend drivers $driver
+        puts "clock net [$net getName]: [$driver getName] now [[$driver getMaster] getName]"
+    }
+    if {![llength $drivers]} {
+        break
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    foreach driver $drivers {
+        foreach iterm [$driver getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    lassign [split $signal_layers -] bottom top
+    detailed_route -output_drc $report_dir/7_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+    read_extracted $build_dir/7_eco.spef
+    lassign [misses] setup hold data_misses clock_misses
+    puts "clock round $clock_rounds: setup $setup ps, hold $hold ps, $data_misses data and $clock_misses clock limit misses"
+}
 
 # ============================================================================
 # Repair
@@ -203,6 +268,7 @@ set report [open $report_file w]
 puts $report "instances          [llength [$block getInsts]]"
 puts $report "trunk rounds       $trunk_rounds"
 puts $report "trunk nets off M6 and M7 [llength $strays]"
+puts $report "clock slew rounds  $clock_rounds"
 puts $report "ECO rounds         $rounds"
 puts $report "data limit misses  $data_misses"
 puts $report "clock slew misses  $clock_misses"

@@ -187,6 +187,11 @@ set setup_margin      15
 set hold_margin       10
 set eco_rounds        3
 
+# Clock nets over this transition at SS get a larger driver in the ECO. It
+# stays under the 50 ps limit, because sign-off's extraction reads the same
+# nets up to 0.4 ps slower.
+set eco_clock_slew    47
+
 # ============================================================================
 # Clock tree
 # ============================================================================
