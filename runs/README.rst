@@ -25,6 +25,8 @@ route-8  finish, sign-off     44.2    0        9.0    0         0    22,585
 route-9  finish, sign-off     44.9    0        9.8    0         0    22,451
 route-10 route, ECO stopped   27.8    0        10.1   0         43   22,544
 route-11 finish, sign-off     51.7    0        9.8    0         0    22,534
+route-12 finish, sign-off     62.4    0        9.0    0         0    22,593
+route-13 finish, sign-off     54.5    0        9.4    0         0    22,526
 place-1  placement            -131.8  --       --     --        --   --
 =======  ===================  ======  =======  =====  ========  ===  =========
 
@@ -40,6 +42,8 @@ signoff-2   build/ifu2     44.8   10.0  0           0      FAIL, 3 checks
 signoff-3   build/ifu3     48.2   9.4   0           0      PASS, own check open
 signoff-4   build/ifu4     48.9   9.4   0           0      PASS
 signoff-5   route-11       60.8   9.6   0           0      PASS
+signoff-6   route-12       66.4   9.3   0           0      FAIL, 1 check
+signoff-7   route-13       59.9   9.4   0           0      PASS
 ==========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -61,7 +65,8 @@ The records are the following.
   limit, and the decode output register got a clock gate.
 - route-10.rst: 43 router shorts where the data row gap meets the western
   NLP column; capacity cuts over the band cleared them only with global
-  overflow, so none was taken. Route-11 is the layout of signoff-5.
+  overflow, so none was taken; raising the western NLP pair cleared them.
+  Route-11, 12 and 13 are the layouts of signoff-5, 6 and 7.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both
@@ -84,3 +89,7 @@ following.
   passes.
 - signoff-5.rst: the RTL of the second review and the decode output
   register's gate; SIGNOFF PASS and every own check passes.
+- signoff-6.rst: the raised NLP pair; a port left unbuffered by repair and a
+  clock net at 52.8 ps, which the ECO had counted as data misses.
+- signoff-7.rst: port nets held and a clock slew round in the ECO; SIGNOFF
+  PASS and every own check passes.

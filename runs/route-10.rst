@@ -75,7 +75,7 @@ were laid out again through the route stage, at 8 threads, with that
 floorplan. The results are listed below.
 
 ==========================  ========  ==========  ==========  ==============
-Netlist                     Overflow  Violations  Router (s)  Setup, GR (ps)
+Netlist                     Overflow  Violations  Stage (s)   Setup, GR (ps)
 ==========================  ========  ==========  ==========  ==============
 route-10 (old floorplan)    0         43          320         27.8
 route-10, new floorplan     0         0           27          30.7
@@ -83,5 +83,6 @@ signoff-5 (old floorplan)   0         0           173         42.5
 signoff-5, new floorplan    0         0           33          50.9
 ==========================  ========  ==========  ==========  ==============
 
-The router needs a fifth to a tenth of its former time, which shows how much
-of its work the corner had been. The change is in the flow from signoff-6 on.
+The route stage needs a fifth to a tenth of its former time, which shows how
+much of its work the corner had been. The change is in the flow from
+signoff-6 on.
