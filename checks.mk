@@ -10,7 +10,7 @@ FAULT_DIR     := $(CHECK_DIR)/faults
 NETLIST_DIR   := $(CHECK_DIR)/netlist
 CHECK_THREADS := 4
 
-CHECK_NAMES   := clock-tree clock-latency slvt-share utilization idle-power scan-shift xcheck
+CHECK_NAMES   := clock-tree clock-latency slvt-share utilization idle-power scan-shift xcheck ahb-reset
 
 # Each check of a summary runs in a make of its own, from the same top file.
 CHECK_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -164,6 +164,19 @@ check-xcheck:
 	@echo "RTL: $(XCHECK_ROOT)/rtl/files.f"
 	cd $(XCHECK_ROOT) && $(RTL_SIMULATE) models/*.sv -f rtl/files.f $(CURDIR)/tests/xcheck/xcheck_tb.sv \
 	    $(call simulation_tops,xcheck_tb)
+
+AHB_RESET_ROOT  ?= .
+AHB_RESET_FILES  = models/ICGx2_ASAP7_75t_SL.sv \
+                   $(addprefix $(AHB_RESET_ROOT)/rtl/,clock_gate.sv reset_sync.sv ahb_registers.sv) \
+                   tests/ahb_reset/sync_cell.sv tests/ahb_reset/ahb_reset_tb.sv
+AHB_RESET_SKEW  := ahb_reset_tb.variant[1].dut.u_fabric_running_sync,ahb_reset_tb.variant[2].dut.u_flush_request_sync
+
+# The slave runs alone, with a synchroniser model that gives the crossings
+# named in AHB_RESET_SKEW one more cycle. Without that skew the flush request
+# and fabric_running always land in the same cycle, and the race stays hidden.
+check-ahb-reset:
+	@echo "RTL: $(AHB_RESET_ROOT)/rtl/ahb_registers.sv"
+	$(RTL_SIMULATE) $(AHB_RESET_FILES) $(call simulation_tops,ahb_reset_tb) '+sync_extra_cycle=$(AHB_RESET_SKEW)'
 
 # ============================================================================
 # Summary
