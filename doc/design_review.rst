@@ -233,12 +233,14 @@ and two more cases were found. They are listed below.
        crossed faster than the fall of ``fabric_running``, the core started a flush.
      - The flush request takes the end of the data phase from the registers, which are
        in reset at once (spec 4).
-     - Not shown by a test. In a simulation without delays both crossings arrive in the
-       same cycle, so the old design passes too. The fix rests on reading the RTL.
+     - ``make check-ahb-reset``: the slave alone, with either crossing one cycle slower
+       than the other, and FLUSH writes cut off by the reset at ten points. The old
+       design started 10 flushes there, and the fix none. A simulation of the whole
+       block without delays shows neither, since both crossings arrive in one cycle.
    * - R25
      - Only the 2 ns bound of the reset port limited the new flop's release. A release
        slower than one ``hclk`` period after the port could miss the first address
        phase.
      - The release from ``hresetn`` to every ``hclk`` register is bounded to 1.1 ns
        (spec 4).
-     - Sign-off slack of that bound at SS (runs/).
+     - Sign-off slack check, which times that bound at SS (runs/signoff-7.rst).
