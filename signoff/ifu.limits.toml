@@ -86,7 +86,7 @@ macro_mw.fakeram7_256x32 = 1.5
 figure = "bench_instructions_per_ns"
 min    = 6.8
 
-# Outline at 52% utilisation
+# Outline at 52% utilisation, fetch target queue of up to 24 entries
 [[goal]]
 figure = "die_area_um2"
-max    = 42200
+max    = 43700
