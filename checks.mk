@@ -10,7 +10,8 @@ FAULT_DIR     := $(CHECK_DIR)/faults
 NETLIST_DIR   := $(CHECK_DIR)/netlist
 CHECK_THREADS := 4
 
-CHECK_NAMES   := clock-tree clock-latency slvt-share utilization idle-power scan-shift xcheck ahb-reset liberty
+CHECK_NAMES   := clock-tree clock-latency slvt-share utilization idle-power scan-shift xcheck ahb-reset liberty \
+                 bench-depths
 
 # Each check of a summary runs in a make of its own, from the same top file.
 CHECK_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -229,6 +230,46 @@ check-ahb-reset:
 	@echo "RTL: $(AHB_RESET_ROOT)/rtl/ahb_registers.sv"
 	$(RTL_SIMULATE) $(AHB_RESET_FILES) $(call simulation_tops,ahb_reset_tb) '+sync_extra_cycle=$(AHB_RESET_SKEW)'
 
+BENCH_DEPTHS         := 12 24
+BENCH_DEPTH_DIR       = $(CHECK_DIR)/bench_depths
+BENCH_EXPECTED_DEPTH ?=
+
+# Every bench run of design.json is built at each depth of BENCH_DEPTHS, which
+# a second top sets, and must learn that depth from the FTQ identifiers. BENCH_EXPECTED_DEPTH, when
+# set, replaces the expected depth of every run. The simulator reads
+# /dev/null, because the loop's standard input holds the list of runs.
+check-bench-depths:
+	@echo "RTL: rtl/files.f, runs: design.json"
+	rm -rf $(BENCH_DEPTH_DIR)
+	mkdir -p $(BENCH_DEPTH_DIR)
+	@status=0; \
+	runs=$(BENCH_DEPTH_DIR)/runs.txt; \
+	python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	            assert runs and all(isinstance(run, str) and run for run in runs); \
+	            sys.stdout.write("".join(run + "\n" for run in runs))' > $$runs \
+	|| { echo "not run: no list of bench runs in design.json"; echo "CHECK bench_depths FAIL - -"; exit 1; }; \
+	printf '%-6s %-22s %-8s %-7s %s\n' depth run verdict learnt held; \
+	for depth in $(BENCH_DEPTHS); do \
+	    expected=$(or $(BENCH_EXPECTED_DEPTH),$$depth); \
+	    while read -r plusargs; do \
+	        name=$$(echo "$$plusargs" | sed 's/^+test=//; s/ +/_/g; s/=/_/g'); \
+	        log=$(BENCH_DEPTH_DIR)/depth$${depth}_$$name.log; \
+	        verdict=FAIL; \
+	        $(RTL_SIMULATE) models/*.sv -f rtl/files.f -f tb/files.f tests/depths/ftq_depth.sv \
+	            $(call simulation_tops,ifu_tb ftq_depth) $(call simulation_define,BENCH_FTQ_DEPTH=$$depth) \
+	            $$plusargs +expect_ftq_depth=$$expected < /dev/null > $$log 2>&1 \
+	        && grep -q '^BENCH PASS' $$log && verdict=PASS; \
+	        test $$verdict = PASS || status=1; \
+	        learnt=$$(sed -n 's/^run .*: FTQ depth \([0-9]*\) learnt, .*/\1/p; s/^run .*: FTQ depth not learnt, .*/-/p' \
+	                      $$log | paste -sd/); \
+	        held=$$(sed -n 's/^run .*, \([0-9]*\) entries held at most$$/\1/p' $$log | paste -sd/); \
+	        printf '%-6s %-22s %-8s %-7s %s\n' $$depth "$$plusargs" $$verdict "$${learnt:--}" "$${held:--}"; \
+	        test $$verdict = PASS || grep -m 1 '^BENCH FAIL' $$log || echo "no result line, see $$log"; \
+	    done < $$runs; \
+	done; \
+	if test $$status = 0; then echo "CHECK bench_depths PASS - -"; else echo "CHECK bench_depths FAIL - -"; fi; \
+	exit $$status
+
 # ============================================================================
 # Summary
 # ============================================================================
@@ -329,5 +370,7 @@ check-faults: $(NETLIST_DIR)/design.odb $(CELL_MODELS)
 	else \
 	    expect_failure xcheck check-xcheck XCHECK_ROOT=$(FAULT_DIR)/xcheck; \
 	fi; \
+	expect_failure bench_depths check-bench-depths BENCH_DEPTHS=12 BENCH_EXPECTED_DEPTH=13 \
+	    CHECK_DIR=$(FAULT_DIR)/bench_depths; \
 	cat $$summary; \
 	exit $$status

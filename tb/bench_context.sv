@@ -133,6 +133,11 @@ package bench_context;
     // Resets
     bit              hold_valids_in_reset;
 
+    // FTQ depth and occupancy of the part
+    int              expected_ftq_depth;
+    int              ftq_depth;
+    int              ftq_most_held;
+
     // Counts since the core reset
     longint unsigned blocks_taken;
     longint unsigned redirects_taken;
@@ -162,16 +167,17 @@ package bench_context;
     int              beats_taken;
 
     function new();
-      test_name    = "";
-      period_ns    = 1.176;
-      cycle        = 0;
-      failed       = 1'b0;
-      seed_value   = 1;
-      seed_count   = 0;
-      random       = new(1);
-      decode_ready = new();
-      itlb_ready   = new();
-      refill_ready = new();
+      test_name          = "";
+      period_ns          = 1.176;
+      cycle              = 0;
+      failed             = 1'b0;
+      seed_value         = 1;
+      seed_count         = 0;
+      expected_ftq_depth = 0;
+      random             = new(1);
+      decode_ready       = new();
+      itlb_ready         = new();
+      refill_ready       = new();
       set_defaults();
     endfunction
 
@@ -209,6 +215,8 @@ package bench_context;
       beat_credit          = -1;
       keep_line_in_reset   = 1'b0;
       hold_valids_in_reset = 1'b0;
+      ftq_depth            = 0;
+      ftq_most_held        = 0;
       trap_handlers.delete();
       error_beat.delete();
       single_request.delete();
@@ -269,6 +277,15 @@ package bench_context;
             && walk_records[index].vpn != vpn)
           return 1'b1;
       return 1'b0;
+    endfunction
+
+    // The depth is learnt again after each core reset, and must not change.
+    function void depth_learnt(int depth);
+      if (ftq_depth != 0 && depth != ftq_depth)
+        fail($sformatf("FTQ depth %0d learnt after a core reset, %0d before", depth, ftq_depth));
+      ftq_depth = depth;
+      if (expected_ftq_depth != 0 && depth != expected_ftq_depth)
+        fail($sformatf("FTQ depth %0d learnt, %0d expected", depth, expected_ftq_depth));
     endfunction
 
     function void fail(string message);

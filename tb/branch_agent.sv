@@ -142,9 +142,10 @@ module branch_agent (
     if (id >= 24 || (ftq_depth != 0 && id >= ftq_depth))
       bench.fail($sformatf("FTQ identifier %0d out of range", id));
     if (id_known && id != next_id) begin
-      if (ftq_depth == 0 && id == 0 && next_id >= 12 && next_id <= 24)
+      if (ftq_depth == 0 && id == 0 && next_id >= 12 && next_id <= 24) begin
         ftq_depth = next_id;
-      else
+        bench.depth_learnt(ftq_depth);
+      end else
         bench.fail($sformatf("FTQ identifier %0d where %0d follows", id, next_id));
     end
     id_known = 1'b1;
@@ -583,6 +584,14 @@ module branch_agent (
     // Bad input: with drop_trap_updates a trapped entry gets no update.
     if (!update_busy && update_due() && kept[0].no_update)
       void'(kept.pop_front());
+
+    // Each kept block holds its entry until its update is taken.
+    if (kept.size() > bench.ftq_most_held)
+      bench.ftq_most_held = kept.size();
+    if (ftq_depth != 0 && kept.size() > ftq_depth)
+      bench.fail($sformatf("%0d blocks held without their update, FTQ depth %0d", kept.size(),
+                           ftq_depth));
+
     if (bench.inject_pending && !planned_valid && outgoing.size() == 0 && kept.size() > 0
         && !discarding && (!bench.inject_after_valid || kept[$].block == bench.inject_after))
       inject_redirect();

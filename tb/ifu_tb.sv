@@ -1119,6 +1119,7 @@ module ifu_tb;
   // its update.
   task automatic run_traps();
     string name;
+    int    needed;
     builder.build_loop(6, 1'b1, 1'b1);
     for (int index = 0; index < 2; index++)
       bench.trap_handlers.push_back(builder.add_spoke($sformatf("handler%0d", index)));
@@ -1152,11 +1153,17 @@ module ifu_tb;
     wait_instructions(400);
     bench.note($sformatf("%0d page fault traps, %0d access fault traps, %0d interrupts",
                          bench.page_fault_traps, bench.access_fault_traps, bench.interrupts));
+
+    // More traps than twice the depth, so that entries left allocated by
+    // traps would fill the queue well before the part ends.
+    needed = 40;
+    if (2 * bench.ftq_depth + 1 > needed)
+      needed = 2 * bench.ftq_depth + 1;
     if (bench.page_fault_traps < 10 || bench.access_fault_traps < 10 || bench.interrupts < 10
-        || bench.page_fault_traps + bench.access_fault_traps + bench.interrupts < 40)
+        || bench.page_fault_traps + bench.access_fault_traps + bench.interrupts < longint'(needed))
       bench.fail($sformatf("%0d page fault traps, %0d access fault traps and %0d interrupts, %s",
                            bench.page_fault_traps, bench.access_fault_traps, bench.interrupts,
-                           "40 in all and 10 of each needed"));
+                           $sformatf("%0d in all and 10 of each needed", needed)));
     check_counters();
   endtask
 
@@ -1697,6 +1704,14 @@ module ifu_tb;
                        bench.updates_taken);
     $display("run %s: %s, %0d I-TLB requests, %0d misses, %0d mispredictions", run_label(),
              counts, bench.itlb_requests, bench.miss_requests, bench.mispredictions);
+    if (bench.ftq_depth != 0)
+      $display("run %s: FTQ depth %0d learnt, %0d entries held at most", run_label(),
+               bench.ftq_depth, bench.ftq_most_held);
+    else
+      $display("run %s: FTQ depth not learnt, %0d entries held at most", run_label(),
+               bench.ftq_most_held);
+    if (bench.expected_ftq_depth != 0 && bench.ftq_depth == 0)
+      bench.fail($sformatf("no FTQ depth learnt, %0d expected", bench.expected_ftq_depth));
   endfunction
 
   // Both resets fall before the program and the settings are replaced, so
@@ -1725,6 +1740,7 @@ module ifu_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("expect_ftq_depth=%d", bench.expected_ftq_depth));
     bench.test_name = test;
     part            = test;
     bench.seed(part_seed(test));
