@@ -63,7 +63,8 @@ say "synthesized instances: [dict size $synthesized]"
 
 # Each cell is dated by the first stage database that holds it. Timing repair
 # after the tree names its buffers as the timing-driven placer does, so only
-# the placement database tells the two apart.
+# the placement database tells the two apart. Setup repair at placement can
+# also mend a hold miss, so a hold buffer there is no sign of a later stage.
 set first_stage [dict create]
 set stage_names {}
 foreach stage_database $stage_databases {
@@ -78,7 +79,7 @@ foreach stage_database $stage_databases {
         if {![dict exists $first_stage $name]} {
             dict set first_stage $name $stage
         }
-        if {[regexp {^(clkbuf_|input[0-9]+$|output[0-9]+$|hold[0-9]+$)} $name]} {
+        if {[regexp {^(clkbuf_|input[0-9]+$|output[0-9]+$)} $name]} {
             incr later_cells
         }
     }
@@ -140,15 +141,19 @@ proc drives_clock {inst} {
 
 # New cells share one counter. At placement the placer buffers first, design
 # repair follows and setup repair comes last, so a rebuffer cell of that
-# stage numbered above every design repair cell is setup repair's.
-set placement_design_top 0
+# stage numbered below the first design repair cell is the placer's. Setup
+# repair can end with a few design repair cells of its own, so the last
+# design repair cell marks nothing.
+set placement_design_first 0
 dict for {name stage} $first_stage {
     if {$stage eq $placement_stage
         && [regexp {^(?:load_slew|max_cap|max_length|wire|fanout)([0-9]+)$} $name -> number]} {
-        set placement_design_top [expr {max($placement_design_top, $number)}]
+        if {$placement_design_first == 0 || $number < $placement_design_first} {
+            set placement_design_first $number
+        }
     }
 }
-if {$placement_design_top == 0} {
+if {$placement_design_first == 0} {
     cannot_run $check_name $limit_text "no design repair cell at placement, so the placer's buffers cannot be told apart"
 }
 
@@ -175,7 +180,7 @@ proc classify {inst name master_name} {
     }
     if {[regexp {^rebuffer([0-9]+)$} $name -> number]} {
         set stage [expr {[dict exists $::first_stage $name] ? [dict get $::first_stage $name] : ""}]
-        if {$stage eq $::placement_stage && $number < $::placement_design_top} {
+        if {$stage eq $::placement_stage && $number < $::placement_design_first} {
             return placement_repair
         }
         return setup_repair
