@@ -72,9 +72,15 @@ module fetch_target_queue #(
   logic [ENTRY_WIDTH-1:0] restore_entry;
   logic [ENTRY_WIDTH-1:0] head_entry;
 
+  // Identifiers from DEPTH up name no entry. The read ports take entry 0 for
+  // them, so that a read has a value at every input when DEPTH is no power of 2.
+  function automatic logic [ENTRY_WIDTH-1:0] entry_of(input logic [4:0] id);
+    entry_of = (id < 5'(DEPTH)) ? id[ENTRY_WIDTH-1:0] : '0;
+  endfunction
+
   assign write_entry   = write_id[ENTRY_WIDTH-1:0];
-  assign restore_entry = restore_id[ENTRY_WIDTH-1:0];
-  assign head_entry    = head[ENTRY_WIDTH-1:0];
+  assign restore_entry = entry_of(restore_id);
+  assign head_entry    = entry_of(head);
 
   // ==========================================================================
   // Storage
