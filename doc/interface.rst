@@ -17,7 +17,7 @@ rising edge of its clock where both valid and ready are 1. Virtual addresses are
 fetch block is the aligned 32-byte group ``VA[38:5]`` of eight slots, and slot ``s``
 holds the instruction at ``{VA[38:5], s, 2'b00}``.
 
-The parameter ``FTQ_DEPTH`` (12 to 24, default 16) sets the number of fetch target
+The parameter ``FTQ_DEPTH`` (12 to 24, default 21) sets the number of fetch target
 queue entries. FTQ identifiers are 5 bits wide for every depth and count from 0 to
 ``FTQ_DEPTH - 1``, wrapping to 0.
 
@@ -97,7 +97,9 @@ bru_update_target      in   37     its target ``VA[38:2]``
 A redirect names the FTQ entry ``k`` and slot ``s`` of an instruction that has resolved
 differently from the prediction, or that traps. Entry ``k`` stays allocated with its
 slots up to ``s``. Every entry younger than ``k`` is released, and fetch continues at
-``bru_redirect_pc``. Redirects may arrive in any order of age.
+``bru_redirect_pc``. Redirects may arrive in any order of age. Entry ``k`` must be one
+that decode has taken, so ``k`` is below ``FTQ_DEPTH``. The block reads entry 0 for a
+larger ``k``, and the outcome of such a redirect is not specified.
 
 The branch unit sends exactly one update for every FTQ entry, in allocation order, when
 the block commits, whether or not the block holds a branch. The update releases the

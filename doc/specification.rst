@@ -38,7 +38,7 @@ Virtual address        39 bits (Sv39); block ``VA[38:5]``, slot ``VA[4:2]``
 Physical address       40 bits; cache tag ``PA[39:12]``, 28 bits
 Cache                  32 KB, 4 ways, 64-byte lines, 128 sets, index ``VA[12:6]``
 Array position         index ``VA[12:5]`` (8 bits) and way (2 bits)
-FTQ depth              ``FTQ_DEPTH``, 16 planned, 12 to 24 accepted
+FTQ depth              ``FTQ_DEPTH``, 21 (section 10.1), 12 to 24 accepted
 Instruction queue      4 blocks, and the decode output register
 Return stack           16 entries
 Global history         10 bits, one bit a block: 1 when the block exits taken

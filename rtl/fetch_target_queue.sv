@@ -4,7 +4,7 @@
 // ============================================================================
 
 module fetch_target_queue #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 21
 ) (
   input  logic        clk,
   input  logic        track_clk,

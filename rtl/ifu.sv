@@ -4,7 +4,7 @@
 // ============================================================================
 
 module ifu #(
-  parameter int FTQ_DEPTH = 16
+  parameter int FTQ_DEPTH = 21
 ) (
   // Clocks, resets and scan
   input  logic         clk,
