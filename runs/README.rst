@@ -30,6 +30,7 @@ route-13  finish, sign-off     54.5    0        9.4    0         0    22,526
 route-14  finish, sign-off     61.4    0        9.3    0         0    22,372
 place-1   placement            -131.8  --       --     --        --   --
 place-2   placement            30.8    0        --     --        --   21,852
+size-1    finish, depth 21     62.3    0        6.0    0         0    22,704
 ========  ===================  ======  =======  =====  ========  ===  =========
 
 The whole sign-off runs are listed below. Slacks are the sign-off's, setup at
@@ -74,6 +75,9 @@ The records are the following.
 - cts-3.rst: the drift of insertion delay to 336 ps traced to one branch of
   the free tree; trials of the tree's bounds, and the tree of route-14,
   the layout of signoff-8.
+- size-1.rst: layouts at FTQ depths 20 to 24 against depth 16; depth 21
+  gives the routed placed count nearest 50,000. Its figures stand for the
+  depth-21 trial, and depth 24 left 69 router violations on M6.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both
