@@ -110,7 +110,7 @@ bench-check:
 floorplan-check: place $(BUILD_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
 
-ci: bench-check place early equiv-place floorplan-check
+ci: bench-check check-bench-depths place early equiv-place floorplan-check
 
 # The whole rebuild to GDS and the hand-off views, the sign-off of every check,
 # and the project's own checks on the same layout. A failure here is the next
