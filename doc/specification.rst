@@ -563,8 +563,8 @@ hclk    128 ps  90 ps   75 ps
 Standard-cell power in the idle state must be at most 15% of that at full load, both
 taken from the workload's windows on the final netlist. SLVT cells are at most 25% of
 all cells, which leaves room for the 300 or so clock cells and the loop's repair. The
-FTQ depth sets the size: it is chosen within 12 to 24 after the first synthesis and
-placement to bring the placed instance count nearest 50,000, and no logic is added or
+FTQ depth sets the size. It is chosen within 12 to 24 to bring the placed instance
+count of the routed layout nearest 50,000 (section 10.1), and no other logic is added or
 removed to reach a size.
 
 10. Measured size and RTL freeze
@@ -572,12 +572,15 @@ removed to reach a size.
 
 The RTL is frozen at the commit that trains the direction counters through a mux
 (section 2.8). From then on every RTL change cites a report line, a review finding or
-a failing test. Two changes have followed. The first, for finding R22 of the design
+a failing test. Four changes have followed. The first, for finding R22 of the design
 review, sets the AHB slave's ready output in reset and holds an address phase across the
 synchroniser (section 4). The second gives the decode output register a clock gate
 (section 8), after the idle-power check read 15.32% against 15% on the layout of the
-first change (runs/route-9.rst). The figures at freeze, from the sign-off run signoff-3 and the floorplan
-report of its layout, are listed below.
+first change (runs/route-9.rst). The third makes the FTQ read ports take entry 0 for
+identifiers from the depth up, after the equivalence check of a netlist at depth 20 ended
+without a proof (runs/size-1.rst). The fourth sets the FTQ depth to 21 for the planned
+size (section 10.1). The figures at freeze, at depth 16, from the sign-off run signoff-3
+and the floorplan report of its layout, are listed below.
 
 =====================================  ===============
 Figure                                 Value
@@ -600,38 +603,64 @@ at twice that estimate. It bounds synthesis alone, since the size check of
 the sign-off allows 1.5 times the setting in synthesised cells, and it is
 not the target.
 
-The placed cells of the routed layout of signoff-8 are listed below by the
-step that made them (``make check-cells``). The layout stages add 15,639
-cells to the 30,258 of synthesis, less 1,260 synthesised cells that repair
-removed or rebuilt.
+10.1 FTQ depth
+--------------
+
+An FTQ entry holds 160 bits (block address, way, history, return stack pointer and top,
+counters, BTB match and slots, and the prediction). From depth 16 to 24 an entry costs
+160 registers, 641 synthesized cells and 104 um2 of cell area at the floorplan. The
+depth was set from layouts of the same flow at depth 16 (signoff-8) and at depths 20 to
+24 (runs/size-1.rst), whose figures are listed below. Synthesized cells include the 20
+macros, cell area is that of the floorplan, and placed cells are those of the routed
+layout.
+
+=====  ===========  =========  =========  =========  ==========
+Depth  Synthesized  Registers  Cell area  Die        Placed
+       cells                   um2        um2        cells
+=====  ===========  =========  =========  =========  ==========
+16     30,258       7,515      5,070.1    41,775     45,897
+20     32,925       8,155      5,507.4    42,663     47,972
+21     33,829       8,315      5,636.4    42,886     49,671
+22     34,907       8,475      5,760.2    43,222     48,340
+23     34,373       8,635      5,744.2    43,110     52,250
+24     35,385       8,795      5,902.5    43,447     48,993
+=====  ===========  =========  =========  =========  ==========
+
+The placed count does not grow in a straight line with the depth, because synthesis and
+setup repair answer each floorplan differently, so neighbouring depths differ by up to
+2,000 cells. The depth is therefore chosen on the routed counts. Depth 21 comes nearest
+to 50,000 and is the default. The outline at depth 21 is 207.09 um square
+(42,886 um2), within the outline goal of the limits (at most 43,700 um2). Its routed
+count stands only for this flow: a change of the flow's repair moves it, and the count of
+the sign-off layout is the measured one (section 10.2).
+
+10.2 Placed cells
+-----------------
+
+The placed cells of the routed layout of signoff-9, at depth 21, are listed below by the
+step that made them (``make check-cells``). The layout stages add 17,627 cells to the
+33,809 standard cells of synthesis, less 1,765 synthesized cells that repair removed or rebuilt.
 
 ==================================  ======  =====  =========
 Kind                                Cells   Share  Area um2
 ==================================  ======  =====  =========
-Synthesised logic and clock gates   28,977  63.1%  4,970.1
-Design repair (slew, load, fanout)  5,940   12.9%  617.6
-Setup repair                        5,849   12.7%  538.2
-Hold repair                         3,770   8.2%   321.2
-Port buffers                        820     1.8%   65.6
-Clock tree                          538     1.2%   96.3
+Synthesized logic and clock gates   32,044  64.5%  5,488.3
+Design repair (slew, load, fanout)  5,807   11.7%  621.3
+Setup repair                        6,763   13.6%  622.1
+Hold repair                         3,808   7.7%   302.6
+Port buffers                        665     1.3%   51.6
+Clock tree                          581     1.2%   108.2
 Tie cells                           3       0.0%   0.1
-Placed cells                        45,897         6,609.1
+Placed cells                        49,671         7,194.2
 ==================================  ======  =====  =========
 
-Design repair is mostly the ``scan_en`` tree (578 buffers to 7,519 loads),
-the refill write data to the data macros (about 1,100 buffers) and the
-wide selects of the address check and the instruction queue. Hold repair
-is mostly on the shift paths into scan inputs and on the refill beat
-register, whose input budget has no minimum delay. Signoff-7's layout had
-49,016 placed cells, of which 11,372 were buffers that timing-driven
-placement had put in for the wires of an early, spread-out placement and
-kept. The placement stage no longer keeps them (runs/place-2.rst).
+Design repair is mostly the ``scan_en`` tree, the refill write data to the data macros
+and the wide selects of the address check and the instruction queue. Hold repair is
+mostly on the shift paths into scan inputs and on the refill beat register, whose input
+budget has no minimum delay. Signoff-7's layout had 49,016 placed cells at depth 16, of
+which 11,372 were buffers that timing-driven placement had put in for the wires of an
+early, spread-out placement and kept. The placement stage no longer keeps them
+(runs/place-2.rst).
 
-The placed count lies 8% under the planned 50,000 at the planned FTQ
-depth of 16. The plan's estimate counted the placer's buffers, so the
-difference comes from the flow and not from the logic, and the depth stays
-at 16. The routed cell area of 6,609 um2 lies within the plan's estimate
-of 6,000 to 7,000 um2. At the floorplan, before the tree, port buffers and
-repair, it is 5,175 um2, and that figure sets the outline. The outline of
-204.39 um square (41,775 um2) meets the outline goal of the limits, at most
-42,200 um2.
+The routed cell area of 7,194 um2 lies 3% over the plan's estimate of 6,000 to 7,000 um2,
+which was made for 16 entries.

@@ -49,6 +49,7 @@ signoff-6    route-12       66.4   9.3   0           0      FAIL, 1 check
 signoff-7    route-13       59.9   9.4   0           0      PASS
 signoff-8    route-14       71.5   9.9   0           0      PASS
 release-1.0  route-14       71.5   9.9   0           0      PASS, release bars
+signoff-9    size-1, 21     64.7   7.9   0           0      PASS
 ===========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -75,6 +76,8 @@ The records are the following.
 - cts-3.rst: the drift of insertion delay to 336 ps traced to one branch of
   the free tree; trials of the tree's bounds, and the tree of route-14,
   the layout of signoff-8.
+- signoff-9.rst: the sign-off at FTQ depth 21, the layout of the depth-21
+  trial of size-1, against signoff-8.
 - size-1.rst: layouts at FTQ depths 20 to 24 against depth 16; depth 21
   gives the routed placed count nearest 50,000. Its figures stand for the
   depth-21 trial, and depth 24 left 69 router violations on M6.

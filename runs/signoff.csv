@@ -5,16 +5,16 @@ ifu,bench_idle_start_ns,3909.61
 ifu,bench_instructions_per_ns,6.8027
 ifu,bench_load_end_ns,3861.4
 ifu,bench_load_start_ns,3108.76
-ifu,cell_area_um2,6609.1
-ifu,core_area_um2,40028
-ifu,die_area_um2,41775.3
+ifu,cell_area_um2,7194.18
+ifu,core_area_um2,41115.7
+ifu,die_area_um2,42886.3
 ifu,excepted_endpoints,464
 ifu,exceptions,16
-ifu,hold_slack_ns,0.009921
+ifu,hold_slack_ns,0.00793
 ifu,max_delays_ns,14.276
 ifu,period_ns,1.176
-ifu,power_mw,116.703
-ifu,setup_slack_ns,0.071547
-ifu,synth_cells,30238
-ifu,timed_endpoints,34572
-ifu,wire_length_um,441810
+ifu,power_mw,118.026
+ifu,setup_slack_ns,0.064708
+ifu,synth_cells,33809
+ifu,timed_endpoints,37772
+ifu,wire_length_um,476099
