@@ -11,21 +11,20 @@ Hairstreak IFU: integration
 =========
 
 ``ifu`` is the instruction fetch unit of the core, handed over as one flat hard block on
-ASAP7. It holds about 46,000 placed cells and 20 SRAM macros, runs on the core clock
+ASAP7. It holds about 50,000 placed cells and 20 SRAM macros, runs on the core clock
 ``clk`` at 850 MHz and on the fabric clock ``hclk`` at 500 MHz, and routes its signals on
 M1 to M7. Its own M8 and M9 mesh stands in for the core's grid over its outline. The
 ports, registers and their behaviour are specified in the interface document
 (*Hairstreak IFU: ports and registers*), and the design itself in the specification
 (*Hairstreak IFU: specification*).
 
-The hand-off is release 1.0, made by run release-1.0 from commit a2d2a5f in a clean
-checkout (runs/release-1.0.rst). It gave SIGNOFF PASS in the modes ``func`` and
-``shift`` at SS, TT and FF with the grade overlay applied, and passed the sign-off's
-release bars. Its layout is the one that run signoff-8 built from commit 44bff6c: the
-two DEF files are equal, and the two sign-offs gave the same figures. Every figure
-below names the run that made it. Figures that the sign-off does not record were
-measured on the build folder of signoff-8 and carry its name, and they hold for
-release-1.0.
+The release layout is that of run signoff-9, a build of commit 47f7a5f with the fetch
+target queue at 21 entries, which gave SIGNOFF PASS in the modes ``func`` and ``shift``
+at SS, TT and FF with the grade overlay applied. Every figure below names the run that
+made it. Figures that the sign-off does not record were measured on the build folder of
+signoff-9 and carry its name. The release run rebuilds the layout from a clean checkout,
+and its record (runs/release-1.1.rst) names the release commit and whether its routed
+DEF equals that of signoff-9, on which the figures below then hold.
 
 2. Hand-off
 ===========
@@ -96,12 +95,12 @@ The outline figures are listed below.
 =====================================  ===================  ==========
 Figure                                 Value                Run
 =====================================  ===================  ==========
-Die (LEF size)                         204.39 x 204.39 um   signoff-8
-Die area                               41,775.3 um2         signoff-8
-Core area, 2.16 um inside the die      40,028 um2           signoff-8
-Utilisation at the floorplan           52.05%               signoff-8
-Placed cells, no fill, decap or tap    45,897               signoff-8
-Macros                                 20                   signoff-8
+Die (LEF size)                         207.09 x 207.09 um   signoff-9
+Die area                               42,886.3 um2         signoff-9
+Core area, 2.16 um inside the die      41,116 um2           signoff-9
+Utilisation at the floorplan           52.05%               signoff-9
+Placed cells, no fill, decap or tap    49,671               signoff-9
+Macros                                 20                   signoff-9
 =====================================  ===================  ==========
 
 3.2 Pins
@@ -117,16 +116,16 @@ origin).
 =============  =====  =====  =====  =============================  =========
 Ports          Pins   Edge   Layer  Span or place (um)             Run
 =============  =====  =====  =====  =============================  =========
-``dec_*``      348    west   M4     y 36.78 to 150.83              signoff-8
-``rfl_*``      295    east   M4     y 49.84 to 174.83              signoff-8
-``itlb_*``     59     east   M4     y 110.12 to 153.80             signoff-8
-``bru_*``      111    south  M5     x 135.66 to 175.88             signoff-8
-``ahb_*``      75     north  M5     x 2.99 to 135.56               signoff-8
-``scan_*``     17     north  M5     x 17.58 to 193.07              signoff-8
-``clk``        1      north  M7     x 150.99                       signoff-8
-``hclk``       1      north  M5     x 119.63                       signoff-8
-``hresetn``    1      north  M5     x 121.26                       signoff-8
-``rst_n``      1      north  M5     x 122.41                       signoff-8
+``dec_*``      348    west   M4     y 30.44 to 101.68              signoff-9
+``rfl_*``      295    east   M4     y 48.49 to 173.20              signoff-9
+``itlb_*``     59     east   M4     y 110.12 to 153.80             signoff-9
+``bru_*``      111    south  M5     x 135.66 to 190.28             signoff-9
+``ahb_*``      75     north  M5     x 2.99 to 135.56               signoff-9
+``scan_*``     17     north  M5     x 17.58 to 197.00              signoff-9
+``clk``        1      north  M7     x 150.99                       signoff-9
+``hclk``       1      north  M5     x 136.52                       signoff-9
+``hresetn``    1      north  M5     x 138.54                       signoff-9
+``rst_n``      1      north  M5     x 140.17                       signoff-9
 =============  =====  =====  =====  =============================  =========
 
 3.3 Blockages
@@ -170,14 +169,14 @@ origin.
 =====  ==========  =====  =====  =========  =========  =========  =========
 Layer  Direction   Width  Pitch  First VSS  First VDD  VSS count  VDD count
 =====  ==========  =====  =====  =========  =========  =========  =========
-M8     horizontal  1.60   6.40   y 3.16     y 6.36     32         31
-M9     vertical    1.60   6.40   x 3.16     x 6.36     32         31
+M8     horizontal  1.60   6.40   y 3.16     y 6.36     32         32
+M9     vertical    1.60   6.40   x 3.16     x 6.36     32         32
 =====  ==========  =====  =====  =========  =========  =========  =========
 
 The widths and the pitch of each net are settings of the flow, and the two nets alternate
 3.20 um apart. The VSS straps run from 2.36 to 202.36 um and the VDD straps from 5.56 to
-199.16 um. The first centres, the ends and the counts were read from the abstract of
-signoff-8.
+205.56 um. The first centres, the ends and the counts were read from the abstract of
+signoff-9.
 
 The feed points stand for the bumps of the core's grid. They lie on a 25 um
 checkerboard whose first point is at (14.66, 14.66) um, VDD where the column and row
@@ -185,7 +184,8 @@ numbers add up to an even number and VSS where they add up to an odd one, so eac
 has a bump every 50 um along rows and columns. Each bump has a 16 um pad and feeds the M9
 straps of its own net that lie within 8 um of its centre, at three points 8 um apart.
 This gives 252 VDD and 228 VSS points, which the sign-off configuration lists in
-``signoff/ifu.sources.toml``. The static drop of section 9 was computed with every one
+``signoff/ifu.sources.toml``. The flow wrote the same points for signoff-9, and its
+sign-off fed the grid at them. The static drop of section 9 was computed with every one
 of them held at the supply, so the drop of the core's grid down to these points comes on
 top.
 
@@ -219,17 +219,17 @@ corner. The last column gives the latest arrival without any derate.
 =====  ======  ========  =====  ======  ===============  =========
 Clock  Corner  Earliest  Mean   Latest  Latest, plain    Run
 =====  ======  ========  =====  ======  ===============  =========
-clk    SS      210.6     241.0  296.1   270.8            signoff-8
-clk    TT      162.6     183.7  220.0   209.5            signoff-8
-clk    FF      136.7     157.5  191.1   178.2            signoff-8
-hclk   SS      92.5      104.7  128.1   116.8            signoff-8
-hclk   TT      71.3      78.8   89.6    85.4             signoff-8
-hclk   FF      59.9      67.1   74.6    69.3             signoff-8
+clk    SS      213.6     245.2  314.8   287.8            signoff-9
+clk    TT      166.3     187.2  229.8   218.9            signoff-9
+clk    FF      141.0     160.8  196.5   183.0            signoff-9
+hclk   SS      92.0      103.8  125.1   114.1            signoff-9
+hclk   TT      70.9      78.3   88.7    84.4             signoff-9
+hclk   FF      59.6      67.0   74.7    69.4             signoff-9
 =====  ======  ========  =====  ======  ===============  =========
 
 Every figure was read with the sign-off's extraction, which gives the same parasitics at
-each corner. The latest arrival of ``clk`` at SS lies 54 ps under the limit of 350 ps,
-and the sign-off of signoff-8 gives 22.9 ps of skew.
+each corner. The latest arrival of ``clk`` at SS lies 35 ps under the limit of 350 ps,
+and the sign-off of signoff-9 gives 34.7 ps of skew.
 
 4.3 Scan shift
 --------------
@@ -239,8 +239,8 @@ In the mode ``shift`` both clocks run at 10 ns (100 MHz) with the same uncertain
 asynchronous. No chain changes clock, so the paths between them capture nothing, and
 each is bounded to one shift period. The port budgets of section 6 apply in both modes.
 No mode times the paths from ``scan_en``, because each holds it constant by case
-analysis, so no repair bounds the delay of its buffer tree. In signoff-8 it reaches the
-last of its 7,519 scan flops and clock gates 0.98 ns after the pin at SS, with the
+analysis, so no repair bounds the delay of its buffer tree. In signoff-9 it reaches the
+last of its 8,319 scan flops and clock gates 1.39 ns after the pin at SS, with the
 sign-off's parasitics, so it cannot switch within one cycle of ``clk`` at 850 MHz. The
 core must change it with the clocks stopped, or at least one shift period (10 ns) before
 the next clock edge.
@@ -264,8 +264,8 @@ arrays for 256 cycles, during which no core port is ready. ``bru_redirect_ready`
 after the 258th rising edge of ``clk`` that follows the release, so the first transfer
 that can complete is the start redirect, at the 259th edge. The branch unit may offer
 it from the first edge after the release and hold it until it is taken. Fetch then runs
-from the redirect's address. The count comes from a simulation of the RTL of c88d2ac,
-which signoff-8 built unchanged, with ``rst_n`` released between two edges, at power-on
+from the redirect's address. The count comes from a simulation of the RTL of 47f7a5f,
+which signoff-9 built unchanged, with ``rst_n`` released between two edges, at power-on
 and after a reset in mid-run.
 
 5.2 Fabric reset
@@ -353,21 +353,21 @@ the complement of the bit that was shifted in. The chains are listed below.
 =====  =====  ======  ========  =========
 Chain  Clock  Length  Inverted  Run
 =====  =====  ======  ========  =========
-0      clk    1,063   yes       signoff-8
-1      clk    1,064   no        signoff-8
-2      clk    1,064   no        signoff-8
-3      clk    1,064   no        signoff-8
-4      clk    1,064   no        signoff-8
-5      clk    1,064   no        signoff-8
-6      clk    1,064   no        signoff-8
-7      hclk   63      yes       signoff-8
+0      clk    1,178   no        signoff-9
+1      clk    1,178   no        signoff-9
+2      clk    1,178   no        signoff-9
+3      clk    1,178   no        signoff-9
+4      clk    1,178   no        signoff-9
+5      clk    1,178   no        signoff-9
+6      clk    1,179   yes       signoff-9
+7      hclk   63      yes       signoff-9
 =====  =====  ======  ========  =========
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A full load takes 1,064 shift
-cycles, 10.64 us at 100 MHz. The order of the flops in each chain is in the flow's chain
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A full load takes 1,179 shift
+cycles, 11.79 us at 100 MHz. The order of the flops in each chain is in the flow's chain
 report (``reports/scan_chains.txt`` in the build folder). The floorplan check holds the
 placed design to these rules in CI, and the project's shift simulation on the routed
-netlist passed all 8 chains in signoff-8.
+netlist passed all 8 chains in signoff-9.
 
 8. Grade overlay
 ================
@@ -411,12 +411,12 @@ The core applies the overlay at its own level in three steps:
 
 The project's Liberty check (``make check-liberty``) times a top that holds the block's
 view at SS and FF, with the port budgets as external delays, against the routed block
-timed on its own. On the views and layout of signoff-8, with the flow's parasitics from
+timed on its own. On the views and layout of signoff-9, with the flow's parasitics from
 which the views were written, the delay arcs agree with the block within 0.51 ps
-without derates, and the inputs' setup and hold constraints within 0.66 ps with the
+without derates, and the inputs' setup and hold constraints within 1.33 ps with the
 SDC's derates. A core that times the block's outputs with the SDC's derates reads less
-slack than the block itself, by up to 38.4 ps at SS on the hold path to
-``itlb_req_vpn[24]``, because a timing model holds no clock reconvergence credit (38.5 ps
+slack than the block itself, by up to 26.5 ps at SS on the hold path to
+``dec_instr[162]``, because a timing model holds no clock reconvergence credit (26.7 ps
 on that path inside the block). The error is pessimistic.
 
 9. Static IR drop
@@ -430,10 +430,11 @@ fed at the points of section 3.4. The figures are listed below.
 ============================================  ======================  =============
 Figure                                        Value                   Run
 ============================================  ======================  =============
-Worst static drop, VDD or VSS                 1.60% of the supply     signoff-8
+Worst static drop, VSS                        1.64% of the supply     signoff-9
+Worst static drop, VDD                        1.45% of the supply     signoff-9
 Limit                                         2%                      specification
-Share of the limit used at this level         80%                     signoff-8
-Left for the levels above the feed points     0.40%                   signoff-8
+Share of the limit used at this level         82%                     signoff-9
+Left for the levels above the feed points     0.36%                   signoff-9
 ============================================  ======================  =============
 
 The macro power assumed for the drop is that of the specification, and is an estimate.
@@ -448,9 +449,9 @@ fakeram7_256x32     6      1.5              9.0
 All                 20                      50.0
 ==================  =====  ===============  ==========
 
-In a hierarchy the drops of the levels add. The block's 1.60% was measured from ideal
+In a hierarchy the drops of the levels add. The block's 1.64% was measured from ideal
 supplies at its feed points, so the core's grid, the SoC's grid and the bumps together
-may drop at most 0.40% (2.8 mV at 0.70 V) down to those points if the block's cells are
+may drop at most 0.36% (2.5 mV at 0.70 V) down to those points if the block's cells are
 to see at most 2%. The core's share of the limit must be set with that in mind.
 
 10. Power
@@ -464,20 +465,20 @@ typical-only, so every macro figure is an estimate.
 =============================================  ======  =========  =========
 Figure                                         Corner  Value      Run
 =============================================  ======  =========  =========
-Full load, cells                               SS      15.34 mW   signoff-8
-Full load, cells                               TT      18.25 mW   signoff-8
-Full load, macros (estimate)                   TT      48.45 mW   signoff-8
-Idle, cells                                    SS      1.65 mW    signoff-8
-Idle, cells                                    TT      1.45 mW    signoff-8
-Idle, macros (estimate)                        TT      16.30 mW   signoff-8
-Idle over full load, cells, worse corner       SS, TT  10.75%     signoff-8
-Full load, sign-off figure                     TT      116.7 mW   signoff-8
+Full load, cells                               SS      16.47 mW   signoff-9
+Full load, cells                               TT      19.57 mW   signoff-9
+Full load, macros (estimate)                   TT      48.46 mW   signoff-9
+Idle, cells                                    SS      1.74 mW    signoff-9
+Idle, cells                                    TT      1.49 mW    signoff-9
+Idle, macros (estimate)                        TT      16.30 mW   signoff-9
+Idle over full load, cells, worse corner       SS, TT  10.55%     signoff-9
+Full load, sign-off figure                     TT      118.0 mW   signoff-9
 =============================================  ======  =========  =========
 
 All but the last figure come from the project's idle power check, which read the
-sign-off's parasitics. The idle ratio is 7.92% at TT. The sign-off figure is the total
+sign-off's parasitics. The idle ratio is 7.60% at TT. The sign-off figure is the total
 of the full-load window. It holds the cells and the macros' Liberty views at TT
-(66.70 mW, as in the check) and the macro estimates of section 9 (50 mW).
+(68.03 mW, against 68.02 mW in the check) and the macro estimates of section 9 (50 mW).
 
 11. Known limits
 ================
@@ -494,10 +495,11 @@ release of ``hresetn`` within the 800 ps of section 5.2.
 
 The other known weak points are listed below.
 
-- Hold at FF has +9.9 ps of slack in signoff-8, against +71.5 ps of setup slack at SS.
-  It stays under 10 ps because the flow repairs hold to a 10 ps margin and the
-  sign-off's extraction reads within a few tenths of a ps of the flow's.
-- The worst clock transition in signoff-8 is 44.7 ps, 5.3 ps under the limit. The tree's
+- Hold at FF has +7.9 ps of slack in signoff-9, against +64.7 ps of setup slack at SS.
+  It stays under 10 ps because the flow repairs hold to a 10 ps margin on the global
+  routes (10.03 ps at FF), and the detailed route takes part of that margin back. The
+  flow's extraction of the routed layout reads 6.03 ps at FF, and the sign-off's 7.9 ps.
+- The worst clock transition in signoff-9 is 45.5 ps, 4.5 ps under the limit. The tree's
   insertion delay changed by up to 18 ps between tree settings 1 ps of slew apart (run
   cts-3), so another netlist or setting may land elsewhere.
 - The Liberty views hold no clock reconvergence credit, so a core that times the outputs
