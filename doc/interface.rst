@@ -98,19 +98,22 @@ A redirect names the FTQ entry ``k`` and slot ``s`` of an instruction that has r
 differently from the prediction, or that traps. Entry ``k`` stays allocated with its
 slots up to ``s``. Every entry younger than ``k`` is released, and fetch continues at
 ``bru_redirect_pc``. Redirects may arrive in any order of age. Entry ``k`` must be one
-that decode has taken, so ``k`` is below ``FTQ_DEPTH``. The block reads entry 0 for a
-larger ``k``, and the outcome of such a redirect is not specified.
+that decode has taken and that no update has released yet, so ``k`` is below
+``FTQ_DEPTH``. For a larger ``k`` the block reads entry 0, and the identifiers and
+restores that follow are not specified until a core reset.
 
 The branch unit sends exactly one update for every FTQ entry, in allocation order, when
 the block commits, whether or not the block holds a branch. The update releases the
-oldest entry. It trains the direction counters with each executed conditional branch
+oldest entry. It must be taken at a later edge than every redirect that names its entry,
+because the restore that a redirect starts reads the entry one cycle later (section
+4.3). It trains the direction counters with each executed conditional branch
 and, for a taken indirect jump whose predicted target was wrong, writes the BTB.
 
 An exception or an interrupt is sent as a redirect that names the entry and slot of the
 instruction that traps or is interrupted, with ``bru_redirect_taken`` at 1 and the
 handler's address. That entry stays allocated, like any entry that a redirect names, and
-gets its update when the trap is taken, even though the trapping instruction does not
-commit. This update holds only the conditional branches before the trapping slot and has
+gets its update when the trap is taken, at an edge after that of the redirect, even
+though the trapping instruction does not commit. This update holds only the conditional branches before the trapping slot and has
 ``bru_update_exit_valid`` at 0. A block delivered with a fault bit traps in this way at
 its entry slot, so its update has both masks at 0. The queue therefore never keeps an
 entry that no update will release.
@@ -256,6 +259,10 @@ are listed below.
      - The restart of the older block wins, and the resteer is dropped with its block.
    * - Two redirects in consecutive cycles
      - Each is taken. The later one acts on the state that the earlier left.
+   * - Redirect and the update of the entry that it names, at one edge
+     - Not allowed: the update must come at a later edge. If both are taken at one edge,
+       the restore finds the entry released, the younger entries stay allocated, and
+       the identifiers and updates that follow are not specified until a core reset.
    * - Redirect while a line is outstanding
      - The refill goes on to its end. Only the restart owed at its end is cancelled.
    * - Way-find miss while a line is outstanding
