@@ -230,16 +230,24 @@ check-ahb-reset:
 	@echo "RTL: $(AHB_RESET_ROOT)/rtl/ahb_registers.sv"
 	$(RTL_SIMULATE) $(AHB_RESET_FILES) $(call simulation_tops,ahb_reset_tb) '+sync_extra_cycle=$(AHB_RESET_SKEW)'
 
+# The specification's default FTQ depth, which the RTL must build without a
+# define, and the ends of the interface's range
+BENCH_DEFAULT_DEPTH  := 21
 BENCH_DEPTHS         := 12 24
 BENCH_DEPTH_DIR       = $(CHECK_DIR)/bench_depths
 BENCH_EXPECTED_DEPTH ?=
+BENCH_RTL_LIST       ?= rtl/files.f
+BENCH_SOURCES         = models/*.sv -f $(BENCH_RTL_LIST) -f tb/files.f tests/ftq/ftq_monitor.sv
 
-# Every bench run of design.json is built at each depth of BENCH_DEPTHS, which
-# a second top sets, and must learn that depth from the FTQ identifiers. BENCH_EXPECTED_DEPTH, when
-# set, replaces the expected depth of every run. The simulator reads
-# /dev/null, because the loop's standard input holds the list of runs.
+# Every bench run of design.json is built first with the default depth and
+# then at each depth of BENCH_DEPTHS, which a second top sets. Each run must
+# learn its depth from the FTQ identifiers, and the FTQ monitor, a top of its
+# own, must pass beside it. BENCH_EXPECTED_DEPTH, when set, replaces the
+# expected depth of every run, and BENCH_RTL_LIST can name a faulty copy of
+# the RTL. The simulator reads /dev/null, because the loop's standard input
+# holds the list of runs.
 check-bench-depths:
-	@echo "RTL: rtl/files.f, runs: design.json"
+	@echo "RTL: $(BENCH_RTL_LIST), runs: design.json, default depth: $(BENCH_DEFAULT_DEPTH)"
 	rm -rf $(BENCH_DEPTH_DIR)
 	mkdir -p $(BENCH_DEPTH_DIR)
 	@status=0; \
@@ -248,23 +256,33 @@ check-bench-depths:
 	            assert runs and all(isinstance(run, str) and run for run in runs); \
 	            sys.stdout.write("".join(run + "\n" for run in runs))' > $$runs \
 	|| { echo "not run: no list of bench runs in design.json"; echo "CHECK bench_depths FAIL - -"; exit 1; }; \
-	printf '%-6s %-22s %-8s %-7s %s\n' depth run verdict learnt held; \
-	for depth in $(BENCH_DEPTHS); do \
-	    expected=$(or $(BENCH_EXPECTED_DEPTH),$$depth); \
+	printf '%-8s %-22s %-8s %-7s %-8s %s\n' depth run verdict learnt held monitor; \
+	for depth in default $(BENCH_DEPTHS); do \
+	    if test $$depth = default; then \
+	        expected=$(or $(BENCH_EXPECTED_DEPTH),$(BENCH_DEFAULT_DEPTH)); \
+	        build="$(call simulation_tops,ifu_tb ftq_monitor)"; \
+	    else \
+	        expected=$(or $(BENCH_EXPECTED_DEPTH),$$depth); \
+	        build="tests/depths/ftq_depth.sv $(call simulation_tops,ifu_tb ftq_monitor ftq_depth) \
+	               $(call simulation_define,BENCH_FTQ_DEPTH=$$depth)"; \
+	    fi; \
 	    while read -r plusargs; do \
 	        name=$$(echo "$$plusargs" | sed 's/^+test=//; s/ +/_/g; s/=/_/g'); \
-	        log=$(BENCH_DEPTH_DIR)/depth$${depth}_$$name.log; \
+	        log=$(BENCH_DEPTH_DIR)/depth_$${depth}_$$name.log; \
 	        verdict=FAIL; \
-	        $(RTL_SIMULATE) models/*.sv -f rtl/files.f -f tb/files.f tests/depths/ftq_depth.sv \
-	            $(call simulation_tops,ifu_tb ftq_depth) $(call simulation_define,BENCH_FTQ_DEPTH=$$depth) \
-	            $$plusargs +expect_ftq_depth=$$expected < /dev/null > $$log 2>&1 \
+	        $(RTL_SIMULATE) $(BENCH_SOURCES) $$build $$plusargs +expect_ftq_depth=$$expected \
+	            < /dev/null > $$log 2>&1 \
 	        && grep -q '^BENCH PASS' $$log && verdict=PASS; \
-	        test $$verdict = PASS || status=1; \
+	        monitor=$$(sed -n 's/^MONITOR \(PASS\|FAIL\)$$/\1/p' $$log | tail -1); \
+	        monitor=$${monitor:--}; \
+	        test $$verdict = PASS -a $$monitor = PASS || status=1; \
 	        learnt=$$(sed -n 's/^run .*: FTQ depth \([0-9]*\) learnt, .*/\1/p; s/^run .*: FTQ depth not learnt, .*/-/p' \
 	                      $$log | paste -sd/); \
 	        held=$$(sed -n 's/^run .*, \([0-9]*\) entries held at most$$/\1/p' $$log | paste -sd/); \
-	        printf '%-6s %-22s %-8s %-7s %s\n' $$depth "$$plusargs" $$verdict "$${learnt:--}" "$${held:--}"; \
-	        test $$verdict = PASS || grep -m 1 '^BENCH FAIL' $$log || echo "no result line, see $$log"; \
+	        printf '%-8s %-22s %-8s %-7s %-8s %s\n' $$depth "$$plusargs" $$verdict "$${learnt:--}" "$${held:--}" \
+	            $$monitor; \
+	        test $$verdict = PASS || grep -m 1 '^BENCH FAIL' $$log || echo "no bench result line, see $$log"; \
+	        test $$monitor = PASS || grep -m 3 '^MONITOR ERROR' $$log || echo "no monitor result line, see $$log"; \
 	    done < $$runs; \
 	done; \
 	if test $$status = 0; then echo "CHECK bench_depths PASS - -"; else echo "CHECK bench_depths FAIL - -"; fi; \

@@ -529,6 +529,69 @@ module branch_agent (
   endfunction
 
   // ==========================================================================
+  // Redirect and update order
+  // ==========================================================================
+
+  // Entries held at the ports, oldest first, are the blocks that decode took
+  // and that neither their update nor a redirect to an older entry released.
+  // The first redirect after a core reset names no entry and is not checked.
+  int              held_ids [$];
+  longint unsigned update_cycles [int];
+  bit              start_taken = 1'b0;
+
+  function automatic void check_order();
+    bit redirect;
+    bit update;
+    int named;
+    int position;
+    redirect = bru_redirect_valid && bru_redirect_ready;
+    update   = bru_update_valid && bru_update_ready;
+    named    = int'(bru_redirect_ftq_id);
+    if (dec_valid && dec_ready) begin
+      held_ids.push_back(int'(dec_ftq_id));
+      update_cycles.delete(int'(dec_ftq_id));
+    end
+
+    // A block taken at the edge of the redirect is younger, so it goes too.
+    if (redirect && start_taken) begin
+      position = -1;
+      foreach (held_ids[index])
+        if (held_ids[index] == named)
+          position = index;
+      if (update && held_ids.size() > 0 && held_ids[0] == named)
+        bench.fail($sformatf(
+          "update of FTQ entry %0d taken at the edge of a redirect that names it", named));
+      else if (update_cycles.exists(named))
+        bench.fail($sformatf("redirect names FTQ entry %0d, whose update was taken at cycle %0d",
+                             named, update_cycles[named]));
+      else if (position < 0)
+        bench.fail($sformatf("redirect names FTQ entry %0d, which holds no block taken by decode",
+                             named));
+      else
+        held_ids = held_ids[0:position];
+    end
+    if (redirect)
+      start_taken = 1'b1;
+
+    if (update) begin
+      if (held_ids.size() == 0)
+        bench.fail("update taken with no FTQ entry held");
+      else
+        update_cycles[held_ids.pop_front()] = bench.cycle;
+    end
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_ids.delete();
+      update_cycles.delete();
+      start_taken = 1'b0;
+    end else begin
+      check_order();
+    end
+  end
+
+  // ==========================================================================
   // Cycle
   // ==========================================================================
 
