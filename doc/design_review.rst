@@ -244,3 +244,103 @@ and two more cases were found. They are listed below.
      - The release from ``hresetn`` to every ``hclk`` register is bounded to 1.1 ns
        (spec 4).
      - Sign-off slack check, which times that bound at SS (runs/signoff-7.rst).
+
+4. Review of the FTQ depth change
+=================================
+
+The change of the FTQ depth from 16 to 21 (specification, section 10.1) and the read
+ports' entry 0 for identifiers from the depth up were reviewed against the requirements,
+the specification and the interface, with cases worked cycle by cycle at depth 21. A
+monitor inside the design (tests/ftq/ftq_monitor.sv) checked the pointers and contents in
+every bench run at depths 12, 16, 21 and 24 and in 100 more random runs with late
+updates, which were run for the review and are not part of the project's checks. The
+cases that held are listed below.
+
+.. list-table:: Cases that held at depth 21
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Result
+   * - Queue full with decode stalled
+     - F0 issues only while the count and the block in F1 stay under 21, so the
+       5-bit sum cannot overflow. In the branchless run the queue was full for 315
+       cycles, 72 of them with decode stalled, and fetch resumed 57 times, each at the
+       next update. No allocation was made while full, and no F3 write met an entry
+       still held.
+   * - Identifier wrap from 20 to 0
+     - The distance is taken in 5 bits and the wraps cancel, for example
+       (15 + 21 - 16) mod 32 = 20. The tail stayed at the head plus the count, modulo
+       21, in every cycle of every run, with 36 to 498 tail wraps a run.
+   * - Restore on the wrap
+     - Redirects naming entries 20 and 0 with the allocated range across the wrap (3 to
+       26 a run, nine with the queue full), and resteer, restart and stop restores from
+       those entries, restored the tail and count correctly.
+   * - Redirects within the six-cycle latency
+     - Back-to-back redirects (15 to 29 a run, some across the wrap), redirects beside
+       an update of an older entry and redirects during a pending restore all held. The
+       redirect run's latency checker passes at depth 21.
+   * - Read muxes on the redirect path, SS with the overlay
+     - The worst setup path of signoff-9 runs from ``bru_redirect_valid`` to the
+       registered restore identifier, at +64.7 ps against +71.5 ps at depth 16. The
+       wrap arithmetic of ``distance()`` costs more than the wider read muxes. From
+       ``head`` through ``distance()`` to the return stack the slack fell from 154.6 to
+       81.8 ps, and through the head read mux to the BTB and counter registers from
+       131.4 to 106.5 ps.
+   * - Idle power with 800 more registers
+     - Reasoned, then measured. Every FTQ entry register lies behind the tracking clock
+       gate, which is off in the idle window, so the new registers add only leakage
+       there and clock power at full load. The ratio was expected to fall slightly and
+       read 10.55% on signoff-9, against 10.75% on signoff-8.
+
+The findings are listed below. The case of R26 fails at depth 16 as well, so the change
+did not cause it.
+
+.. list-table:: Findings of the depth review
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - No.
+     - Failing case
+     - Fix
+     - Cover
+   * - R26
+     - A redirect naming entry k is taken at the same edge as the update that releases
+       k, as the trap rule's "gets its update when the trap is taken" allowed. The
+       restore one cycle later finds k released, so the tail and count are not
+       restored, the younger entries stay allocated until a core reset, and every later
+       update trains the predictors from another block's entry. A bench copy that sent
+       the trap update at the redirect's edge failed with ``FTQ identifier 4 where 3
+       follows`` at depths 16 and 21.
+     - The interface now requires the update of an entry to be taken at a later edge
+       than every redirect that names it, and the trap rule says so (interface 2.3 and
+       4.3). The RTL is unchanged.
+     - A bench check of the ports fails a run on an update taken at the edge of a
+       redirect naming its entry, or before it. It failed on bench copies that sent the
+       trap update at the redirect's edge and one edge early (tb/README.rst, section
+       4). The monitor (tests/ftq/ftq_monitor.sv) checks at every update that ``head``
+       is the oldest held block.
+   * - R27
+     - A redirect naming an identifier from the depth up, with the held range across the
+       wrap, is taken as allocated, and the block then hands out identifiers of 22 and
+       more. The interface's "reads entry 0" was not the whole outcome.
+     - The interface requires every redirect to name an entry that decode has taken and
+       no update has released, and states that after a larger identifier the
+       identifiers and restores are not specified until a core reset.
+     - A bench check fails a run on a redirect that names an entry holding no block
+       taken by decode. It failed on a bench copy that added the depth to one
+       redirect's identifier.
+   * - R28
+     - The specification's table named a section 10.1 that did not exist, and section 10
+       still argued for depth 16.
+     - Section 10.1 derives the depth from the layouts of runs/size-1.rst, and section
+       10.2 lists the placed cells of signoff-9.
+     - The specification, sections 9.3 and 10.
+   * - R29
+     - Nothing pinned the default depth: the runs learn whatever depth is built, and the
+       depth range check ran only 12 and 24. The bench also cannot see from the ports
+       an update that trains from the wrong entry.
+     - ``make check-bench-depths`` runs every run at the default, expecting the
+       specification's 21, and at 12 and 24, each with the monitor inside the design.
+     - The check failed when told to expect 20, and on an RTL copy whose queue allowed
+       one entry too many (``allocation of entry 4 with the queue full``).

@@ -113,4 +113,4 @@ power of two has made 6.8 ps tighter. The clock transition has 4.5 ps to its
 limit, and insertion delay 35.2 ps. The sign-off's skew rose from 22.9 to
 34.7 ps with 800 more clock pins on the tracking branch; its report names no
 register pair, so the rise was not traced further. One mutant survived
-(section 4 of tb/README.rst).
+as an equivalent mutant (section 8 of tb/README.rst).

@@ -26,8 +26,8 @@ placement by the database and once routed by ``make check-cells``.
 ==========
 
 The figures of each depth are listed below, with depth 16 from the layout
-of signoff-8. Synthesized cells and registers are the second synthesis
-pass's, and cell area is that of the floorplan, which sets the outline at
+of signoff-8. Synthesized cells (with the 20 macros) and registers are the
+second synthesis pass's, and cell area is that of the floorplan, which sets the outline at
 52% utilisation. Slacks are the flow's after the ECO, setup at SS and hold
 at FF, in ps.
 
