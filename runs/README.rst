@@ -50,6 +50,7 @@ signoff-7    route-13       59.9   9.4   0           0      PASS
 signoff-8    route-14       71.5   9.9   0           0      PASS
 release-1.0  route-14       71.5   9.9   0           0      PASS, release bars
 signoff-9    size-1, 21     64.7   7.9   0           0      PASS
+release-1.1  size-1, 21     64.7   7.9   0           0      PASS, release bars
 ===========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -78,6 +79,8 @@ The records are the following.
   the layout of signoff-8.
 - signoff-9.rst: the sign-off at FTQ depth 21, the layout of the depth-21
   trial of size-1, against signoff-8.
+- release-1.1.rst: release 1.1 from commit 22ae837, on the layout of
+  signoff-9.
 - size-1.rst: layouts at FTQ depths 20 to 24 against depth 16; depth 21
   gives the routed placed count nearest 50,000. Its figures stand for the
   depth-21 trial, and depth 24 left 69 router violations on M6.
