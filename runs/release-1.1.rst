@@ -100,6 +100,12 @@ Four checks have nothing to judge: no frozen start, no antenna rules in the
 kit, no hardened sub-block and no listed fault. The mutant check passes with
 one survivor, which is equivalent (tb/README.rst, section 8).
 
+Release 1.0 was rebuilt from commit a2d2a5f in an empty build folder at 8
+threads with ``make views``, and its routed DEF equalled that of release-1.0
+byte for byte. Its lock check (``signoff run --only lock``) now fails on the
+changed outline goal of the locked limits, and the rest of its sign-off was
+not run again.
+
 What stays open is listed in the README's known weaknesses: hold at FF has
 7.9 ps, the clock slew 4.5 ps to its limit, the placed count holds for this
 flow only, the views are pessimistic on output paths by the block's clock
