@@ -86,7 +86,9 @@ cell breakdown stopped, since it took a hold buffer in the placement
 database for a sign of a later stage. It also dates the placer's buffers by
 the first design repair cell now, because setup repair had ended with two
 design repair cells numbered after its own buffers and counted 3,942 of
-them as the placer's.
+them as the placer's. With the tree database of signoff-9 given first, the
+changed check still stops (``4_cts.odb holds 1227 cells of the tree stage
+or later``).
 
 Depth 24 did not route clean. The router left 69 violations (42 shorts,
 16 end-of-line keep-outs, 7 end-of-line spacings and 4 spacings), all on M6
