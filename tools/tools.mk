@@ -25,6 +25,13 @@ SYNTH_COMMAND = $(SYNTHESIS) $(SYNTH_SCRIPT) $(RTL_LIST) $(SDC) $(SYNTH_DIR) $(T
                    -f $(RTL_LIST) --remove-port scan_out -o $(SYNTH_DIR)/reference_scan.v \
                 && SYNTH_DIR=$(SYNTH_DIR) $(LAYOUT_COMMAND) scripts/synth_timing.tcl
 
+# The ECO's changed RTL is synthesized on the start's own first-pass
+# floorplan, so that its netlist pairs with the start's.
+ECO_SYNTH_COMMAND = $(SYNTHESIS) $(SYNTH_SCRIPT) $(ECO_RTL_LIST) $(SDC) $(ECO_SYNTH_DIR) $(THREADS) $(SEED_DIR)/1_floorplan.def \
+                    && $(SYNTHESIS) ref --top ifu --threads $(THREADS) $$(sed 's/^/--lib /' $(ECO_SYNTH_DIR)/libraries.txt) \
+                       -f $(ECO_RTL_LIST) --remove-port scan_out -o $(ECO_SYNTH_DIR)/reference_scan.v \
+                    && SYNTH_DIR=$(ECO_SYNTH_DIR) $(LAYOUT_COMMAND) scripts/synth_timing.tcl
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
