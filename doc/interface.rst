@@ -7,6 +7,9 @@
 Hairstreak IFU: ports and registers
 =========================================
 
+This is version 1.2 of the interface, which release 1.2 of the block implements. The
+versions are listed in section 5.
+
 1. Conventions
 ==============
 
@@ -104,15 +107,16 @@ restores that follow are not specified until a core reset.
 
 The branch unit sends exactly one update for every FTQ entry, in allocation order, when
 the block commits, whether or not the block holds a branch. The update releases the
-oldest entry. It must be taken at a later edge than every redirect that names its entry,
-because the restore that a redirect starts reads the entry one cycle later (section
-4.3). It trains the direction counters with each executed conditional branch
+oldest entry. It may be taken at the edge of a redirect that names its entry, or at a
+later edge, but never before: a redirect names only entries that no update has
+released at an earlier edge. The outcome of both at one edge is given in section 4.3.
+The update trains the direction counters with each executed conditional branch
 and, for a taken indirect jump whose predicted target was wrong, writes the BTB.
 
 An exception or an interrupt is sent as a redirect that names the entry and slot of the
 instruction that traps or is interrupted, with ``bru_redirect_taken`` at 1 and the
 handler's address. That entry stays allocated, like any entry that a redirect names, and
-gets its update when the trap is taken, at an edge after that of the redirect, even
+gets its update when the trap is taken, at the edge of the redirect or later, even
 though the trapping instruction does not commit. This update holds only the conditional branches before the trapping slot and has
 ``bru_update_exit_valid`` at 0. A block delivered with a fault bit traps in this way at
 its entry slot, so its update has both masks at 0. The queue therefore never keeps an
@@ -260,9 +264,11 @@ are listed below.
    * - Two redirects in consecutive cycles
      - Each is taken. The later one acts on the state that the earlier left.
    * - Redirect and the update of the entry that it names, at one edge
-     - Not allowed: the update must come at a later edge. If both are taken at one edge,
-       the restore finds the entry released, the younger entries stay allocated, and
-       the identifiers and updates that follow are not specified until a core reset.
+     - Both are taken. The update trains the predictors from the entry and releases
+       it. The restore one cycle later still takes the entry's global history, return
+       stack and tail, so every younger entry is released as well and the queue is
+       empty. Fetch continues at the redirect's address, and the next block gets the
+       identifier after the entry's. Version 1.1 did not allow this case.
    * - Redirect while a line is outstanding
      - The refill goes on to its end. Only the restart owed at its end is cancelled.
    * - Way-find miss while a line is outstanding
@@ -330,3 +336,18 @@ After either reset ends, the core side takes the synchronised flush request as i
 baseline, so a reset of one side alone never starts a flush. The memory side, the I-TLB
 and the branch unit must be reset with ``rst_n``, since owed responses, beats and
 updates are forgotten by a core reset.
+
+5. Versions
+===========
+
+The versions of this interface and the releases that implement them are listed below.
+
+=======  =======  ==========================================================================
+Version  Release  Change
+=======  =======  ==========================================================================
+1.0      1.0      first version, at FTQ depth 16
+1.1      1.1      FTQ depth 21; an update must come at a later edge than every redirect
+                  that names its entry (section 2.3)
+1.2      1.2      a redirect and the update of the entry that it names may be taken at one
+                  edge (sections 2.3 and 4.3)
+=======  =======  ==========================================================================

@@ -202,6 +202,12 @@ releases the head entry. A resteer, way restart or redirect returns the tail to 
 entry after the last block kept. F0 issues only while fewer than ``FTQ_DEPTH`` entries
 are allocated.
 
+The restore of a redirect reads its entry one cycle after the redirect. An update taken
+at the edge of a redirect that names the head entry therefore trains the predictors at
+once but releases the entry one edge later, together with the restore, which then finds
+the entry held and empties the queue (interface, section 4.3). No other update can meet
+the delayed release, because the redirect releases every younger entry.
+
 2.8 Predictor writes
 --------------------
 
@@ -580,7 +586,8 @@ first change (runs/route-9.rst). The third makes the FTQ read ports take entry 0
 identifiers from the depth up, after the equivalence check of a netlist at depth 20 ended
 without a proof (runs/size-1.rst). The fourth sets the FTQ depth to 21 for the planned
 size (section 10.1). The figures at freeze, at depth 16, from the sign-off run signoff-3
-and the floorplan report of its layout, are listed below.
+and the floorplan report of its layout, are listed below. Release 1.2 changes the FTQ
+once more, as an ECO on the layout of release 1.1 (section 10.3).
 
 =====================================  ===============
 Figure                                 Value
@@ -664,3 +671,20 @@ early, spread-out placement and kept. The placement stage no longer keeps them
 
 The routed cell area of 7,194 um2 lies 3% over the plan's estimate of 6,000 to 7,000 um2,
 which was made for 16 entries.
+
+10.3 Release 1.2 ECO
+--------------------
+
+Release 1.1 did not guard against a redirect and the update of the entry that it names
+taken at one edge (design review R26). The restore then found the entry released, so
+the younger entries stayed allocated until a core reset and every later update trained
+the predictors from another block's entry. The bench's same-edge part fails on the RTL
+of release 1.1 (tb/README.rst). Release 1.2 gives the case the outcome of section 2.7.
+
+The layout of release 1.1 has been handed off, so the change is made as an ECO on its
+routed database, and the outline, ports, pins, cell places and clock tree stay. The RTL
+of release 1.1 stays in ``rtl/``, from which make rebuilds the start. The changed files,
+``eco/fetch_target_queue.sv`` and ``eco/ifu.sv`` (which passes the redirect's entry to
+the queue), take the place of their ``rtl/`` copies in ``eco/files.f`` and
+``eco/design.json``. The change adds one register, ``release_held``, and changes the
+next state of ``head`` and ``count``. No other function changes.
