@@ -237,25 +237,27 @@ BENCH_DEPTHS         := 12 24
 BENCH_DEPTH_DIR       = $(CHECK_DIR)/bench_depths
 BENCH_EXPECTED_DEPTH ?=
 BENCH_RTL_LIST       ?= rtl/files.f
+BENCH_DESIGN         ?= design.json
 BENCH_SOURCES         = models/*.sv -f $(BENCH_RTL_LIST) -f tb/files.f tests/ftq/ftq_monitor.sv
 
-# Every bench run of design.json is built first with the default depth and
+# Every bench run of BENCH_DESIGN is built first with the default depth and
 # then at each depth of BENCH_DEPTHS, which a second top sets. Each run must
 # learn its depth from the FTQ identifiers, and the FTQ monitor, a top of its
 # own, must pass beside it. BENCH_EXPECTED_DEPTH, when set, replaces the
 # expected depth of every run, and BENCH_RTL_LIST can name a faulty copy of
-# the RTL. The simulator reads /dev/null, because the loop's standard input
-# holds the list of runs.
+# the RTL. The engineering change checks its own RTL and run list with
+# BENCH_RTL_LIST=eco/files.f BENCH_DESIGN=eco/design.json. The simulator
+# reads /dev/null, because the loop's standard input holds the list of runs.
 check-bench-depths:
-	@echo "RTL: $(BENCH_RTL_LIST), runs: design.json, default depth: $(BENCH_DEFAULT_DEPTH)"
+	@echo "RTL: $(BENCH_RTL_LIST), runs: $(BENCH_DESIGN), default depth: $(BENCH_DEFAULT_DEPTH)"
 	rm -rf $(BENCH_DEPTH_DIR)
 	mkdir -p $(BENCH_DEPTH_DIR)
 	@status=0; \
 	runs=$(BENCH_DEPTH_DIR)/runs.txt; \
-	python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
 	            assert runs and all(isinstance(run, str) and run for run in runs); \
-	            sys.stdout.write("".join(run + "\n" for run in runs))' > $$runs \
-	|| { echo "not run: no list of bench runs in design.json"; echo "CHECK bench_depths FAIL - -"; exit 1; }; \
+	            sys.stdout.write("".join(run + "\n" for run in runs))' $(BENCH_DESIGN) > $$runs \
+	|| { echo "not run: no list of bench runs in $(BENCH_DESIGN)"; echo "CHECK bench_depths FAIL - -"; exit 1; }; \
 	printf '%-8s %-22s %-8s %-7s %-8s %s\n' depth run verdict learnt held monitor; \
 	for depth in default $(BENCH_DEPTHS); do \
 	    if test $$depth = default; then \

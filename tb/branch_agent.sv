@@ -74,6 +74,9 @@ module branch_agent (
     bit              start;
     bit              timed;
     bit              fixes_page;
+    bit              trap;
+    bit              same_edge;
+    bit              full_queue;
     int unsigned     serial;
     longint unsigned not_before;
   } redirect_t;
@@ -103,9 +106,24 @@ module branch_agent (
   int unsigned     drawn_seed_count    = 0;
   bit              in_reset            = 1'b0;
   int              reset_edges         = 0;
+  bit              same_edge_armed     = 1'b0;
+  bit              stall_wanted        = 1'b0;
+  int              stalled_edges       = 0;
+  longint unsigned offer_cycle         = 0;
+  bit              trained [pc_t];
+  int              held_ids [$];
+  longint unsigned update_cycles [int];
+  bit              start_taken         = 1'b0;
+  bit              update_waited       = 1'b0;
+
+  // A redirect sent with the update of its own entry is offered while that
+  // update is ready, so that both are taken at one edge.
+  logic            redirect_offered     = 1'b0;
+  logic            redirect_with_update = 1'b0;
+
+  assign bru_redirect_valid = redirect_offered || (redirect_with_update && bru_update_ready);
 
   initial begin
-    bru_redirect_valid = 1'b0;
     bru_update_valid   = 1'b0;
     redirect_timed     = 1'b0;
     clear_state();
@@ -124,6 +142,13 @@ module branch_agent (
     id_known            = 1'b0;
     ftq_depth           = 0;
     last_redirect_cycle = 0;
+    same_edge_armed     = 1'b0;
+    stall_wanted        = 1'b0;
+    held_ids.delete();
+    update_cycles.delete();
+    start_taken         = 1'b0;
+    update_waited       = 1'b0;
+    trained.delete();
   endfunction
 
   // ==========================================================================
@@ -244,6 +269,17 @@ module branch_agent (
   endfunction
 
   // ==========================================================================
+  // Redirects sent with the update of their entry
+  // ==========================================================================
+
+  // Some of them wait until every entry holds a block that decode took, which
+  // needs the learnt depth. A faulted block stops fetch until its redirect,
+  // so its redirect never waits in this way.
+  function automatic bit waits_for_full_queue();
+    return bench.same_edge && ftq_depth != 0 && random.chance(bench.full_queue_percent);
+  endfunction
+
+  // ==========================================================================
   // Traps
   // ==========================================================================
 
@@ -266,6 +302,9 @@ module branch_agent (
     redirect.taken      = 1'b1;
     redirect.pc         = trap_handler();
     redirect.owned      = 1'b1;
+    redirect.trap       = 1'b1;
+    redirect.same_edge  = bench.same_edge;
+    redirect.full_queue = waits_for_full_queue();
     redirect.serial     = block.serial;
     redirect.not_before = bench.cycle + longint'(random.range(bench.resolve_delay_min,
                                                                     bench.resolve_delay_max));
@@ -312,6 +351,7 @@ module branch_agent (
     if (bench.trap_handlers.size() > 0) begin
       redirect.pc         = trap_handler();
       redirect.fixes_page = 1'b0;
+      redirect.trap       = 1'b1;
       expected_pc         = redirect.pc;
       if (dec_page_fault)
         bench.page_fault_traps++;
@@ -320,6 +360,7 @@ module branch_agent (
     end
     redirect.not_before = bench.cycle + longint'(random.range(bench.resolve_delay_min,
                                                                     bench.resolve_delay_max));
+    redirect.same_edge  = bench.same_edge && redirect.trap;
     plan_redirect(redirect);
   endfunction
 
@@ -355,6 +396,9 @@ module branch_agent (
     interrupt_slot = 8;
     if (bench.trap_handlers.size() > 0 && random.chance(bench.interrupt_percent))
       interrupt_slot = random.range(entry, dec_pred_slot);
+    else if (bench.same_edge && ftq_depth != 0 && int'(dec_ftq_id) == ftq_depth - 1
+             && bench.trap_handlers.size() > 0 && random.chance(bench.wrap_interrupt_percent))
+      interrupt_slot = random.range(entry, dec_pred_slot);
     for (int slot = entry; slot <= dec_pred_slot; slot++) begin
       if (slot == interrupt_slot) begin
         take_interrupt(block, slot);
@@ -381,6 +425,13 @@ module branch_agent (
       end
       predicted   = slot == dec_pred_slot ? dec_pred_target : pc_offset(pc, 1);
       expected_pc = step.next_pc;
+      if (trained.exists(pc)) begin
+        if (step.next_pc != predicted)
+          bench.fail($sformatf("indirect jump at %s to %s predicted %s after %s", pc_text(pc),
+                               pc_text(step.next_pc), pc_text(predicted),
+                               "an update at its redirect's edge"));
+        bench.trained_jumps++;
+      end
       if (step.next_pc != predicted) begin
         bench.mispredictions++;
         if (bench.strict_predictions)
@@ -396,6 +447,8 @@ module branch_agent (
         redirect.ret        = step.is_return;
         redirect.pc         = step.next_pc;
         redirect.owned      = 1'b1;
+        redirect.same_edge  = bench.same_edge;
+        redirect.full_queue = waits_for_full_queue();
         redirect.serial     = block.serial;
         redirect.not_before = bench.cycle + longint'(random.range(bench.resolve_delay_min,
                                                                         bench.resolve_delay_max));
@@ -422,6 +475,10 @@ module branch_agent (
       wrong.ftq_id     = dec_ftq_id;
       wrong.slot_valid = dec_slot_valid;
       wrong_blocks.push_back(wrong);
+
+      // A faulted block stops fetch, so the queue will not fill behind it.
+      if ((dec_page_fault || dec_access_fault) && planned_valid)
+        planned.full_queue = 1'b0;
       return;
     end
     take_path_block();
@@ -523,9 +580,44 @@ module branch_agent (
   // ==========================================================================
 
   // The youngest kept block waits, so that an injected redirect always has an
-  // allocated entry to name.
+  // allocated entry to name. A block whose redirect goes out with its update
+  // waits for that redirect. The blocks before it wait until the redirect is
+  // due, so that its update follows theirs at once and meets any predictor
+  // write that they leave waiting.
   function automatic bit update_due();
+    if (same_edge_armed)
+      return 1'b1;
+    if (planned_valid && planned.same_edge && !planned.full_queue
+        && bench.cycle + 1 < planned.not_before)
+      return 1'b0;
     return kept.size() >= 2 && !kept[0].locked && bench.cycle + 1 >= kept[0].commit_cycle;
+  endfunction
+
+  // The redirect goes out with the update of its own entry once that entry is
+  // the oldest one kept and no other update is offered. One that waits for a
+  // full queue then stalls decode for two edges. Wrong-path blocks fill the
+  // queue, so a fetch that stops short of the depth fails the run.
+  function automatic void arm_same_edge();
+    if (kept.size() != 1 || kept[0].serial != planned.serial || update_busy)
+      return;
+    if (planned.full_queue) begin
+      if (held_ids.size() < ftq_depth) begin
+        if (bench.cycle > offer_cycle + 100)
+          bench.fail($sformatf("fetch stopped with %0d FTQ entries held, depth %0d",
+                               held_ids.size(), ftq_depth));
+        return;
+      end
+      stall_wanted  = 1'b1;
+      stalled_edges = dec_ready ? 0 : stalled_edges + 1;
+      if (stalled_edges < 2)
+        return;
+    end else if (bench.cycle + 1 < planned.not_before) begin
+      return;
+    end
+    same_edge_armed = 1'b1;
+    stalled_edges   = 0;
+    outgoing.push_back(planned);
+    planned_valid = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -534,19 +626,20 @@ module branch_agent (
 
   // Entries held at the ports, oldest first, are the blocks that decode took
   // and that neither their update nor a redirect to an older entry released.
-  // The first redirect after a core reset names no entry and is not checked.
-  int              held_ids [$];
-  longint unsigned update_cycles [int];
-  bit              start_taken = 1'b0;
-
+  // An update of the entry that a redirect names may be taken at the
+  // redirect's edge, and is counted, but never at an earlier edge. The first
+  // redirect after a core reset names no entry and is not checked.
   function automatic void check_order();
     bit redirect;
     bit update;
+    bit waited;
     int named;
     int position;
-    redirect = bru_redirect_valid && bru_redirect_ready;
-    update   = bru_update_valid && bru_update_ready;
-    named    = int'(bru_redirect_ftq_id);
+    redirect      = bru_redirect_valid && bru_redirect_ready;
+    update        = bru_update_valid && bru_update_ready;
+    named         = int'(bru_redirect_ftq_id);
+    waited        = update_waited;
+    update_waited = bru_update_valid && !bru_update_ready;
     if (dec_valid && dec_ready) begin
       held_ids.push_back(int'(dec_ftq_id));
       update_cycles.delete(int'(dec_ftq_id));
@@ -558,17 +651,17 @@ module branch_agent (
       foreach (held_ids[index])
         if (held_ids[index] == named)
           position = index;
-      if (update && held_ids.size() > 0 && held_ids[0] == named)
-        bench.fail($sformatf(
-          "update of FTQ entry %0d taken at the edge of a redirect that names it", named));
-      else if (update_cycles.exists(named))
+      if (update_cycles.exists(named)) begin
         bench.fail($sformatf("redirect names FTQ entry %0d, whose update was taken at cycle %0d",
                              named, update_cycles[named]));
-      else if (position < 0)
+      end else if (position < 0) begin
         bench.fail($sformatf("redirect names FTQ entry %0d, which holds no block taken by decode",
                              named));
-      else
+      end else begin
+        if (update && position == 0)
+          count_same_edge(named, waited);
         held_ids = held_ids[0:position];
+      end
     end
     if (redirect)
       start_taken = 1'b1;
@@ -581,33 +674,43 @@ module branch_agent (
     end
   endfunction
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_ids.delete();
-      update_cycles.delete();
-      start_taken = 1'b0;
-    end else begin
-      check_order();
-    end
-  end
+  // The update releases the oldest entry, and the restore one cycle later
+  // releases every younger one, so the queue is empty after such a pair.
+  function automatic void count_same_edge(int named, bit waited);
+    if (outgoing.size() > 0 && outgoing[0].trap)
+      bench.same_edge_traps++;
+    else
+      bench.same_edge_mispredictions++;
+    if (held_ids.size() > 1)
+      bench.same_edge_younger++;
+    if (ftq_depth != 0 && named == ftq_depth - 1)
+      bench.same_edge_wraps++;
+    if (ftq_depth != 0 && held_ids.size() == ftq_depth && !dec_ready)
+      bench.same_edge_full++;
+    if (waited)
+      bench.same_edge_waited++;
+  endfunction
 
   // ==========================================================================
   // Cycle
   // ==========================================================================
 
   function automatic void drive();
-    if (outgoing.size() > 0 && bench.cycle + 1 >= outgoing[0].not_before) begin
-      bru_redirect_valid  <= 1'b1;
-      bru_redirect_pc     <= outgoing[0].pc;
-      bru_redirect_ftq_id <= outgoing[0].ftq_id;
-      bru_redirect_slot   <= outgoing[0].slot;
-      bru_redirect_taken  <= outgoing[0].taken;
-      bru_redirect_call   <= outgoing[0].call;
-      bru_redirect_ret    <= outgoing[0].ret;
-      redirect_timed      <= outgoing[0].timed;
+    if (outgoing.size() > 0
+        && (outgoing[0].same_edge || bench.cycle + 1 >= outgoing[0].not_before)) begin
+      redirect_offered     <= !outgoing[0].same_edge;
+      redirect_with_update <= outgoing[0].same_edge;
+      bru_redirect_pc      <= outgoing[0].pc;
+      bru_redirect_ftq_id  <= outgoing[0].ftq_id;
+      bru_redirect_slot    <= outgoing[0].slot;
+      bru_redirect_taken   <= outgoing[0].taken;
+      bru_redirect_call    <= outgoing[0].call;
+      bru_redirect_ret     <= outgoing[0].ret;
+      redirect_timed       <= outgoing[0].timed;
     end else begin
-      bru_redirect_valid <= 1'b0;
-      redirect_timed     <= 1'b0;
+      redirect_offered     <= 1'b0;
+      redirect_with_update <= 1'b0;
+      redirect_timed       <= 1'b0;
     end
     if (!update_busy && update_due()) begin
       update_busy           = 1'b1;
@@ -639,6 +742,12 @@ module branch_agent (
     if (update_waits > 3)
       bench.fail("bru_update_ready low for more than three cycles");
     if (bru_update_valid && bru_update_ready) begin
+      if (same_edge_armed) begin
+        if (kept[0].exit_valid && kept[0].exit_kind == EXIT_INDIRECT)
+          trained[{kept[0].block, kept[0].exit_slot}] = 1'b1;
+        same_edge_armed = 1'b0;
+        stall_wanted    = 1'b0;
+      end
       void'(kept.pop_front());
       update_busy = 1'b0;
       bench.updates_taken++;
@@ -658,7 +767,11 @@ module branch_agent (
     if (bench.inject_pending && !planned_valid && outgoing.size() == 0 && kept.size() > 0
         && !discarding && (!bench.inject_after_valid || kept[$].block == bench.inject_after))
       inject_redirect();
-    if (planned_valid && bench.cycle + 1 >= planned.not_before)
+    if (dec_valid)
+      offer_cycle = bench.cycle;
+    if (planned_valid && planned.same_edge)
+      arm_same_edge();
+    else if (planned_valid && bench.cycle + 1 >= planned.not_before)
       release_planned();
     drive();
     if (bench.progress_watch && bench.path_active
@@ -682,14 +795,27 @@ module branch_agent (
       clear_state();
       bench.path_active      = 1'b0;
       bench.redirect_waiting = 1'b0;
-      bru_redirect_valid <= bench.hold_valids_in_reset && reset_edges < 2;
-      bru_update_valid   <= bench.hold_valids_in_reset && reset_edges < 2;
-      redirect_timed     <= 1'b0;
+      redirect_offered     <= bench.hold_valids_in_reset && reset_edges < 2;
+      redirect_with_update <= 1'b0;
+      bru_update_valid     <= bench.hold_valids_in_reset && reset_edges < 2;
+      redirect_timed       <= 1'b0;
     end else begin
+      check_order();
       if (in_reset)
         start();
       in_reset = 1'b0;
       step();
+    end
+  end
+
+  // The decode agent reads the stall at the rising edge, so it changes at a
+  // falling edge and every simulator sees the same value.
+  bit stall_applied = 1'b0;
+
+  always @(negedge clk) begin
+    if (stall_wanted != stall_applied) begin
+      bench.decode_stall = stall_wanted;
+      stall_applied      = stall_wanted;
     end
   end
 

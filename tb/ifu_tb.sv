@@ -1168,6 +1168,94 @@ module ifu_tb;
   endtask
 
   // ==========================================================================
+  // Redirects taken with the update of their entry
+  // ==========================================================================
+
+  // Every misprediction and trap of this part sends its redirect with the
+  // update of the entry that it names, so both are taken at one edge. The
+  // loop's branches mispredict, and interrupts stop 4% of the path blocks
+  // and half of those that take the last entry. A fifth of the redirects
+  // first wait for a full queue and a decode stall. The first visit to a
+  // jump spoke mispredicts its jump, and the update taken with that redirect
+  // writes the BTB, so the two later visits must predict it.
+  task automatic run_same_edge();
+    pc_t spokes [$];
+    pc_t refused;
+    builder.build_loop(6, 1'b1, 1'b1);
+    for (int index = 0; index < 2; index++)
+      bench.trap_handlers.push_back(builder.add_spoke($sformatf("handler%0d", index)));
+    for (int index = 0; index < 16; index++)
+      spokes.push_back(builder.add_jump_spoke($sformatf("jump%0d", index)));
+    for (int index = 0; index < 2; index++)
+      void'(builder.add_spoke($sformatf("refused%0d", index), -1, -1, 1'b1));
+    bench.same_edge              = 1'b1;
+    bench.interrupt_percent      = 4;
+    bench.wrap_interrupt_percent = 50;
+    bench.full_queue_percent     = 20;
+    bench.decode_ready.set(85, 3);
+    bench.commit_delay_min       = 2;
+    bench.commit_delay_max       = 12;
+
+    // Bad input
+    void'($value$plusargs("full_queue_percent=%d", bench.full_queue_percent));
+
+    cycle_limit = 40000;
+    power_on();
+    wait_instructions(6 * 6 * 4);
+
+    for (int visit = 0; visit < 3; visit++) begin
+      for (int index = 0; index < 16; index++) begin
+        wait_cycles(bench.random.range(40, 80));
+        inject(spokes[index]);
+        if (index % 4 == 3) begin
+          wait_cycles(bench.random.range(20, 50));
+          refused = builder.labels[$sformatf("refused%0d", bench.random.below(2))];
+          inject(pc_offset(refused, bench.random.below(8)));
+        end
+      end
+    end
+
+    // No redirect waits for a full queue when the counters are read.
+    bench.full_queue_percent = 0;
+    wait_instructions(400);
+    bench.same_edge = 1'b0;
+    check_same_edge();
+    check_counters();
+  endtask
+
+  // Each format is one literal, as in summarize().
+  function automatic string same_edge_counts();
+    string pairs;
+    string kinds;
+    string cases;
+    pairs = $sformatf("%0d redirects with the update of their entry at one edge",
+                      bench.same_edge_traps + bench.same_edge_mispredictions);
+    kinds = $sformatf("%0d traps and %0d mispredictions, %0d with younger entries held",
+                      bench.same_edge_traps, bench.same_edge_mispredictions,
+                      bench.same_edge_younger);
+    cases = $sformatf("%0d of the last entry, %0d in a full queue with decode stalled, %0d %s",
+                      bench.same_edge_wraps, bench.same_edge_full, bench.same_edge_waited,
+                      "after update ready was low");
+    return $sformatf("%s, %s, %s", pairs, kinds, cases);
+  endfunction
+
+  // Each case needs at least a third of the fewest seen at depths 12, 21 and
+  // 24, and half of the 32 later visits to a jump spoke must be checked.
+  function automatic void check_same_edge();
+    bench.note($sformatf("%0d jumps predicted after %s", bench.trained_jumps,
+                         "the update at their redirect's edge wrote the BTB"));
+    if (bench.same_edge_traps < 15 || bench.same_edge_mispredictions < 25
+        || bench.same_edge_younger < 30 || bench.same_edge_wraps < 5 || bench.same_edge_full < 5
+        || bench.same_edge_waited < 3)
+      bench.fail($sformatf("%s, needed %s %s", same_edge_counts(),
+                           "15 traps, 25 mispredictions, 30 with younger entries",
+                           "and 5, 5 and 3 of the others"));
+    if (bench.trained_jumps < 16)
+      bench.fail($sformatf("%0d jumps checked after the update at their redirect's edge, 16 needed",
+                           bench.trained_jumps));
+  endfunction
+
+  // ==========================================================================
   // Refill writes during a decode stall
   // ==========================================================================
 
@@ -1704,6 +1792,8 @@ module ifu_tb;
                        bench.updates_taken);
     $display("run %s: %s, %0d I-TLB requests, %0d misses, %0d mispredictions", run_label(),
              counts, bench.itlb_requests, bench.miss_requests, bench.mispredictions);
+    if (bench.same_edge_traps + bench.same_edge_mispredictions > 0)
+      $display("run %s: %s", run_label(), same_edge_counts());
     if (bench.ftq_depth != 0)
       $display("run %s: FTQ depth %0d learnt, %0d entries held at most", run_label(),
                bench.ftq_depth, bench.ftq_most_held);
@@ -1765,6 +1855,10 @@ module ifu_tb;
         run_branchless();
         next_part("traps");
         run_traps();
+        if ($test$plusargs("same_edge")) begin
+          next_part("same_edge");
+          run_same_edge();
+        end
       end
       "ahb":          run_ahb();
       "core_reset":   run_core_reset();

@@ -29,6 +29,7 @@ package program_builder;
     pc_t          ring_steps [$];
     line_t        loop_lines [$];
     pc_t          labels [string];
+    bit           jump_rows [int];
     distant_jump_t    distant_jumps [$];
     vpn_t         stub_pages [$];
     pc_t          stub_cursor [$];
@@ -184,6 +185,25 @@ package program_builder;
       labels[name] = image.cursor;
       image.emit_alu(15);
       void'(image.jump(start_pc));
+      return labels[name];
+    endfunction
+
+    // A spoke of two blocks whose second block leaves for the loop by an
+    // indirect jump from slot 7. The BTB row is bits 6:0 of the block
+    // address, which no other spoke's jump shares, so no later write can
+    // replace the jump's entry.
+    function pc_t add_jump_spoke(string name);
+      int   set;
+      vpn_t vpn;
+      do begin
+        set = free_set();
+      end while (jump_rows.exists(set % 64));
+      jump_rows[set % 64] = 1'b1;
+      vpn          = add_page(set / 64);
+      image.cursor = block_pc(vpn, set, 0, 0);
+      labels[name] = image.cursor;
+      image.emit_alu(15);
+      void'(image.indirect('{start_pc}));
       return labels[name];
     endfunction
 

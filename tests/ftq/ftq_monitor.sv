@@ -29,7 +29,15 @@ module ftq_monitor;
   int restores_zero    = 0;
   int restores_wrapped = 0;
   int restores_full    = 0;
+  int same_edge        = 0;
+  int same_edge_full   = 0;
+  int same_edge_last   = 0;
   bit was_full         = 1'b0;
+
+  // Redirect and update of one entry at one edge, then its restore
+  int          same_edge_step = 0;
+  int          same_edge_id;
+  logic [33:0] same_edge_block;
 
   initial begin
     depth = ifu_tb.dut.FTQ_DEPTH;
@@ -148,6 +156,37 @@ module ftq_monitor;
                           id, head, count));
         end
       end
+
+      // An update taken at the edge of a redirect that names its entry
+      // releases that entry. The restore one cycle later must still take it
+      // and leave the queue empty, with the tail just after it.
+      if (same_edge_step == 2) begin
+        if (count != 0 || tail != (same_edge_id + 1) % depth)
+          error($sformatf("restore of entry %0d after its update left tail %0d count %0d",
+                          same_edge_id, tail, count));
+        same_edge_step = 0;
+      end
+      if (same_edge_step == 1) begin
+        if (ifu_tb.dut.u_fetch_target_queue.restore_allocated !== 1'b1)
+          error($sformatf("restore of entry %0d after its update at the redirect's edge %s",
+                          same_edge_id, "finds it not allocated"));
+        else if (ifu_tb.dut.u_fetch_target_queue.restore_block != same_edge_block)
+          error($sformatf("restore of entry %0d after its update reads block %09h, %s %09h",
+                          same_edge_id, ifu_tb.dut.u_fetch_target_queue.restore_block,
+                          "the updated block is", same_edge_block));
+        same_edge_step = 2;
+      end
+      if (ifu_tb.dut.u_fetch_target_queue.redirect && ifu_tb.dut.u_fetch_target_queue.update
+          && int'(ifu_tb.bru_redirect_ftq_id) == head) begin
+        same_edge++;
+        if (count == depth)
+          same_edge_full++;
+        if (head == depth - 1)
+          same_edge_last++;
+        same_edge_id    = head;
+        same_edge_block = ifu_tb.dut.u_fetch_target_queue.head_block;
+        same_edge_step  = 1;
+      end
     end
   end
 
@@ -170,6 +209,7 @@ module ftq_monitor;
     string counts;
     string cases;
     string entries;
+    string pairs;
     if (expected_depth != 0 && depth != expected_depth)
       error($sformatf("design built with FTQ depth %0d, %0d expected", depth, expected_depth));
     if (updates_checked == 0 || writes_checked == 0)
@@ -180,7 +220,9 @@ module ftq_monitor;
                         full_cycles, full_stalled, resumed, wrapped_cycles, tail_wraps, head_wraps);
     entries = $sformatf("restore_last %0d restore_zero %0d restore_wrapped %0d restore_full %0d",
                         restores_last, restores_zero, restores_wrapped, restores_full);
-    $display("%s %s %s errors %0d", counts, cases, entries, errors);
+    pairs   = $sformatf("same_edge %0d same_edge_full %0d same_edge_last %0d", same_edge,
+                        same_edge_full, same_edge_last);
+    $display("%s %s %s %s errors %0d", counts, cases, entries, pairs, errors);
     if (errors == 0)
       $display("MONITOR PASS");
     else
