@@ -27,7 +27,7 @@ SHELL       := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: all seed synth floorplan pdn place equiv equiv-place early bench-check floorplan-check ci signoff overlay clean FORCE
+.PHONY: all seed synth floorplan pdn place equiv equiv-place early bench-check eco-bench-check floorplan-check ci signoff signoff-start overlay clean FORCE
 
 all: place
 
@@ -107,15 +107,24 @@ early: place $(BUILD_DIR)/3_place.def
 bench-check:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
+# The same on the ECO's changed RTL and its run list
+eco-bench-check:
+	signoff run signoff/ifu_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench
+	$(MAKE) check-bench-depths BENCH_RTL_LIST=eco/files.f BENCH_DESIGN=eco/design.json CHECK_DIR=build/checks-eco-bench
+
 floorplan-check: place $(BUILD_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
 
-ci: bench-check check-bench-depths place early equiv-place floorplan-check
+ci: bench-check check-bench-depths eco-bench-check place early equiv-place floorplan-check
 
-# The whole rebuild to GDS and the hand-off views, the sign-off of every check,
-# and the project's own checks on the same layout. A failure here is the next
-# piece of work, and does not stop the own checks.
-signoff: finish views
+# Release 1.2 is the ECO on the layout of release 1.1: the rebuild of that
+# layout, the ECO to GDS and the hand-off views, the sign-off of every check
+# and the project's own checks on the ECO's layout (eco.mk).
+signoff: eco-signoff
+
+# The sign-off of release 1.1, the ECO's start, with its own checks. A failure
+# here is the next piece of work, and does not stop the own checks.
+signoff-start: finish views
 	rm -f build/signoff/ifu.failed
 	signoff run $(SIGNOFF) -D build=$(BUILD_DIR) --out build/signoff/ifu $(SIGNOFF_ARGS) || touch build/signoff/ifu.failed
 	$(MAKE) checks
@@ -141,6 +150,12 @@ clean:
 # ============================================================================
 
 include layout.mk
+
+# ============================================================================
+# Functional ECO on the released layout
+# ============================================================================
+
+include eco.mk
 
 # ============================================================================
 # Hand-off to core integration

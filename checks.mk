@@ -139,19 +139,20 @@ check-utilization:
 	exit $$status
 
 # Every placed cell is put down to synthesis or to the layout step that made
-# it. The placement database must come first among the stage databases,
+# it, and after an ECO the cells that its start lacks to the ECO. The placement database must come first among the stage databases,
 # since timing repair after the tree names its buffers as the timing-driven
 # placer does.
 CELL_DATABASE   ?= $(ROUTED_DATABASE)
 CELL_NETLIST    ?= $(NETLIST)
 STAGE_DATABASES ?= $(addprefix $(BUILD_DIR)/,3_place.odb 4_cts.odb 5_route.odb 7_eco.odb)
+CELL_START_DATABASE ?=
 
 .PHONY: check-cells
 check-cells: THREADS = $(CHECK_THREADS)
 check-cells:
 	mkdir -p $(CHECK_DIR)/cell_breakdown
 	CHECK_WORK_DIR=$(CHECK_DIR)/cell_breakdown CHECK_DATABASE=$(CELL_DATABASE) CHECK_NETLIST=$(CELL_NETLIST) \
-	CHECK_STAGE_DATABASES="$(STAGE_DATABASES)" \
+	CHECK_STAGE_DATABASES="$(STAGE_DATABASES)" CHECK_START_DATABASE=$(CELL_START_DATABASE) \
 	    $(LAYOUT_COMMAND) scripts/cell_breakdown.tcl
 
 # ============================================================================
@@ -210,11 +211,12 @@ check-scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
 	    $$(awk '/^chain [0-9]+ length/ {printf "+chain%s_length=%s +chain%s_inverted=%s ", $$2, $$4, $$2, $$6}' \
 	           $(SCAN_CHAINS))
 
-XCHECK_ROOT ?= .
+XCHECK_ROOT     ?= .
+XCHECK_RTL_LIST ?= rtl/files.f
 
 check-xcheck:
-	@echo "RTL: $(XCHECK_ROOT)/rtl/files.f"
-	cd $(XCHECK_ROOT) && $(RTL_SIMULATE) models/*.sv -f rtl/files.f $(CURDIR)/tests/xcheck/xcheck_tb.sv \
+	@echo "RTL: $(XCHECK_ROOT)/$(XCHECK_RTL_LIST)"
+	cd $(XCHECK_ROOT) && $(RTL_SIMULATE) models/*.sv -f $(XCHECK_RTL_LIST) $(CURDIR)/tests/xcheck/xcheck_tb.sv \
 	    $(call simulation_tops,xcheck_tb)
 
 AHB_RESET_ROOT  ?= .

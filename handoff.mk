@@ -5,8 +5,13 @@
 
 .PHONY: handoff
 
-HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
-HANDOFF_SIGNOFF ?= build/signoff/ifu
+# Release 1.2 hands off the ECO's layout with its sign-off, and compares each
+# file with that of release 1.1, the ECO's start. HANDOFF_BUILD=$(BUILD_DIR)
+# HANDOFF_SIGNOFF=build/signoff/ifu HANDOFF_PREVIOUS= hands off release 1.1.
+HANDOFF_BUILD    ?= $(ECO_DIR)
+HANDOFF_SIGNOFF  ?= $(ECO_SIGNOFF_DIR)
+HANDOFF_PREVIOUS ?= $(BUILD_DIR)
+HANDOFF_DIR      ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 
@@ -16,31 +21,31 @@ HANDOFF_TIMING  := setup.rpt hold.rpt max_slew.rpt max_capacitance.rpt min_perio
 
 # Layout, views, scan chains and grid feed points, as built and as handed off
 handoff_files = \
-    $(BUILD_DIR)/6_final.odb              layout/ifu.odb \
-    $(BUILD_DIR)/6_final.gds              layout/ifu.gds \
-    $(BUILD_DIR)/6_final.def              layout/ifu.def \
-    $(BUILD_DIR)/6_final.spef             layout/ifu.spef \
-    $(BUILD_DIR)/6_final.v                netlist/ifu.v \
-    $(VIEW_DIR)/ifu.lef                   views/ifu.lef \
-    $(VIEW_DIR)/ifu_SS.lib                views/ifu_SS.lib \
-    $(VIEW_DIR)/ifu_TT.lib                views/ifu_TT.lib \
-    $(VIEW_DIR)/ifu_FF.lib                views/ifu_FF.lib \
-    $(VIEW_DIR)/ifu_func.sdc              views/ifu_func.sdc \
-    $(VIEW_DIR)/ifu_shift.sdc             views/ifu_shift.sdc \
-    scripts/make_grade_overlay.tcl        overlay/make_grade_overlay.tcl \
-    constraints/grade_overlay.sdc         overlay/grade_overlay.sdc \
-    constraints/clock_trunk_layers.tcl    overlay/clock_trunk_layers.tcl \
-    $(BUILD_DIR)/reports/scan_chains.txt  scan/scan_chains.txt \
-    $(BUILD_DIR)/2_pdn.sources.toml       power/ifu.sources.toml \
-    $(BUILD_DIR)/2_pdn.VDD.vsrc           power/ifu.VDD.vsrc \
-    $(BUILD_DIR)/2_pdn.VSS.vsrc           power/ifu.VSS.vsrc
+    $(HANDOFF_BUILD)/6_final.odb               layout/ifu.odb \
+    $(HANDOFF_BUILD)/6_final.gds               layout/ifu.gds \
+    $(HANDOFF_BUILD)/6_final.def               layout/ifu.def \
+    $(HANDOFF_BUILD)/6_final.spef              layout/ifu.spef \
+    $(HANDOFF_BUILD)/6_final.v                 netlist/ifu.v \
+    $(HANDOFF_BUILD)/views/ifu.lef             views/ifu.lef \
+    $(HANDOFF_BUILD)/views/ifu_SS.lib          views/ifu_SS.lib \
+    $(HANDOFF_BUILD)/views/ifu_TT.lib          views/ifu_TT.lib \
+    $(HANDOFF_BUILD)/views/ifu_FF.lib          views/ifu_FF.lib \
+    $(HANDOFF_BUILD)/views/ifu_func.sdc        views/ifu_func.sdc \
+    $(HANDOFF_BUILD)/views/ifu_shift.sdc       views/ifu_shift.sdc \
+    scripts/make_grade_overlay.tcl             overlay/make_grade_overlay.tcl \
+    constraints/grade_overlay.sdc              overlay/grade_overlay.sdc \
+    constraints/clock_trunk_layers.tcl         overlay/clock_trunk_layers.tcl \
+    $(HANDOFF_BUILD)/reports/scan_chains.txt   scan/scan_chains.txt \
+    $(HANDOFF_BUILD)/2_pdn.sources.toml        power/ifu.sources.toml \
+    $(HANDOFF_BUILD)/2_pdn.VDD.vsrc            power/ifu.VDD.vsrc \
+    $(HANDOFF_BUILD)/2_pdn.VSS.vsrc            power/ifu.VSS.vsrc
 
 # The routed netlist without fill, tap and decap cells comes from the finish
 # stage, and the one with every cell and the supply connections is written here.
 # The overlay is generated again from the installed kit and must equal the
 # committed one. Nothing in the folder is committed.
 handoff:
-	rm -rf $(HANDOFF_DIR) $(BUILD_DIR)/overlay_check
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_BUILD)/overlay_check
 	mkdir -p $(HANDOFF_DIR)/netlist $(LOG_DIR)
 	@take() { \
 	    test -s "$$1" || { echo "handoff: $$1 is missing or empty"; exit 1; }; \
@@ -56,12 +61,16 @@ handoff:
 	        done; \
 	    done; \
 	done
-	printf 'read_db %s\nwrite_verilog -include_pwr_gnd %s\n' $(BUILD_DIR)/6_final.odb $(HANDOFF_DIR)/netlist/ifu_physical.v \
+	printf 'read_db %s\nwrite_verilog -include_pwr_gnd %s\n' $(HANDOFF_BUILD)/6_final.odb $(HANDOFF_DIR)/netlist/ifu_physical.v \
 	    | $(LAYOUT_COMMAND) /dev/stdin > $(LOG_DIR)/handoff_netlist.log
 	test -s $(HANDOFF_DIR)/netlist/ifu_physical.v
-	tclsh scripts/make_grade_overlay.tcl $(RTL_LIST) $(BUILD_DIR)/overlay_check > /dev/null
-	cmp $(BUILD_DIR)/overlay_check/grade_overlay.sdc constraints/grade_overlay.sdc
-	cmp $(BUILD_DIR)/overlay_check/clock_trunk_layers.tcl constraints/clock_trunk_layers.tcl
+	tclsh scripts/make_grade_overlay.tcl $(RTL_LIST) $(HANDOFF_BUILD)/overlay_check > /dev/null
+	cmp $(HANDOFF_BUILD)/overlay_check/grade_overlay.sdc constraints/grade_overlay.sdc
+	cmp $(HANDOFF_BUILD)/overlay_check/clock_trunk_layers.tcl constraints/clock_trunk_layers.tcl
+	set -- $(handoff_files); \
+	files=; \
+	while [ $$# -gt 0 ]; do files="$$files --file $$1 $$2"; shift 2; done; \
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --require def \
-	    --layout def $(BUILD_DIR)/6_final.def $(HANDOFF_DIR)/layout/ifu.def \
-	    --layout gds $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/layout/ifu.gds
+	    --layout def $(HANDOFF_BUILD)/6_final.def $(HANDOFF_DIR)/layout/ifu.def \
+	    --layout gds $(HANDOFF_BUILD)/6_final.gds $(HANDOFF_DIR)/layout/ifu.gds \
+	    $(if $(HANDOFF_PREVIOUS),--build $(HANDOFF_BUILD) --previous $(HANDOFF_PREVIOUS) $$files)

@@ -11,6 +11,7 @@ set limit_text unclassified=0
 set database        $::env(CHECK_DATABASE)
 set netlist         $::env(CHECK_NETLIST)
 set stage_databases $::env(CHECK_STAGE_DATABASES)
+set start_database  [expr {[info exists ::env(CHECK_START_DATABASE)] ? $::env(CHECK_START_DATABASE) : ""}]
 
 if {$netlist eq "" || ![file readable $netlist]} {
     cannot_run $check_name $limit_text "no synthesized netlist (given: '$netlist')"
@@ -25,6 +26,9 @@ foreach stage_database $stage_databases {
     if {![file readable $stage_database]} {
         cannot_run $check_name $limit_text "stage database $stage_database is missing"
     }
+}
+if {$start_database ne "" && ![file readable $start_database]} {
+    cannot_run $check_name $limit_text "ECO start database $start_database is missing"
 }
 
 set report [open $work_dir/cell_breakdown.txt w]
@@ -92,6 +96,20 @@ foreach stage_database $stage_databases {
 set placement_stage [lindex $stage_names 0]
 lappend stage_names routed
 
+# After an ECO, the cells that its start lacks are the ECO's: its patch, new
+# flops and the repair of the changed nets.
+set start_names [dict create]
+if {$start_database ne ""} {
+    if {[catch {read_db $start_database} fault]} {
+        cannot_run $check_name $limit_text "cannot read $start_database: $fault"
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set start_names [string map {\\ {}} [$inst getName]] 1
+    }
+    ord::clear
+    lappend stage_names eco
+}
+
 if {[catch {read_db $database} fault]} {
     cannot_run $check_name $limit_text "cannot read $database: $fault"
 }
@@ -113,6 +131,7 @@ set kinds       {synthesized       "synthesized logic"
                  hold_repair       "hold repair"
                  tie               "tie cells"
                  scan              "scan stitching"
+                 eco               "ECO patch and its repair"
                  unclassified      "unclassified"}
 
 # Names that the flow's own clock stage gives its buffers
@@ -158,6 +177,9 @@ if {$placement_design_first == 0} {
 }
 
 proc classify {inst name master_name} {
+    if {[dict size $::start_names] && ![dict exists $::start_names $name]} {
+        return eco
+    }
     set type [[$inst getMaster] getType]
     if {$type in {CORE_TIEHIGH CORE_TIELOW}} {
         return tie
@@ -240,6 +262,9 @@ foreach inst [$block getInsts] {
     set stage [expr {[dict exists $first_stage $name] ? [dict get $first_stage $name] : "routed"}]
     if {[dict exists $synthesized $name]} {
         set stage synthesis
+    }
+    if {$kind eq "eco"} {
+        set stage eco
     }
     dict incr staged "$kind $stage"
     incr placed

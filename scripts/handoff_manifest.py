@@ -126,6 +126,32 @@ def compare_feed_points(handoff_dir):
 
 
 # ============================================================================
+# Previous release
+# ============================================================================
+
+# Each file from the build is compared by sha256 with its counterpart in the
+# previous release's build. Files of the repository and the sign-off's
+# timing reports are not compared.
+def compare_previous(build, previous, pairs, handed):
+    lines = []
+    compared = set()
+    for source, name in pairs:
+        relative = os.path.relpath(source, build)
+        if relative.startswith(".."):
+            continue
+        counterpart = os.path.join(previous, relative)
+        if not os.path.isfile(counterpart):
+            raise ManifestError(f"{counterpart}, the previous release's {name}, is missing")
+        state = "equal  " if sha256(counterpart) == sha256(source) else "changed"
+        lines.append(f"    {state}  {name:26} {counterpart}")
+        compared.add(name)
+    others = [name for name in handed if name not in compared]
+    lines.append(f"    not compared: {len(others)} files of the repository, of the sign-off and written at"
+                 " hand-off (overlay/, timing/, netlist/ifu_physical.v)")
+    return lines
+
+
+# ============================================================================
 # Manifest
 # ============================================================================
 
@@ -139,7 +165,13 @@ def main():
     parser.add_argument("--require", action="append", default=[], metavar="LABEL",
                         help="a layout file that the sign-off must have read as handed off")
     parser.add_argument("--output", default="MANIFEST.txt")
+    parser.add_argument("--build", help="the build folder of the layout handed off")
+    parser.add_argument("--previous", help="the build folder of the release that it changes")
+    parser.add_argument("--file", nargs=2, action="append", default=[], metavar=("SOURCE", "HANDED"),
+                        help="a file as the build names it and as handed off, for the comparison")
     arguments = parser.parse_args()
+    if bool(arguments.build) != bool(arguments.previous):
+        raise ManifestError("--build and --previous go together")
 
     files = []
     for root, _, names in os.walk(arguments.handoff):
@@ -198,6 +230,9 @@ def main():
     lines += ["", "Scan chains and grid feed points, from the build:"]
     lines += [f"    {name:24} {meaning}" for name, meaning in OTHER_FILES]
     lines += [f"    {line}" for line in feed_lines]
+    if arguments.previous:
+        lines += ["", f"Against the previous release, built in {arguments.previous}:"]
+        lines += compare_previous(arguments.build, arguments.previous, arguments.file, files)
     lines += ["", f"{'sha256':64}  {'bytes':>12}  file"]
     for name in files:
         path = os.path.join(arguments.handoff, name)

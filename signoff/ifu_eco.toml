@@ -25,6 +25,36 @@ gds   = "$build/6_final.gds"
 # Start
 # ----------------------------------------------------------------------------
 
+# The list of exceptions is written by scripts/eco_except.py from the patch
+# report (make eco-except), and make eco-checks compares it with the patch.
 [frozen]
+except = [
+    "_45953_",
+    "_45959_",
+    "_47712_",
+    "_47715_",
+    "_47716_",
+    "_53769_",
+    "_53771_",
+    "_53772_",
+    "_53774_",
+    "_53776_",
+    "_53777_",
+    "_53778_",
+    "_53779_",
+    "_53780_",
+    "_53781_",
+    "_60122_",
+    "_60123_",
+    "_60124_",
+    "_60125_",
+    "_60131_",
+    "_60132_",
+    "_60336_",
+    "_60337_",
+    "rebuffer152688",
+    "rebuffer152851",
+    "u_fetch_target_queue.release_held$_SDFF_PP0_",
+]
 start  = "$start/6_final.def"
-reason = "the layout of release 1.1 is handed off: outline, ports, pins, cell places and clock tree stay"
+reason = "the layout of release 1.1 is handed off, so its outline, ports, pins, cell places and clock tree stay; the cells listed are the start cells that the patch removes, since the change left their outputs without loads, and the flop release_held, which the change adds to the clock tree"
