@@ -115,6 +115,7 @@ module branch_agent (
   longint unsigned update_cycles [int];
   bit              start_taken         = 1'b0;
   bit              update_waited       = 1'b0;
+  int              redirect_before     = -1;
 
   // A redirect sent with the update of its own entry is offered while that
   // update is ready, so that both are taken at one edge.
@@ -148,6 +149,7 @@ module branch_agent (
     update_cycles.delete();
     start_taken         = 1'b0;
     update_waited       = 1'b0;
+    redirect_before     = -1;
     trained.delete();
   endfunction
 
@@ -490,22 +492,26 @@ module branch_agent (
 
   // A redirect for a younger entry, with made-up fields, goes out just ahead
   // of the owed one, as a younger branch that resolves first would.
-  function automatic void release_planned();
+  function automatic void push_younger();
     redirect_t    younger;
     wrong_block_t wrong;
     int           first;
+    wrong            = wrong_blocks[random.below(wrong_blocks.size())];
+    younger          = '{default: '0};
+    younger.ftq_id   = wrong.ftq_id;
+    first            = lowest_slot(wrong.slot_valid);
+    younger.slot     = first > 7 ? random.below(8) : random.range(first, 7);
+    younger.taken    = random.below(2);
+    younger.call     = random.chance(20);
+    younger.ret      = !younger.call && random.chance(20);
+    younger.pc       = bench.image.code[random.below(bench.image.code.size())];
+    outgoing.push_back(younger);
+    bench.younger_redirects++;
+  endfunction
+
+  function automatic void release_planned();
     if (random.chance(bench.out_of_order_percent) && wrong_blocks.size() > 0) begin
-      wrong            = wrong_blocks[random.below(wrong_blocks.size())];
-      younger          = '{default: '0};
-      younger.ftq_id   = wrong.ftq_id;
-      first            = lowest_slot(wrong.slot_valid);
-      younger.slot     = first > 7 ? random.below(8) : random.range(first, 7);
-      younger.taken    = random.below(2);
-      younger.call     = random.chance(20);
-      younger.ret      = !younger.call && random.chance(20);
-      younger.pc       = bench.image.code[random.below(bench.image.code.size())];
-      outgoing.push_back(younger);
-      bench.younger_redirects++;
+      push_younger();
       planned.not_before = bench.cycle + 1 + longint'(random.below(3));
     end
     outgoing.push_back(planned);
@@ -581,12 +587,13 @@ module branch_agent (
 
   // The youngest kept block waits, so that an injected redirect always has an
   // allocated entry to name. A block whose redirect goes out with its update
-  // waits for that redirect. The blocks before it wait until the redirect is
-  // due, so that its update follows theirs at once and meets any predictor
-  // write that they leave waiting.
+  // waits for that redirect, and for a younger redirect sent just before it.
+  // The blocks before it wait until the redirect is due, so that its update
+  // follows theirs at once and meets any predictor write that they leave
+  // waiting.
   function automatic bit update_due();
     if (same_edge_armed)
-      return 1'b1;
+      return outgoing.size() > 0 && outgoing[0].same_edge;
     if (planned_valid && planned.same_edge && !planned.full_queue
         && bench.cycle + 1 < planned.not_before)
       return 1'b0;
@@ -596,7 +603,8 @@ module branch_agent (
   // The redirect goes out with the update of its own entry once that entry is
   // the oldest one kept and no other update is offered. One that waits for a
   // full queue then stalls decode for two edges. Wrong-path blocks fill the
-  // queue, so a fetch that stops short of the depth fails the run.
+  // queue, so a fetch that stops short of the depth fails the run. Some of
+  // the others follow a redirect for a younger entry at the edge before.
   function automatic void arm_same_edge();
     if (kept.size() != 1 || kept[0].serial != planned.serial || update_busy)
       return;
@@ -616,6 +624,9 @@ module branch_agent (
     end
     same_edge_armed = 1'b1;
     stalled_edges   = 0;
+    if (!planned.full_queue && wrong_blocks.size() > 0
+        && random.chance(bench.younger_before_pair_percent))
+      push_younger();
     outgoing.push_back(planned);
     planned_valid = 1'b0;
   endfunction
@@ -635,11 +646,14 @@ module branch_agent (
     bit waited;
     int named;
     int position;
-    redirect      = bru_redirect_valid && bru_redirect_ready;
-    update        = bru_update_valid && bru_update_ready;
-    named         = int'(bru_redirect_ftq_id);
-    waited        = update_waited;
-    update_waited = bru_update_valid && !bru_update_ready;
+    int previous;
+    redirect        = bru_redirect_valid && bru_redirect_ready;
+    update          = bru_update_valid && bru_update_ready;
+    named           = int'(bru_redirect_ftq_id);
+    waited          = update_waited;
+    update_waited   = bru_update_valid && !bru_update_ready;
+    previous        = redirect_before;
+    redirect_before = -1;
     if (dec_valid && dec_ready) begin
       held_ids.push_back(int'(dec_ftq_id));
       update_cycles.delete(int'(dec_ftq_id));
@@ -659,8 +673,9 @@ module branch_agent (
                              named));
       end else begin
         if (update && position == 0)
-          count_same_edge(named, waited);
-        held_ids = held_ids[0:position];
+          count_same_edge(named, waited, previous >= 0 && previous != named);
+        held_ids        = held_ids[0:position];
+        redirect_before = named;
       end
     end
     if (redirect)
@@ -675,8 +690,10 @@ module branch_agent (
   endfunction
 
   // The update releases the oldest entry, and the restore one cycle later
-  // releases every younger one, so the queue is empty after such a pair.
-  function automatic void count_same_edge(int named, bit waited);
+  // releases every younger one, so the queue is empty after such a pair. A
+  // redirect at the edge before that named another entry named a younger one,
+  // since the entry of the pair is the oldest held.
+  function automatic void count_same_edge(int named, bit waited, bit after_younger);
     if (outgoing.size() > 0 && outgoing[0].trap)
       bench.same_edge_traps++;
     else
@@ -689,6 +706,9 @@ module branch_agent (
       bench.same_edge_full++;
     if (waited)
       bench.same_edge_waited++;
+    if (after_younger)
+      bench.same_edge_after_younger++;
+    bench.same_edge_cycle = bench.cycle;
   endfunction
 
   // ==========================================================================

@@ -1175,9 +1175,11 @@ module ifu_tb;
   // update of the entry that it names, so both are taken at one edge. The
   // loop's branches mispredict, and interrupts stop 4% of the path blocks
   // and half of those that take the last entry. A fifth of the redirects
-  // first wait for a full queue and a decode stall. The first visit to a
-  // jump spoke mispredicts its jump, and the update taken with that redirect
-  // writes the BTB, so the two later visits must predict it.
+  // first wait for a full queue and a decode stall, and a third of the others
+  // follow a redirect for a younger entry at the edge before. The first
+  // visit to a jump spoke mispredicts its jump, and the update taken with
+  // that redirect writes the BTB, so the two later visits must predict it.
+  // Core resets then fall just after pairs.
   task automatic run_same_edge();
     pc_t spokes [$];
     pc_t refused;
@@ -1188,16 +1190,18 @@ module ifu_tb;
       spokes.push_back(builder.add_jump_spoke($sformatf("jump%0d", index)));
     for (int index = 0; index < 2; index++)
       void'(builder.add_spoke($sformatf("refused%0d", index), -1, -1, 1'b1));
-    bench.same_edge              = 1'b1;
-    bench.interrupt_percent      = 4;
-    bench.wrap_interrupt_percent = 50;
-    bench.full_queue_percent     = 20;
+    bench.same_edge                   = 1'b1;
+    bench.interrupt_percent           = 4;
+    bench.wrap_interrupt_percent      = 50;
+    bench.full_queue_percent          = 20;
+    bench.younger_before_pair_percent = 33;
     bench.decode_ready.set(85, 3);
-    bench.commit_delay_min       = 2;
-    bench.commit_delay_max       = 12;
+    bench.commit_delay_min            = 2;
+    bench.commit_delay_max            = 12;
 
-    // Bad input
+    // Bad inputs
     void'($value$plusargs("full_queue_percent=%d", bench.full_queue_percent));
+    void'($value$plusargs("younger_before_pair_percent=%d", bench.younger_before_pair_percent));
 
     cycle_limit = 40000;
     power_on();
@@ -1215,6 +1219,13 @@ module ifu_tb;
       end
     end
 
+    // Core resets after pairs, the first four after full-queue waits
+    reset_checks = 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      bench.full_queue_percent = round < 4 ? 100 : 0;
+      reset_after_pair(round % 2, round < 4);
+    end
+
     // No redirect waits for a full queue when the counters are read.
     bench.full_queue_percent = 0;
     wait_instructions(400);
@@ -1223,11 +1234,59 @@ module ifu_tb;
     check_counters();
   endtask
 
+  // The reset falls in the cycle after the pair, when its restore is still
+  // owed, or with extra_edges at 1 in the cycle after that restore. With
+  // full_queue set, it waits for a pair with every entry held and decode
+  // stalled. The ports are then checked as in the core reset run.
+  task automatic reset_after_pair(int extra_edges, bit full_queue);
+    longint unsigned start;
+    bit              pair;
+    bit              full;
+    do begin
+      @(negedge clk);
+      pair = u_branch.redirect_with_update && bru_redirect_valid && bru_redirect_ready
+             && bru_update_valid && bru_update_ready;
+      full = u_branch.held_ids.size() == u_branch.ftq_depth && !dec_ready;
+    end while (!(pair && (full || !full_queue)));
+    repeat (extra_edges)
+      @(posedge clk);
+    bench.hold_valids_in_reset = 1'b1;
+    core_reset(4);
+    bench.full_queue_percent = 0;
+    wait_path_active();
+
+    // The first fetch misses on the start line
+    start = bench.cycle;
+    while (bench.miss_requests == 0 && bench.cycle < start + 100)
+      @(posedge clk);
+    if (bench.miss_requests == 0 || bench.first_line != bench.image.line_of(builder.start_pc))
+      bench.fail($sformatf("first miss after the core reset for line %09h, start line %09h",
+                           bench.first_line, bench.image.line_of(builder.start_pc)));
+
+    // The depth is learnt again before the counters are read
+    start = bench.cycle;
+    while (u_branch.ftq_depth == 0 && bench.cycle < start + 3000)
+      @(posedge clk);
+    if (u_branch.ftq_depth == 0)
+      bench.fail("FTQ depth not learnt within 3000 cycles of a core reset after a pair");
+    check_counters();
+  endtask
+
+  // A core reset is counted when rst_n falls between the edge of a pair and
+  // that of its restore, or in the cycle after the restore.
+  always @(negedge rst_n) begin
+    if (bench.same_edge_cycle != 0 && bench.cycle == bench.same_edge_cycle)
+      bench.same_edge_resets++;
+    if (bench.same_edge_cycle != 0 && bench.cycle == bench.same_edge_cycle + 1)
+      bench.same_edge_late_resets++;
+  end
+
   // Each format is one literal, as in summarize().
   function automatic string same_edge_counts();
     string pairs;
     string kinds;
     string cases;
+    string resets;
     pairs = $sformatf("%0d redirects with the update of their entry at one edge",
                       bench.same_edge_traps + bench.same_edge_mispredictions);
     kinds = $sformatf("%0d traps and %0d mispredictions, %0d with younger entries held",
@@ -1236,20 +1295,24 @@ module ifu_tb;
     cases = $sformatf("%0d of the last entry, %0d in a full queue with decode stalled, %0d %s",
                       bench.same_edge_wraps, bench.same_edge_full, bench.same_edge_waited,
                       "after update ready was low");
-    return $sformatf("%s, %s, %s", pairs, kinds, cases);
+    resets = $sformatf("%0d after a younger redirect, %0d core resets before the restore %s %0d %s",
+                       bench.same_edge_after_younger, bench.same_edge_resets, "and",
+                       bench.same_edge_late_resets, "after it");
+    return $sformatf("%s, %s, %s, %s", pairs, kinds, cases, resets);
   endfunction
 
-  // Each case needs at least a third of the fewest seen at depths 12, 21 and
-  // 24, and half of the 32 later visits to a jump spoke must be checked.
+  // No minimum is above a third of the fewest seen at depths 12, 21 and 24,
+  // and half of the 32 later visits to a jump spoke must be checked.
   function automatic void check_same_edge();
     bench.note($sformatf("%0d jumps predicted after %s", bench.trained_jumps,
                          "the update at their redirect's edge wrote the BTB"));
     if (bench.same_edge_traps < 15 || bench.same_edge_mispredictions < 25
         || bench.same_edge_younger < 30 || bench.same_edge_wraps < 5 || bench.same_edge_full < 5
-        || bench.same_edge_waited < 3)
+        || bench.same_edge_waited < 3 || bench.same_edge_after_younger < 7
+        || bench.same_edge_resets < 2 || bench.same_edge_late_resets < 2)
       bench.fail($sformatf("%s, needed %s %s", same_edge_counts(),
                            "15 traps, 25 mispredictions, 30 with younger entries",
-                           "and 5, 5 and 3 of the others"));
+                           "and 5, 5, 3, 7, 2 and 2 of the others"));
     if (bench.trained_jumps < 16)
       bench.fail($sformatf("%0d jumps checked after the update at their redirect's edge, 16 needed",
                            bench.trained_jumps));

@@ -75,6 +75,12 @@ module ftq_monitor;
     int          id;
     bit          wrapped;
     logic [33:0] block;
+
+    // A core reset cancels the restore that a pair still owes, so the pair
+    // check must not carry over into the sweep.
+    if (ifu_tb.dut.u_fetch_target_queue.reset_n !== 1'b1)
+      same_edge_step = 0;
+
     if (ifu_tb.dut.u_fetch_target_queue.reset_n === 1'b1 && ifu_tb.dut.core_ready === 1'b1) begin
 
       // Pointers
