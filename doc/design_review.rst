@@ -314,7 +314,8 @@ did not cause it.
        follows`` at depths 16 and 21.
      - The interface now requires the update of an entry to be taken at a later edge
        than every redirect that names it, and the trap rule says so (interface 2.3 and
-       4.3). The RTL is unchanged.
+       4.3). The RTL is unchanged. Release 1.2 replaces this fix: the block now takes
+       both at one edge (section 5).
      - A bench check of the ports fails a run on an update taken at the edge of a
        redirect naming its entry, or before it. It failed on bench copies that sent the
        trap update at the redirect's edge and one edge early (tb/README.rst, section
@@ -344,3 +345,88 @@ did not cause it.
        specification's 21, and at 12 and 24, each with the monitor inside the design.
      - The check failed when told to expect 20, and on an RTL copy whose queue allowed
        one entry too many (``allocation of entry 4 with the queue full``).
+
+5. Review of the release 1.2 change
+===================================
+
+Release 1.2 lets a redirect and the update of the entry that it names be taken at one
+edge (specification, sections 2.7 and 10.3; interface, sections 2.3, 4.3 and 5). The
+change was reviewed against the requirements, the specification and the interface, with
+cases worked cycle by cycle on the changed RTL at depth 21. Besides the project's bench
+and depth check, the review ran a bench of the queue alone against a model of the
+interface's rules (15 runs of 400,000 cycles at depths 12, 21 and 24), directed cases of
+the queue, and a copy of the bench with a probe of the return stack, the history and
+the queue after every pair. These were run for the review and are not part of the
+project's checks. The cases that held are listed below.
+
+.. list-table:: Cases that held in the release 1.2 review
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Result
+   * - Pair on the last entry with the queue full
+     - With 21 entries held and the head at 20, the pair keeps head 20 and count 21 for
+       one cycle, and the restore leaves head, tail and count at 0. The next block took
+       identifier 0. The unit bench saw up to 1,287 full-queue pairs a run.
+   * - Return stack and history restored from the entry
+     - After 2,223 pairs in the full design (174 on a call slot, 1 on a return), the
+       stack pointer and the restart history equalled the entry's, adjusted for the
+       slot.
+   * - Two redirects on consecutive edges, the update at the second
+     - The first restore gives the count from the held head, and the second finds its
+       entry held and empties the queue. Up to 15,305 such pairs a run passed.
+   * - Update waiting on a busy write buffer at the redirect's edge
+     - If the redirect waits for the update, both are taken at one edge (12 pairs at
+       depth 21 in the bench). If the redirect is taken first, the update follows at a
+       later edge, as in release 1.1, and the restore edge releases the entry.
+   * - Core reset in the cycle after a pair, or one cycle later
+     - ``release_held`` is cleared with the queue, both readies fall, and the ports
+       were correct after the reset (6,507 resets after a pair in the unit bench, 6 in
+       the bench copy). The queue monitor failed falsely here (R32).
+   * - Update with a redirect naming a younger entry, and a redirect naming the head
+       with no update
+     - Neither holds the release, so both behave as in release 1.1.
+   * - Restart, resteer or stop pending at the pair's edge
+     - The restore of the redirect has the first priority one cycle later, and the
+       redirect cancels the others. Up to 9,527 a run passed.
+   * - The count one too high in the cycle after a pair
+     - Nothing reads it, since fetch cannot issue in the cycle after a redirect
+       (2,226 pairs with no issue in that cycle).
+   * - Timing at the ports
+     - The new path from ``bru_redirect_ftq_id`` through the compare with the head to
+       ``count`` is the worst of the layout (runs/eco-1.rst). Its slack is recorded
+       with the sign-off (runs/release-1.2.rst).
+
+The findings are listed below. None is serious.
+
+.. list-table:: Findings of the release 1.2 review
+   :header-rows: 1
+   :widths: 6 10 30 27 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R30
+     - minor
+     - An update of entry 0 at E1 and a redirect naming entry 0 at E2, which the
+       interface forbids: the restore finds the entry released, the next block gets
+       identifier 5 instead of 1, and the next update trains from entry 1. Version 1.2
+       of the interface stated no outcome for this case.
+     - The interface states the outcome (section 2.3).
+     - The branch unit agent's order check fails a run on such a sequence
+       (tb/README.rst, section 4).
+   * - R31
+     - minor
+     - Finding R26 still described the fix of release 1.1 and its cover.
+     - R26 now points to this section.
+     - This document.
+   * - R32
+     - minor
+     - The queue monitor kept its pair state through a core reset, and reported false
+       errors after a reset in the cycle after a pair.
+     - The monitor clears the state in reset.
+     - The same_edge part resets the core right after pairs (tb/README.rst, section 9).
+

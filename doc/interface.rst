@@ -109,7 +109,10 @@ The branch unit sends exactly one update for every FTQ entry, in allocation orde
 the block commits, whether or not the block holds a branch. The update releases the
 oldest entry. It may be taken at the edge of a redirect that names its entry, or at a
 later edge, but never before: a redirect names only entries that no update has
-released at an earlier edge. The outcome of both at one edge is given in section 4.3.
+released at an earlier edge. If an update is taken at an earlier edge than a redirect
+that names its entry, the restore finds the entry released, the younger entries stay
+allocated, and the identifiers and updates that follow are not specified until a core
+reset. The outcome of both at one edge is given in section 4.3.
 The update trains the direction counters with each executed conditional branch
 and, for a taken indirect jump whose predicted target was wrong, writes the BTB.
 
