@@ -69,6 +69,11 @@ EQUIVALENCE_JOB := tools/eqcheck_job.tcl
 equivalence = cd "$$(tclsh tools/eqcheck_job.tcl $(SYNTH_DIR) $(1) $(2) $(THREADS) $(3))" \
               && $(EQUIVALENCE) --config job.yaml
 
+# $(call eco_equivalence,NETLIST,JOB_DIR): an ECO's stitched netlist against
+# its changed RTL
+eco_equivalence = cd "$$(tclsh tools/eqcheck_job.tcl $(ECO_SYNTH_DIR) $(1) $(2) $(THREADS) stitched)" \
+                  && $(EQUIVALENCE) --config job.yaml
+
 # ----------------------------------------------------------------------------
 # Tool commands, for the CI's check of the machine
 # ----------------------------------------------------------------------------
