@@ -3,7 +3,7 @@
 # Functional ECO layout on the released fetch unit
 # ============================================================================
 
-.PHONY: eco-start-check eco-start-files eco-synth eco-patch eco-layout eco-finish eco-views eco-except eco-checks eco-signoff
+.PHONY: eco-start-check eco-start-files eco-synth eco-patch eco-layout eco-equiv eco-finish eco-views eco-except eco-checks eco-signoff
 
 ECO_DIR       ?= build/ifu_eco
 ECO_START_DIR ?= $(BUILD_DIR)
@@ -21,8 +21,8 @@ ECO_VIEW_DIR  := $(ECO_DIR)/views
 # command file while the recipe is expanded, so the folders are made then.
 eco_folders = $(shell mkdir -p $(ECO_STAMP_DIR) $(ECO_LOG_DIR))
 
-eco-synth eco-patch eco-layout eco-finish eco-views: private STAMP_DIR = $(ECO_STAMP_DIR)
-eco-synth eco-patch eco-layout eco-finish eco-views: private LOG_DIR = $(ECO_LOG_DIR)
+eco-synth eco-patch eco-layout eco-equiv eco-finish eco-views: private STAMP_DIR = $(ECO_STAMP_DIR)
+eco-synth eco-patch eco-layout eco-equiv eco-finish eco-views: private LOG_DIR = $(ECO_LOG_DIR)
 
 # Changed RTL: whole files in eco/ that take the place of their rtl/ copies
 ECO_RTL_LIST  := eco/files.f
@@ -42,6 +42,11 @@ eco_synth_inputs  = $(ECO_RTL_LIST) $(ECO_RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRI
                     $(SEED_DIR)/1_floorplan.def
 eco_patch_inputs  = $(ECO_SYNTH_DIR)/ifu.v $(ECO_START_DIR)/6_final.odb flow/settings.tcl \
                     scripts/eco_netlist.tcl scripts/eco_patch.py
+# The patch rests on simulation, and the equivalence proof of eco-equiv
+# judges it. Two patches that passed the random words failed that proof on
+# count[1] to count[4], with a counterexample that holds five inputs at 1 and
+# all others at 0, so every patch now also meets a deep check of the changed
+# cones with up to five inputs flipped from all zeros or all ones.
 eco_patch_command = NETLIST_INPUT=$(ECO_START_DIR)/6_final.odb NETLIST_OUTPUT=$(ECO_PATCH_DIR)/start.txt \
                         $(call eco_session,$(LAYOUT_COMMAND) scripts/eco_netlist.tcl) \
                     && NETLIST_INPUT=$(ECO_SYNTH_DIR)/ifu.v NETLIST_OUTPUT=$(ECO_PATCH_DIR)/changed.txt \
@@ -100,7 +105,15 @@ eco-layout: eco-patch eco-start-files
 	@test -f $(ECO_PATCH) || { echo "eco-layout: no patch file $(ECO_PATCH)"; exit 1; }
 	$(eco_folders)$(call stage,eco-layout,$(eco_layout_inputs),$(ECO_DIR)/7_eco.odb $(ECO_DIR)/reports/scan_chains.txt,ECO_START_DIR=$(ECO_START_DIR) ECO_PATCH=$(ECO_PATCH) $(call eco_session,$(call layout_stage,8_eco_patch)))
 
-eco-finish: eco-layout
+# The patched netlist must be proved equal to the changed RTL before the ECO
+# goes on, since the patch itself rests on simulation.
+$(ECO_DIR)/7_eco.v: $(ECO_DIR)/7_eco.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | $(LAYOUT_COMMAND) /dev/stdin > $(ECO_LOG_DIR)/7_eco.verilog.log
+
+eco-equiv: eco-layout $(ECO_DIR)/7_eco.v
+	$(eco_folders)$(call stage,eco-equiv,$(ECO_DIR)/7_eco.v $(ECO_SYNTH_DIR)/reference_scan.v $(EQUIVALENCE_JOB),$(ECO_STAMP_DIR)/eco-equiv,$(call eco_equivalence,$(ECO_DIR)/7_eco.v,$(ECO_DIR)/equiv))
+
+eco-finish: eco-equiv
 	$(eco_folders)$(call stage,eco-finish,$(eco_finish_inputs),$(eco_final_files),$(call eco_session,$(call layout_stage,6_finish)))
 
 eco-views: eco-finish

@@ -575,7 +575,9 @@ proc repair_changed {changed hold_margin} {
     set free [hold_unchanged $changed]
     puts "repair on $free changed signal nets"
     with_scan_free {repair_design -slew_margin $::slew_margin}
-    repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    # A start buffer that repair removed would be a removed start cell, so
+    # buffer removal stays off. Pin swaps and clones only touch free cells.
+    repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
     with_scan_free {repair_timing -hold -hold_margin $hold_margin}
     release_unchanged
     detailed_placement

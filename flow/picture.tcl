@@ -18,6 +18,58 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls {Layers/*} visible false
 gui::set_display_controls {Instances/Physical/*} visible false
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set area  [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+# With PICTURE_START_DEF set, the picture shows the cells that an ECO added to
+# that start, and only the part of the die that holds them.
+if {[info exists ::env(PICTURE_START_DEF)]} {
+    set start_names [dict create]
+    set channel [open $::env(PICTURE_START_DEF)]
+    set inside 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set inside 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+            dict set start_names $name 1
+        }
+    }
+    close $channel
+    set added {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_names $name] && [[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            lappend added $inst
+        }
+    }
+    if {![llength $added]} {
+        error "no cell of [$::env(PICTURE_DEF)] is missing from the start"
+    }
+    set x_min 1e9
+    set y_min 1e9
+    set x_max 0
+    set y_max 0
+    foreach inst $added {
+        select -type Inst -name [$inst getName] -highlight 1
+        set box [$inst getBBox]
+        set x_min [expr {min($x_min, [$box xMin] / double($dbu))}]
+        set y_min [expr {min($y_min, [$box yMin] / double($dbu))}]
+        set x_max [expr {max($x_max, [$box xMax] / double($dbu))}]
+        set y_max [expr {max($y_max, [$box yMax] / double($dbu))}]
+    }
+    gui::clear_selections
+    set margin 10
+    set area [list [expr {max(0, $x_min - $margin)}] [expr {max(0, $y_min - $margin)}] \
+                   [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+    puts "added cells: [llength $added], shown area: $area"
+    save_image -width $::env(PICTURE_WIDTH) -area $area $::env(PICTURE_FILE)
+    exit
+}
+
 # Units by region, one highlight colour each
 set regions {
     0 {u_instruction_queue* u_predecode*}
@@ -33,10 +85,5 @@ foreach {group patterns} $regions {
 }
 gui::clear_selections
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-save_image -width $::env(PICTURE_WIDTH) \
-    -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-    $::env(PICTURE_FILE)
+save_image -width $::env(PICTURE_WIDTH) -area $area $::env(PICTURE_FILE)
 exit

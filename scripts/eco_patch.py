@@ -17,11 +17,19 @@ MASK = (1 << WIDTH) - 1
 INVERTER = "INVx1_ASAP7_75t_R"
 SCAN_ONLY_PINS = {"SE", "SI"}
 RARE = 24
-ATTEMPTS = 4
+ATTEMPTS = 6
+DEEP_FLIPS = 5
 
 
 class MismatchError(ValueError):
     pass
+
+
+class DeepMismatch(MismatchError):
+    def __init__(self, ends, matches):
+        super().__init__(f"{len(ends)} endpoints differ in the deep check, {len(matches)} start matches are wrong")
+        self.ends = ends
+        self.matches = matches
 SCAN_OUTPUTS = "scan_out"
 
 
@@ -147,17 +155,54 @@ def word_of_seed(key, seed):
     return result
 
 
+# Random words miss a difference that shows only near the all-zero or all-one
+# state, such as a count at 0 with every request low. The corner segment
+# holds, over the support of the changed endpoints, every pattern of all
+# zeros or all ones with up to three variables flipped. Variables outside the
+# support keep the pattern's base.
+CORNER = {"keys": {}, "width": 0, "ones": 0, "support": []}
+
+
+def set_corners(keys):
+    keys = sorted(keys)
+    patterns = []
+    for base in (0, 1):
+        patterns.append((base, ()))
+        for first in range(len(keys)):
+            patterns.append((base, (first,)))
+            for second in range(first + 1, len(keys)):
+                patterns.append((base, (first, second)))
+                for third in range(second + 1, len(keys)):
+                    patterns.append((base, (first, second, third)))
+    words = {key: 0 for key in keys}
+    ones = 0
+    for position, (base, flipped) in enumerate(patterns):
+        if base:
+            ones |= 1 << position
+            for key in keys:
+                words[key] |= 1 << position
+        for index in flipped:
+            words[keys[index]] ^= 1 << position
+    CORNER["keys"] = words
+    CORNER["support"] = keys
+    CORNER["width"] = len(patterns)
+    CORNER["ones"] = ones
+
+
 def word(key, seeds):
     result = 0
     for index, seed in enumerate(seeds):
         result |= word_of_seed(key, seed) << (index * SEGMENT * len(BIASES))
+    if CORNER["width"]:
+        corner = CORNER["keys"].get(key, CORNER["ones"])
+        result |= corner << (SEGMENT * len(BIASES) * len(seeds))
     return result
 
 
 def set_width(seeds):
-    """Words of several seeds are laid side by side."""
+    """Words of several seeds are laid side by side, and the corners last."""
     global WIDTH, MASK
-    WIDTH = SEGMENT * len(BIASES) * len(seeds)
+    WIDTH = SEGMENT * len(BIASES) * len(seeds) + CORNER["width"]
     MASK = (1 << WIDTH) - 1
 
 
@@ -278,6 +323,14 @@ class Model:
         return result
 
 
+def evaluate_cell(model, netlist, cell, values):
+    inputs, outputs = model.function(netlist.cells[cell])
+    pins = netlist.pins[cell]
+    words = [values.get(pins[name][1], 0) if name in pins and pins[name][1] else 0 for name in inputs]
+    return {pins[name][1]: evaluate(words) for name, evaluate in outputs.items()
+            if name in pins and pins[name][1] is not None}
+
+
 def order_nets(model):
     """Nets driven by combinational cells, in the order of the last simulation."""
     result = []
@@ -310,8 +363,10 @@ def copy_netlist(netlist):
 # are copied from the changed netlist. Register inputs still wrong take a copy
 # of their cone, and start cells left without loads go. The result must match
 # at every endpoint with other words; words that told a wrong patch apart join
-# the next attempt. Simulation is no proof: the sign-off's equivalence check
-# gives that.
+# the next attempt. The cones of the changed endpoints then take every pattern
+# of all zeros or all ones with up to five inputs flipped, and a start net
+# that differs there from the net it stands for is copied in the next attempt.
+# Simulation is no proof: the equivalence checker gives that.
 class Patch:
     def __init__(self, start, changed, library, seed, check_seed, log):
         self.start = start
@@ -325,6 +380,9 @@ class Patch:
         self.work_model = Model(self.work, library)
         self.work_model.functions = self.changed_model.functions
         self.new_cells = set()
+        self.exact = False
+        self.forbidden = set()
+        self.matches = {}
         self.copies = {}
         self.count = 0
 
@@ -395,6 +453,12 @@ class Patch:
             return self.copies[net]
         value = self.new_words.get(net, 0)
         found, inverted = self.find(value)
+        driver = self.changed_drivers.get(net)
+        inner = driver is not None and self.changed_model.combinational(driver[0])
+        if inner and (self.exact or net in self.forbidden):
+            found, inverted = None, False
+        if found is not None and inner:
+            self.matches[net] = (found, inverted)
         if found is not None and not inverted:
             return found
         driver = self.changed_drivers.get(net)
@@ -494,7 +558,7 @@ class Patch:
                 ones = bin(old_words[net]).count("1")
                 if min(ones, WIDTH - ones) < RARE * WIDTH // (SEGMENT * len(BIASES)):
                     continue
-                if self.find(self.new_words[net])[0] is not None:
+                if self.find(self.new_words[net])[0] is not None or net in self.forbidden:
                     continue
                 targets = [(target, False) for target in self.holders.get(old_words[net], [])]
                 targets += [(target, True) for target in self.holders.get(old_words[net] ^ MASK, [])]
@@ -541,6 +605,11 @@ class Patch:
         self.verify_with(self.seed, shared, only_changed, changed_ends)
         self.sweep()
         self.verify(shared, only_changed, start_ends, changed_ends)
+        self.changed_prefixes = tuple(sorted({key.rsplit("/", 1)[0] for key in differing}))
+        wrong_ends, wrong_matches = self.deep_check(CORNER["support"], DEEP_FLIPS, shared, only_changed,
+                                                    changed_ends)
+        if wrong_ends or wrong_matches:
+            raise DeepMismatch(wrong_ends, wrong_matches)
 
     # ------------------------------------------------------------------------
     # Moves with event-driven updates of the words
@@ -673,6 +742,44 @@ class Patch:
                     nets.add(net)
         return nets
 
+    def changed_support(self):
+        """Keys of the words that the changed endpoints and new registers read."""
+        new_registers = [cell for cell in self.changed.cells
+                         if cell not in self.start.cells and not self.changed_model.combinational(cell)]
+        self.new_words = self.changed_model.simulate(self.seed)
+        start_words = Model(self.start, self.library)
+        start_words.functions = self.changed_model.functions
+        start_values = start_words.simulate(self.seed)
+        start_ends = start_words.endpoints()
+        changed_ends = self.changed_model.endpoints()
+        roots = [changed_ends[key] for key in changed_ends
+                 if key not in start_ends
+                 or start_values.get(start_ends[key], 0) != self.new_words.get(changed_ends[key], 0)]
+        drivers = self.changed.drivers()
+        port_of = {net: name for name, (direction, net) in self.changed.ports.items()}
+        keys = set()
+        seen = set()
+        stack = [net for net in roots if net is not None]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in port_of:
+                keys.add("port:" + port_of[net])
+                continue
+            driver = drivers.get(net)
+            if driver is None:
+                continue
+            cell, pin = driver
+            if not self.changed_model.combinational(cell):
+                keys.add("state:" + cell if pin in ("Q", "QN") else f"out:{cell}/{pin}")
+                continue
+            for direction, input_net in self.changed.pins[cell].values():
+                if direction != "OUTPUT" and input_net is not None:
+                    stack.append(input_net)
+        return sorted(keys), len(roots), len(new_registers)
+
     def new_nets(self):
         nets = set()
         for cell in self.new_cells:
@@ -705,6 +812,106 @@ class Patch:
                 self.new_cells.discard(cell)
                 removed += 1
         self.log(f"cells swept: {removed}")
+
+    # ------------------------------------------------------------------------
+    # Deep check of the changed cones
+    # ------------------------------------------------------------------------
+
+    def cone_words(self, netlist, model, roots, deep):
+        """Words of the cones of the root nets, with deep words at their inputs."""
+        drivers = netlist.drivers()
+        port_of = {net: name for name, (direction, net) in netlist.ports.items()}
+        values = {}
+        order = []
+        done = set()
+        for root in roots:
+            stack = [(root, False)]
+            while stack:
+                net, expanded = stack.pop()
+                if net is None or net in values or (net in done and not expanded):
+                    continue
+                if net in port_of:
+                    values[net] = deep("port:" + port_of[net])
+                    continue
+                driver = drivers.get(net)
+                if driver is None:
+                    values[net] = 0
+                    continue
+                cell, pin = driver
+                if not model.combinational(cell):
+                    if pin == "QN":
+                        values[net] = deep("state:" + cell) ^ MASK
+                    elif pin == "Q":
+                        values[net] = deep("state:" + cell)
+                    else:
+                        values[net] = deep(f"out:{cell}/{pin}")
+                    continue
+                if expanded:
+                    order.append(cell)
+                    for output in evaluate_cell(model, netlist, cell, values).items():
+                        values[output[0]] = output[1]
+                    continue
+                done.add(net)
+                stack.append((net, True))
+                for direction, input_net in netlist.pins[cell].values():
+                    if direction != "OUTPUT" and input_net is not None and input_net not in values:
+                        stack.append((input_net, False))
+        return values
+
+    def deep_check(self, keys, flips, shared, only_changed, changed_ends):
+        """Every pattern of all zeros or all ones, with up to FLIPS of the keys
+        flipped, through the cones of the changed endpoints of both netlists.
+        Returns the changed-netlist nets whose start match is wrong there."""
+        global WIDTH, MASK
+        saved = (WIDTH, MASK)
+        keys = sorted(keys)
+        from itertools import combinations
+        patterns = []
+        for base in (0, 1):
+            for count in range(flips + 1):
+                for flipped in combinations(range(len(keys)), count):
+                    patterns.append((base, flipped))
+        WIDTH = len(patterns)
+        MASK = (1 << WIDTH) - 1
+        size = (WIDTH + 7) // 8
+        maps = [bytearray(size) for _ in keys]
+        base_map = bytearray(size)
+        for position, (base, flipped) in enumerate(patterns):
+            if base:
+                base_map[position >> 3] |= 1 << (position & 7)
+            for index in flipped:
+                maps[index][position >> 3] |= 1 << (position & 7)
+        ones = int.from_bytes(base_map, "little")
+        words = {key: int.from_bytes(maps[index], "little") ^ ones for index, key in enumerate(keys)}
+
+        def deep(key):
+            return words.get(key, ones)
+
+        work_model = Model(self.work, self.library)
+        work_model.functions = self.changed_model.functions
+        work_ends = work_model.endpoints()
+        keys_to_check = [key for key in shared + only_changed
+                         if key in work_ends and changed_ends.get(key) is not None
+                         and (key in only_changed or key.rsplit("/", 1)[0].startswith(self.changed_prefixes))]
+        changed_roots = [changed_ends[key] for key in keys_to_check]
+        work_roots = [work_ends[key] for key in keys_to_check]
+        changed_values = self.cone_words(self.changed, self.changed_model, changed_roots + list(self.matches), deep)
+        work_values = self.cone_words(self.work, work_model, work_roots
+                                      + [found for found, _ in self.matches.values()], deep)
+        wrong_ends = [key for key in keys_to_check
+                      if changed_values.get(changed_ends[key], 0) != work_values.get(work_ends[key], 0)]
+        wrong_matches = []
+        for net, (found, inverted) in self.matches.items():
+            value = work_values.get(found, 0) ^ (MASK if inverted else 0)
+            if changed_values.get(net, 0) != value:
+                wrong_matches.append(net)
+        WIDTH, MASK = saved
+        self.log(f"deep check: {len(patterns)} patterns over {len(keys)} variables, "
+                 f"{len(keys_to_check)} endpoints, {len(wrong_ends)} differ, "
+                 f"{len(wrong_matches)} of {len(self.matches)} start matches wrong")
+        for key in wrong_ends:
+            self.log(f"    {key}")
+        return wrong_ends, wrong_matches
 
     def verify(self, shared, only_changed, start_ends, changed_ends):
         self.verify_with(self.seed, shared, only_changed, changed_ends)
@@ -807,6 +1014,9 @@ def main():
     parser.add_argument("--report", required=True, help="report to write")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--no-patch-points", action="store_true", help="rebuild changed endpoints from their cones")
+    parser.add_argument("--exact", action="store_true",
+                        help="copy the whole cone of each changed endpoint, taking only registers, "
+                             "macros and ports from the start")
     arguments = parser.parse_args()
 
     lines = []
@@ -823,15 +1033,33 @@ def main():
     if missing:
         log(f"masters without Liberty, taken as black boxes: {' '.join(missing)}")
     log(f"start: {len(start.cells)} cells, changed: {len(changed.cells)} cells")
+    probe = Patch(start, changed, library, (arguments.seed,), (arguments.seed,), log)
+    keys, roots, registers = probe.changed_support()
+    set_corners(keys)
+    log(f"support of the {roots} changed endpoints: {len(keys)} variables, "
+        f"{CORNER['width']} corner patterns")
+
     # Words that told a wrong patch apart join those of the next attempt.
     seeds = (arguments.seed,)
+    forbidden = set()
+    no_patch_points = arguments.no_patch_points
     for attempt in range(1, ATTEMPTS + 1):
         check_seed = (arguments.seed + 1000 * attempt,)
         log(f"attempt {attempt}: words of seeds {' '.join(map(str, seeds))}, checked with seed {check_seed[0]}")
         patch = Patch(start, changed, library, seeds, check_seed, log)
+        patch.exact = arguments.exact
+        patch.forbidden = set(forbidden)
         try:
-            patch.run(patch_points=not arguments.no_patch_points)
+            patch.run(patch_points=not no_patch_points and not arguments.exact)
             break
+        except DeepMismatch as error:
+            log(f"attempt {attempt} failed: {error}")
+            if error.matches:
+                forbidden |= set(error.matches)
+                log(f"    {len(forbidden)} changed-netlist nets are copied from now on")
+            else:
+                no_patch_points = True
+                log("    the patch points are left out from now on")
         except MismatchError as error:
             log(f"attempt {attempt} failed: {error}")
             seeds = seeds + check_seed

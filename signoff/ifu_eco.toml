@@ -29,6 +29,7 @@ gds   = "$build/6_final.gds"
 # report (make eco-except), and make eco-checks compares it with the patch.
 [frozen]
 except = [
+    "_38073_",
     "_45953_",
     "_45959_",
     "_47712_",
@@ -48,12 +49,29 @@ except = [
     "_60123_",
     "_60124_",
     "_60125_",
+    "_60126_",
+    "_60127_",
+    "_60128_",
+    "_60129_",
+    "_60130_",
     "_60131_",
     "_60132_",
+    "_60145_",
+    "_60149_",
+    "_60151_",
+    "_60158_",
+    "_60160_",
+    "_60162_",
+    "_60163_",
+    "_60164_",
     "_60336_",
     "_60337_",
+    "load_slew146473",
     "rebuffer152688",
     "rebuffer152851",
+    "remap153685",
+    "remap156079",
+    "remap156168",
     "u_fetch_target_queue.release_held$_SDFF_PP0_",
 ]
 start  = "$start/6_final.def"
