@@ -513,3 +513,39 @@ The other known weak points are listed below.
 - The four-state reset check on RTL did not fail on a copy with the counter rows left
   unswept (design review, R4).
 - Some bench thresholds for performance-only mutants are judgement calls.
+
+12. Changes since release 1.1
+=============================
+
+Release 1.2 is an ECO on the routed layout of release 1.1 (specification, section
+10.3). The outline, the pins and their order, the place of every cell of release 1.1
+and the clock tree stay as they were, as the sign-off's frozen check shows, so the
+core's floorplan, the abstract and the clock budget need no change. The figures of the
+sections above are those of release 1.1 (signoff-9) where this section gives no other.
+What the core sees change is listed below.
+
+==========================================  ===================  ===================  ==========
+Item                                        Release 1.1          Release 1.2          Run
+==========================================  ===================  ===================  ==========
+Interface version                           1.1                  1.2                  --
+Redirect and the update of its entry at     not allowed          both taken, queue    --
+one edge (interface, section 4.3)                                left empty
+Placed cells                                49,671               49,779               signoff-10
+Worst setup slack at SS, ``func``           +64.7 ps             +31.1 ps             signoff-10
+Worst hold slack at FF                      +7.9 ps              +7.9 ps              signoff-10
+Setup arc of ``bru_redirect_ftq_id[1]``     -18.8 ps             +170.8 ps            signoff-10
+at SS, fastest input transition
+Setup arc of ``bru_update_valid``           +149.7 ps            +203.2 ps            signoff-10
+Setup arc of ``bru_redirect_valid``         +169.3 ps            +173.8 ps            signoff-10
+Scan chain 3                                1,178, not inverted  1,179, inverted      signoff-10
+==========================================  ===================  ===================  ==========
+
+The worst path of the block now runs from ``bru_redirect_ftq_id`` through the compare
+with the FTQ head to ``count``, within the port budget of section 6, which is unchanged.
+The Liberty views give the branch unit's redirect entry and update valid a later setup
+requirement, so a core that timed the ports with release 1.1's views must time them
+again with the new ones. The abstract and both SDC files equal those of release 1.1
+byte for byte, and the manifest lists which other files changed (section 2.2). The new
+flop ``u_fetch_target_queue.release_held`` sits on chain 3, and the chain report of the
+hand-off lists its place.
+

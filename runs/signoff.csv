@@ -18,3 +18,22 @@ ifu,setup_slack_ns,0.064708
 ifu,synth_cells,33809
 ifu,timed_endpoints,37772
 ifu,wire_length_um,476099
+ifu_eco,bench_cycles,3645
+ifu_eco,bench_idle_end_ns,4285.93
+ifu_eco,bench_idle_start_ns,3909.61
+ifu_eco,bench_instructions_per_ns,6.8027
+ifu_eco,bench_load_end_ns,3861.4
+ifu_eco,bench_load_start_ns,3108.76
+ifu_eco,cell_area_um2,7204.65
+ifu_eco,core_area_um2,41115.7
+ifu_eco,die_area_um2,42886.3
+ifu_eco,excepted_endpoints,464
+ifu_eco,exceptions,16
+ifu_eco,hold_slack_ns,0.00793
+ifu_eco,max_delays_ns,14.276
+ifu_eco,period_ns,1.176
+ifu_eco,power_mw,118.054
+ifu_eco,setup_slack_ns,0.031146
+ifu_eco,synth_cells,33576
+ifu_eco,timed_endpoints,37776
+ifu_eco,wire_length_um,478021

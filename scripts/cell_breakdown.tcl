@@ -107,7 +107,7 @@ if {$start_database ne ""} {
         dict set start_names [string map {\\ {}} [$inst getName]] 1
     }
     ord::clear
-    lappend stage_names eco
+    lappend stage_names patch
 }
 
 if {[catch {read_db $database} fault]} {
@@ -264,7 +264,7 @@ foreach inst [$block getInsts] {
         set stage synthesis
     }
     if {$kind eq "eco"} {
-        set stage eco
+        set stage patch
     }
     dict incr staged "$kind $stage"
     incr placed
