@@ -394,9 +394,11 @@ project's checks. The cases that held are listed below.
      - Nothing reads it, since fetch cannot issue in the cycle after a redirect
        (2,226 pairs with no issue in that cycle).
    * - Timing at the ports
-     - The new path from ``bru_redirect_ftq_id`` through the compare with the head to
-       ``count`` is the worst of the layout (runs/eco-1.rst). Its slack is recorded
-       with the sign-off (runs/release-1.2.rst).
+     - Met, with half the margin. In signoff-10 the paths through the compare and the
+       held release end on ``count`` with +33.3 ps at SS, and paths from the same
+       ports that the ECO did not change lost time too: the worst, from
+       ``bru_redirect_valid`` to the address check, has +31.1 ps against +64.7 ps in
+       release 1.1 (runs/signoff-10.rst).
 
 The findings are listed below. None is serious.
 

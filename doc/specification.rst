@@ -688,3 +688,9 @@ of release 1.1 stays in ``rtl/``, from which make rebuilds the start. The change
 the queue), take the place of their ``rtl/`` copies in ``eco/files.f`` and
 ``eco/design.json``. The change adds one register, ``release_held``, and changes the
 next state of ``head`` and ``count``. No other function changes.
+
+The ECO of signoff-10 adds 151 cells (the patch's 69, the new flop and 81 of repair on
+the changed nets) and removes 43 cells of release 1.1 whose outputs the change left
+without loads. No cell of release 1.1 moves or changes size, and the clock tree gains
+only the new flop. The layout has 49,779 placed cells, and setup at SS falls from
++64.7 to +31.1 ps on paths from the branch unit's ports (runs/signoff-10.rst).

@@ -31,6 +31,13 @@ route-14  finish, sign-off     61.4    0        9.3    0         0    22,372
 place-1   placement            -131.8  --       --     --        --   --
 place-2   placement            30.8    0        --     --        --   21,852
 size-1    finish, depth 21     62.3    0        6.0    0         0    22,704
+eco-1/1   ECO, first places    -59.2   -343     6.0    0         0    --
+eco-1/2   ECO, refined places  -3.9    -3.9     6.0    0         0    --
+eco-1/3   ECO, repair effort   23.7    0        6.0    0         0    --
+eco-1/4   ECO, corner words    23.8    0        6.0    0         0    --
+eco-1/5   ECO, whole cones     -511.7  -1,979   6.0    0         0    --
+eco-1/6   ECO, deep check      -0.1    -0.1     6.0    0         0    --
+eco-1/7   ECO, pin swaps       22.3    0        6.0    0         0    22,714
 ========  ===================  ======  =======  =====  ========  ===  =========
 
 The whole sign-off runs are listed below. Slacks are the sign-off's, setup at
@@ -51,6 +58,8 @@ signoff-8    route-14       71.5   9.9   0           0      PASS
 release-1.0  route-14       71.5   9.9   0           0      PASS, release bars
 signoff-9    size-1, 21     64.7   7.9   0           0      PASS
 release-1.1  size-1, 21     64.7   7.9   0           0      PASS, release bars
+signoff-10   eco-1/7        31.1   7.9   0           0      PASS
+release-1.2  eco-1/7        31.1   7.9   0           0      PASS, release bars
 ===========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -84,6 +93,12 @@ The records are the following.
 - size-1.rst: layouts at FTQ depths 20 to 24 against depth 16; depth 21
   gives the routed placed count nearest 50,000. Its figures stand for the
   depth-21 trial, and depth 24 left 69 router violations on M6.
+- eco-1.rst: the trials of the functional ECO of release 1.2 on release
+  1.1's layout, two patches that failed the equivalence proof, and the
+  deep check that followed.
+- signoff-10.rst: the sign-off of the ECO, against signoff-9.
+- release-1.2.rst: release 1.2 from commit 3157d26, on the layout of
+  signoff-10.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both
