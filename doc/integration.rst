@@ -18,13 +18,13 @@ ports, registers and their behaviour are specified in the interface document
 (*Hairstreak IFU: ports and registers*), and the design itself in the specification
 (*Hairstreak IFU: specification*).
 
-The release layout is that of run signoff-9, a build of commit 47f7a5f with the fetch
-target queue at 21 entries, which gave SIGNOFF PASS in the modes ``func`` and ``shift``
-at SS, TT and FF with the grade overlay applied. Every figure below names the run that
-made it. Figures that the sign-off does not record were measured on the build folder of
-signoff-9 and carry its name. The release run rebuilds the layout from a clean checkout,
-and its record (runs/release-1.1.rst) names the release commit and whether its routed
-DEF equals that of signoff-9, on which the figures below then hold.
+The layout of release 1.2 is an ECO on that of release 1.1, which is the layout of run
+signoff-9 (commit 47f7a5f, the fetch target queue at 21 entries). Both gave SIGNOFF PASS
+in the modes ``func`` and ``shift`` at SS, TT and FF with the grade overlay applied.
+Every figure below names the run that made it. Figures that the sign-off does not record
+were measured on the build folder of signoff-9 and carry its name, and section 12 gives
+what the ECO changed, from signoff-10, whose routed DEF equals that of release-1.2
+(runs/release-1.2.rst).
 
 2. Hand-off
 ===========
@@ -32,9 +32,11 @@ DEF equals that of signoff-9, on which the figures below then hold.
 2.1 Files
 ---------
 
-``make handoff BUILD_DIR=build/ifuN`` collects the files of one run into
-``build/ifuN/handoff``: the layout and views from the build folder, and the timing
-reports from the folder of the sign-off that judged that layout (``build/signoff/ifu``).
+``make handoff`` collects the files of the ECO's layout into ``build/ifu_eco/handoff``:
+the layout and views from the build folder, and the timing reports from the folder of
+the sign-off that judged that layout (``build/signoff/ifu_eco``). With
+``HANDOFF_BUILD=build/ifu HANDOFF_SIGNOFF=build/signoff/ifu HANDOFF_PREVIOUS=`` it
+collects release 1.1's instead.
 For a release, that run is the release run, whose ``make signoff`` built the layout and
 signed it off. The files are listed below with the step that writes them, and their
 places are relative to the hand-off folder.
@@ -78,8 +80,10 @@ overlay again from the installed kit and stops if it differs from the committed 
 
 The manifest ``MANIFEST.txt`` lists every file with its size and SHA-256. It names the
 commit and whether the work tree was clean, the sign-off verdict with any check not run,
-and whether the DEF and GDS that the sign-off read equal those handed off. A hand-off
-whose manifest does not show SIGNOFF PASS and the same layout is not a release.
+and whether the DEF and GDS that the sign-off read equal those handed off. For the ECO
+it also compares each file from the build with release 1.1's by SHA-256 and names it
+equal or changed. A hand-off whose manifest does not show SIGNOFF PASS and the same
+layout is not a release.
 
 3. Outline and abstract
 =======================
