@@ -131,6 +131,8 @@ ECO_CHECK_DIR   := build/checks-eco
 # with the ECO's own cells as a class: those that the start lacks.
 ECO_PATCH_REPORT := $(ECO_PATCH_DIR)/patch.rpt
 
+# The comparison failed on the configuration before its list was written,
+# with 26 names of the first patch not listed.
 eco-except:
 	python3 scripts/eco_except.py --report $(ECO_PATCH_REPORT) --config $(ECO_SIGNOFF) --write
 

@@ -136,6 +136,20 @@ changed nets, no start cell is resized or moved, and 237 nets are routed
 again. The signed-off layout of this stage is that of signoff-10
 (runs/signoff-10.rst).
 
+The run times of the ECO's steps in release-1.2, at 8 threads on a machine
+that ran nothing else, are listed below. The whole ECO takes 8.2 minutes
+after the start's views.
+
+==============================================  ========
+Step                                            Time
+==============================================  ========
+Synthesis of the changed RTL (``eco-synth``)    1.6 min
+Patch, four attempts (``eco-patch``)            4.9 min
+Layout stage (``eco-layout``)                   44 s
+Equivalence proof (``eco-equiv``)               13 s
+Finish and views                                41 s
+==============================================  ========
+
 .. figure:: eco-1.png
    :width: 300
 
