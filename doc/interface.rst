@@ -7,7 +7,7 @@
 Hairstreak IFU: ports and registers
 =========================================
 
-This is version 1.2 of the interface, which release 1.2 of the block implements. The
+This is version 1.2 of the interface, which releases 1.2 and 1.3 of the block implement. The
 versions are listed in section 5.
 
 1. Conventions
@@ -35,7 +35,7 @@ The clock, reset and scan ports are listed below.
 ============  ===  =====  ==================================================
 Port          Dir  Width  Function
 ============  ===  =====  ==================================================
-clk           in   1      core clock, 850 MHz
+clk           in   1      core clock, 850 MHz, or 950 MHz in the faster grade
 rst_n         in   1      core reset, active low, asynchronous assertion
 hclk          in   1      fabric clock for the AHB-Lite slave, 500 MHz
 hresetn       in   1      fabric reset, active low, asynchronous assertion
@@ -353,4 +353,6 @@ Version  Release  Change
                   that names its entry (section 2.3)
 1.2      1.2      a redirect and the update of the entry that it names may be taken at one
                   edge (sections 2.3 and 4.3)
+1.2      1.3      no change of function; release 1.3 adds a grade with ``clk`` at 950 MHz,
+                  whose input and output budgets keep their share of the period
 =======  =======  ==========================================================================

@@ -135,7 +135,8 @@ F4 takes the I-TLB response of its block. The block is delivered when the respon
 arrived, is not a fault, and its page equals the valid tag of the predicted way with
 correct parity. Then the instruction queue is written, or the decode output register
 when the queue is empty. The compare result gates only the valid bits, never the
-256-bit write enables, because the response has about 550 ps to cross to the west band.
+256-bit write enables, because the response has about 550 ps to cross to the west band
+(488 ps in the 950 MHz grade, section 11).
 
 - No response yet (a walk), a request that was not accepted, or a tag mismatch: the block
   restarts at its own address. The history, return stack and FTQ tail return to the
@@ -395,7 +396,8 @@ The clocks are listed below. SDC clock names equal the port names.
 =====  ========  =====================================================
 Clock  Period    Domain
 =====  ========  =====================================================
-clk    1.176 ns  everything but the AHB slave; SS, 0.63 V, 100 C
+clk    1.176 ns  everything but the AHB slave; SS, 0.63 V, 100 C (1.052 ns in the
+                 950 MHz grade, section 11)
 hclk   2.000 ns  AHB slave and its registers; asynchronous to clk
 =====  ========  =====================================================
 
@@ -517,7 +519,8 @@ above the gates runs in both states and is kept short.
 
 The main budgets at SS with the grade overlay are derived below. Cell delays carry a
 late derate of 10% (5% variation and 5% end of life), and the typical-only macros
-carry 15%.
+carry 15%. Port budgets count from the mean clock arrival at the registers, so the
+capture clock gives a port path no credit beyond its skew.
 
 =================  ==================================================================  ========
 Path               Derivation                                                          Logic
@@ -525,11 +528,14 @@ Path               Derivation                                                   
 NLP loop           1,176 - 35 uncertainty - 251 macro clock to output (218 x 1.15)     710 ps
                    - 50 setup - 20 skew between macros - 38 derate on unshared
                    clock branches = 782 ps, divided by 1.10
-F3 recursion       1,176 - 35 - 86 scan-flop clock to output - 30 setup                930 ps
-                   gives 1,025 ps, divided by 1.10
-I-TLB response     1,176 - 590 input delay - 35 = 551 ps, to the queue's valid bits    500 ps
-Redirect input     1,176 - 640 - 35 = 501 ps, to register inputs only                  455 ps
-Decode ready       1,176 - 500 - 35 = 641 ps, to register inputs only                  580 ps
+F3 recursion       1,176 - 35 - 95 scan-flop clock to output (86 x 1.10) - 30 setup    924 ps
+                   gives 1,016 ps, divided by 1.10
+I-TLB response     1,176 - 590 input delay - 35 - 30 setup = 521 ps, to the queue's     474 ps
+                   valid bits, divided by 1.10
+Redirect input     1,176 - 640 - 35 - 30 = 471 ps, to register inputs only, divided    428 ps
+                   by 1.10
+Decode ready       1,176 - 500 - 35 - 30 = 611 ps, to register inputs only, divided    555 ps
+                   by 1.10
 =================  ==================================================================  ========
 
 The reverse-direction budgets, which the specification chooses, are listed below.
@@ -694,3 +700,168 @@ the changed nets) and removes 43 cells of release 1.1 whose outputs the change l
 without loads. No cell of release 1.1 moves or changes size, and the clock tree gains
 only the new flop. The layout has 49,779 placed cells, and setup at SS falls from
 +64.7 to +31.1 ps on paths from the branch unit's ports (runs/signoff-10.rst).
+
+11. Speed grade of 950 MHz
+==========================
+
+11.1 Scope
+----------
+
+Release 1.3 adds a faster speed grade of the same block. It runs the RTL of release 1.2
+(``rtl/`` with the changed files of ``eco/``, as listed in ``eco/files.f``) under the
+same grade overlay, corners, modes and targets, with ``clk`` at 1.052 ns (950 MHz). The
+fabric clock, the shift mode and the AHB budgets do not change. The grade is laid out
+anew on the outline and pins of the released block, so that it drops into the core's
+floorplan in its place, and it is reached by physical design alone: the RTL and the
+testbench are those of release 1.2. Release 1.2 stays the 850 MHz product.
+
+The grade is built by ``make GRADE=950`` in ``build/ifu_950`` with the same stage
+scripts. The SDC takes its period and core port budgets from
+``constraints/ifu_grades.tcl``, and the stage settings by grade stand at the end of
+``flow/settings.tcl``. The floorplan keeps the released core side (202.77 um) and takes
+every pin's layer and box from ``flow/released_pins.txt``, which
+``scripts/released_pins.py`` writes from release 1.1's routed DEF and which make compares
+with the rebuilt DEF. Macro places, the power grid and the feed points follow from the
+same scripts and the same core side. The design file ``eco/design_950.json`` names the
+ECO's RTL and its run list, each run at ``+period_ns=1.052``. Throughput is held to
+7.6 instructions per ns, eight instructions a cycle as at 850 MHz.
+
+11.2 Budgets
+------------
+
+The budgets at SS with the grade overlay follow section 9.1 at 1,052 ps, with the same
+derates (10% on cells, 15% on the typical-only macros), uncertainty, setup times and
+macro clock to output.
+
+=================  ==================================================================  ============
+Path               Derivation at 1,052 ps                                              Logic
+                                                                                       (at 1,176)
+=================  ==================================================================  ============
+NLP loop           1,052 - 35 uncertainty - 251 macro clock to output - 50 setup       598 ps
+                   - 20 skew between macros - 38 derate on unshared clock branches     (710 ps)
+                   = 658 ps, divided by 1.10
+F3 recursion       1,052 - 35 - 95 scan-flop clock to output (86 x 1.10) - 30 setup    811 ps
+                   = 892 ps, divided by 1.10                                           (924 ps)
+I-TLB response     1,052 - 529 input delay - 35 - 30 setup = 458 ps, to the queue's    416 ps
+                   valid bits, divided by 1.10                                         (474 ps)
+Redirect input     1,052 - 574 - 35 - 30 = 413 ps, to register inputs only, divided    375 ps
+                   by 1.10                                                             (428 ps)
+Decode ready       1,052 - 449 - 35 - 30 = 538 ps, to register inputs only, divided    489 ps
+                   by 1.10                                                             (555 ps)
+=================  ==================================================================  ============
+
+The macros have a typical view only, which the overlay slows by 15% at SS. The kit's
+cells slow by 1.26 to 1.39 times from TT to SS, so a macro that slowed like them would
+take 302 to 321 ps to its output, not 251. The loop figures therefore stand only on the
+macro model, and are estimates. The grade's records report the loop's slack at SS
+against that 70 ps of model error as well as against zero.
+
+The synchronisers into ``clk`` lose 124 ps of resolution time, about 936 ps against
+1,060 ps at 850 MHz. The kit gives no resolution time constant, so no MTBF figure is
+stated at either clock.
+
+Each core port budget keeps its share of the period. The share is that of the 850 MHz
+budget over 1,176 ps, rounded up to 0.1%, and the budget is rounded up to 1 ps. The
+grade's limits fix the shares of the forward budgets, and the specification scales its
+own reverse-direction budgets in the same way, both in the constraints and in the
+grade's sign-off settings (``signoff/ifu_950.toml``). The AHB budgets (800 ps on
+``hclk``), the scan budgets (500 ps) and all shift-mode budgets do not change. The bounds
+that equal one core period, on the crossings between the clocks and from ``rst_n``,
+become 1,052 ps.
+
+=====================================  ==========  ======  ======
+Port                                   Direction   Share   Budget
+=====================================  ==========  ======  ======
+bru_* (redirect and update)            input       54.5%   574 ps
+rfl_* (refill beats)                   input       45.1%   475 ps
+itlb_resp_*                            input       50.2%   529 ps
+itlb_req_* (address)                   output      45.1%   475 ps
+dec_*                                  output      40.0%   421 ps
+dec_ready                              input       42.6%   449 ps
+itlb_req_ready                         input       50.2%   529 ps
+rfl_req_*, rfl_beat_ready              output      45.1%   475 ps
+bru_redirect_ready, bru_update_ready   output      40.0%   421 ps
+=====================================  ==========  ======  ======
+
+11.3 Where the time goes
+------------------------
+
+The period falls by 124 ps. A path between registers loses all of it; a port path loses
+the period less the fall of its budget: 58 ps on the redirect input, 63 on the I-TLB
+response, 69 on the refill input and on the I-TLB address, 75 on decode. From the
+sign-off of release 1.2 at SS (run release-1.2), the worst slack of each class and its
+estimate at 1,052 ps with the same layout are listed below.
+
+===================================================  ===========  ===========
+Class (worst path at 1,176 ps)                       At 1,176 ps  At 1,052 ps
+===================================================  ===========  ===========
+FTQ head to the direction counters, BTB and          +42 ps       -82 ps
+return stack
+Redirect input to the address check                  +31 ps       -27 ps
+Refill input to the beat register                    +67 ps       -2 ps
+I-TLB response to F1                                 +66 ps       +3 ps
+Decode ready to the output clock gate                +115 ps      +42 ps
+I-TLB request ready to the cache                     +282 ps      +219 ps
+Refill request and beat ready outputs                +345 ps      +276 ps
+Branch-unit ready outputs                            +139 ps      +64 ps
+F3 and address check to the FTQ and next select      +84 ps       -40 ps
+I-TLB address output                                 +139 ps      +70 ps
+Decode outputs                                       +149 ps      +74 ps
+Loop to the data macros' address                     +148 ps      +24 ps
+NLP loop (NLP macros' address)                       +190 ps      +66 ps
+AHB, both ways                                       +735 ps      +735 ps
+===================================================  ===========  ===========
+
+At 1,176 ps, 1,408 of 18,460 setup endpoints had less than 139 ps of slack (the fall of
+the period and the layout's 15 ps of repair margin), and 381 less than 100 ps. Those are
+the paths that must become faster. The I-TLB response, at +3 ps, lies under the
+layout's repair margin too. It crosses from the east edge to the west band, so it is
+mostly wire, and buffering and sizing serve it better than a faster threshold voltage.
+
+11.4 Threshold voltage, power and drop
+--------------------------------------
+
+At 850 MHz SLVT serves the clock tree alone (1.2% of the cells). At 950 MHz the grade
+lets setup repair after placement and after the tree use SLVT as well, so that only
+cells on failing paths take it; synthesis keeps its own choice of LVT and RVT. The
+classes that need it are the register paths from the F2 to F4 check into the FTQ, the
+predictor state and the next select, and the redirect and refill inputs, about 1,400
+endpoints. A swap from LVT to SLVT gains about 7 ps a cell at SS, and from RVT about 20
+ps, so a path that must gain 97 ps needs most of its LVT cells swapped. With 7 to 13
+cells a path and the cones' sharing, the estimate is 4,900 to 9,800 SLVT cells, 10 to 21%
+of the placed cells with the tree, under the 25% cap.
+
+An SLVT cell leaks about 6 to 10 times an LVT cell of the same size and 44 to 100 times
+an RVT cell (BUFx4: 24, 2.4 and 0.25 nW at TT, and 144, 23 and 3.3 nW at SS).
+Standard-cell power at full load was 118 mW at 850 MHz and scales with the clock to
+about 132 mW. 6,000 SLVT cells add about 0.9 mW at SS, under 1% of it, and about 0.15 mW
+at TT. The idle-power ratio (10.6% at 850 MHz) is held at 15% and is expected near 11%,
+or 12% with SLVT at the whole cap, since the idle power is mostly the free-running trunk
+and the handshake registers, whose share the clock does not change.
+
+The drop of release 1.2 was 1.64% of the rail with 50 mW of macro power. With the
+grade's macro power (8 x 4.5 and 12 x 1.7 mW, 56.4 mW in all) and the cells' power scaled
+with the clock, it is estimated at 1.84%, against the limit of 2%. This is the tightest
+of the grade's power figures, since 9% more power reaches the limit. The drop is
+therefore read on the grade's first routed layout, not only at the end. Should it pass
+2%, the M5 and M6 straps over the data array are drawn at a closer pitch, which leaves
+the M8 and M9 mesh and the feed points that the core sees as they are.
+
+11.5 Clock tree
+---------------
+
+The tree keeps its structure, its SLVT cells and its bounds (section 9.2): every clock
+net within 50 ps of transition, insertion delay at most 350 ps at every corner with at
+least 25 ps to spare, trunks on M6 and M7 only. Insertion delay does not depend on the
+period, and release 1.2 measured 315, 230 and 197 ps. That leaves 10 ps under the 325 ps
+that the 25 ps reserve allows at SS, and the same tree has moved by 19 ps between
+layouts, so the grade's tree is read against 325 ps at every corner after the tree
+stage, before routing. The tree's skew bound of 25 ps is 2.4% of the period, within the
+sign-off's 30 ps for port registers. The sign-off's skew is traced to its register
+pairs in the grade's run records.
+
+The heavier setup repair makes paths faster at FF too. An SLVT cell is 3 ps faster than
+an LVT cell at FF and 7 to 9 ps faster than an RVT cell, and an SLVT scan flop's clock to
+output is 5 to 14 ps shorter. Hold repair runs after every setup repair, as at 850 MHz,
+and the grade's records count the hold buffers at the macro inputs against the room of
+about five a pin.
