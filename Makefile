@@ -3,13 +3,28 @@
 # Build and checks of the Hairstreak fetch unit
 # ============================================================================
 
-BUILD_DIR := build/ifu
 THREADS   := 8
 SEED      := 1
-RTL_LIST  := rtl/files.f
 SDC       := constraints/ifu_func.sdc
-SIGNOFF   := signoff/ifu.toml
 SIGNOFF_ARGS :=
+
+# Speed grade: 850 is the block of releases 1.0 to 1.2; 950 is the faster
+# grade (Specification, section 11), laid out anew from the ECO's RTL in a
+# build folder of its own with the same stage scripts. The SDC and the stage
+# settings read the grade from IFU_GRADE.
+GRADE := 850
+ifeq ($(GRADE),850)
+BUILD_DIR := build/ifu
+RTL_LIST  := rtl/files.f
+SIGNOFF   := signoff/ifu.toml
+RELEASED_PINS :=
+else
+BUILD_DIR := build/ifu_$(GRADE)
+RTL_LIST  := eco/files.f
+SIGNOFF   := signoff/ifu_$(GRADE).toml
+RELEASED_PINS := flow/released_pins.txt
+endif
+IFU_GRADE := $(GRADE)
 
 SEED_DIR  := $(BUILD_DIR)/seed
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -17,7 +32,7 @@ NETLIST   := $(SYNTH_DIR)/ifu.v
 STAMP_DIR := $(BUILD_DIR)/stamps
 LOG_DIR   := $(BUILD_DIR)/logs
 
-export BUILD_DIR NETLIST SDC THREADS
+export BUILD_DIR NETLIST SDC THREADS IFU_GRADE
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -27,7 +42,8 @@ SHELL       := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: all seed synth floorplan pdn place equiv equiv-place early bench-check eco-bench-check floorplan-check ci signoff signoff-start overlay clean FORCE
+.PHONY: all seed synth floorplan pdn place equiv equiv-place early bench-check eco-bench-check floorplan-check ci ci-placements \
+        signoff signoff-start overlay clean FORCE
 
 all: place
 
@@ -39,7 +55,7 @@ RTL_FILES   = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null | 
 CONSTRAINTS = $(wildcard constraints/*)
 # Scripts that the stages through placement source; the later stages' own
 # scripts stay out, so that an edit of them reruns nothing before the tree.
-FLOW_COMMON = flow/settings.tcl flow/scan.tcl $(LAYOUT_HOOKS)
+FLOW_COMMON = flow/settings.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(RELEASED_PINS)
 
 seed_inputs      = $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(FLOW_COMMON) flow/1_floorplan.tcl
 synth_inputs     = $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) scripts/synth_timing.tcl $(SEED_DIR)/1_floorplan.def
@@ -115,12 +131,24 @@ eco-bench-check:
 floorplan-check: place $(BUILD_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
 
-ci: bench-check check-bench-depths eco-bench-check place early equiv-place floorplan-check
+# The block's placement and the grade's run side by side.
+ci-placements:
+	$(MAKE) --no-print-directory place & block=$$!; \
+	$(GRADE_MAKE) place & grade=$$!; \
+	status=0; wait $$block || status=1; wait $$grade || status=1; exit $$status
 
-# Release 1.2 is the ECO on the layout of release 1.1: the rebuild of that
-# layout, the ECO to GDS and the hand-off views, the sign-off of every check
-# and the project's own checks on the ECO's layout (eco.mk).
-signoff: eco-signoff
+ci: bench-check check-bench-depths eco-bench-check grade-bench-check ci-placements early equiv-place floorplan-check \
+    grade-early grade-floorplan-check
+
+# Release 1.3: the rebuild of release 1.1's layout, release 1.2's ECO on it
+# (eco.mk) and the 950 MHz grade (grade.mk), each to GDS and the hand-off
+# views, then the sign-off of the ECO and of the grade with their own checks.
+# A failure of the first does not stop the second.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	exit $$status
 
 # The sign-off of release 1.1, the ECO's start, with its own checks. A failure
 # here is the next piece of work, and does not stop the own checks.
@@ -156,6 +184,12 @@ include layout.mk
 # ============================================================================
 
 include eco.mk
+
+# ============================================================================
+# The 950 MHz grade
+# ============================================================================
+
+include grade.mk
 
 # ============================================================================
 # Hand-off to core integration

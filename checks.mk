@@ -125,12 +125,15 @@ check-slvt-share: $(SLVT_DESIGN)
 	CHECK_WORK_DIR=$(CHECK_DIR)/slvt_share CHECK_DATABASE=$(SLVT_DESIGN) \
 	    $(LAYOUT_COMMAND) scripts/slvt_share.tcl
 
-# The floorplan is held to the target, later stages report their figure.
+# The floorplan is held to the target, later stages report their figure. A
+# grade in the released block's place is held to the released core side.
+UTILIZATION_CORE_SIDE ?=
+
 check-utilization:
 	mkdir -p $(CHECK_DIR)/utilization
 	status=0; \
 	CHECK_WORK_DIR=$(CHECK_DIR)/utilization CHECK_STAGE=floorplan CHECK_DATABASE=$(FLOORPLAN_DATABASE) \
-	    $(LAYOUT_COMMAND) scripts/utilization.tcl || status=1; \
+	CHECK_RELEASED_CORE_SIDE=$(UTILIZATION_CORE_SIDE) $(LAYOUT_COMMAND) scripts/utilization.tcl || status=1; \
 	for database in $(LATER_DATABASES); do \
 	    stage=$$(basename $$database .odb | sed 's/^[0-9]*_//'); \
 	    CHECK_WORK_DIR=$(CHECK_DIR)/utilization CHECK_STAGE=$$stage CHECK_DATABASE=$$database \
@@ -162,7 +165,8 @@ check-cells:
 POWER_DESIGN_DIR ?= $(NETLIST_DIR)
 POWER_DIR        ?= $(CHECK_DIR)/idle_power
 POWER_SPEF       ?= $(SIGNOFF_SPEF)
-WORKLOAD         := +test=workload +period_ns=1.176
+WORKLOAD_PERIOD  ?= 1.176
+WORKLOAD         := +test=workload +period_ns=$(WORKLOAD_PERIOD)
 POWER_SOURCES     = $(CELL_MODELS) $(MACRO_MODELS) $(POWER_DESIGN_DIR)/netlist.v -f tb/files.f
 
 # The first run gives the windows, and one run for each window dumps only

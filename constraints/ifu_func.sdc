@@ -5,11 +5,16 @@
 
 set constraints_dir [file dirname [file normalize [info script]]]
 
+# Core period and port budgets of the speed grade
+source $constraints_dir/ifu_grades.tcl
+set grade_budgets [ifu_grade_budgets [ifu_requested_grade]]
+set core_period   [dict get $grade_budgets period]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 1176 [get_ports clk]
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 
 set_clock_uncertainty -setup 35 [get_clocks {clk hclk}]
@@ -26,8 +31,8 @@ set_clock_groups -asynchronous -allow_paths -group clk -group hclk
 # Every path between the domains ends at a synchroniser's first stage or at a
 # register that a synchronised handshake qualifies. Each is bounded to one core
 # period, so that a level or held word settles before the handshake reads it.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 
 # The synchronisers, not the timer, cover early arrival on these paths.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]

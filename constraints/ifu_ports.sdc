@@ -15,40 +15,42 @@ set_load 4 [all_outputs]
 # Budgets
 # ----------------------------------------------------------------------------
 
-# Budgets count from the mean clock arrival at the registers once the tree is
-# built, and from the clock port before.
+# The grade's period and budgets come from ifu_grades.tcl, as core_period and
+# grade_budgets, which the mode's SDC sets. Budgets count from the mean clock
+# arrival at the registers once the tree is built, and from the clock port
+# before.
 source /opt/signoff/sdc.tcl
 set core_clock   [at_mean_arrival clk]
 set fabric_clock [at_mean_arrival hclk]
 
 # Decode, west edge
-set_output_delay {*}$core_clock -max 470 [get_ports dec_* -filter "direction == output"]
+set_output_delay {*}$core_clock -max [dict get $grade_budgets dec_out] [get_ports dec_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0   [get_ports dec_* -filter "direction == output"]
 # dec_ready: decode's own register, crossing the west edge
-set_input_delay  {*}$core_clock -max 500 [get_ports dec_ready]
+set_input_delay  {*}$core_clock -max [dict get $grade_budgets dec_ready] [get_ports dec_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports dec_ready]
 
 # Branch unit, south edge
-set_input_delay  {*}$core_clock -max 640 [get_ports bru_* -filter "direction == input"]
+set_input_delay  {*}$core_clock -max [dict get $grade_budgets bru_in] [get_ports bru_* -filter "direction == input"]
 set_input_delay  {*}$core_clock -min 0   [get_ports bru_* -filter "direction == input"]
 # bru_redirect_ready, bru_update_ready: as the decode outputs
-set_output_delay {*}$core_clock -max 470 [get_ports bru_* -filter "direction == output"]
+set_output_delay {*}$core_clock -max [dict get $grade_budgets bru_out] [get_ports bru_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0   [get_ports bru_* -filter "direction == output"]
 
 # I-TLB, east edge
-set_output_delay {*}$core_clock -max 530 [get_ports itlb_req_* -filter "direction == output"]
+set_output_delay {*}$core_clock -max [dict get $grade_budgets itlb_req_out] [get_ports itlb_req_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0   [get_ports itlb_req_* -filter "direction == output"]
-set_input_delay  {*}$core_clock -max 590 [get_ports itlb_resp_*]
+set_input_delay  {*}$core_clock -max [dict get $grade_budgets itlb_resp] [get_ports itlb_resp_*]
 set_input_delay  {*}$core_clock -min 0   [get_ports itlb_resp_*]
 # itlb_req_ready: as the I-TLB response
-set_input_delay  {*}$core_clock -max 590 [get_ports itlb_req_ready]
+set_input_delay  {*}$core_clock -max [dict get $grade_budgets itlb_req_ready] [get_ports itlb_req_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports itlb_req_ready]
 
 # Refill, east edge
-set_input_delay  {*}$core_clock -max 530 [get_ports rfl_* -filter "direction == input"]
+set_input_delay  {*}$core_clock -max [dict get $grade_budgets rfl_in] [get_ports rfl_* -filter "direction == input"]
 set_input_delay  {*}$core_clock -min 0   [get_ports rfl_* -filter "direction == input"]
 # rfl_req_valid, rfl_req_paddr, rfl_beat_ready: as the I-TLB address
-set_output_delay {*}$core_clock -max 530 [get_ports rfl_* -filter "direction == output"]
+set_output_delay {*}$core_clock -max [dict get $grade_budgets rfl_out] [get_ports rfl_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0   [get_ports rfl_* -filter "direction == output"]
 
 # AHB-Lite slave, north edge
@@ -81,7 +83,7 @@ set_output_delay {*}$fabric_clock -min 0   $fabric_scan_out
 # rst_n and hresetn assert asynchronously at the reset synchronisers and at the
 # valid and ready outputs that they force. Each is bounded to one period of
 # its own clock, and its release is retimed by its synchroniser.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 
 # The bus leaves reset one hclk period after the release leaves its source

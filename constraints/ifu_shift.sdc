@@ -5,6 +5,11 @@
 
 set constraints_dir [file dirname [file normalize [info script]]]
 
+# Shift keeps the 850 MHz port budgets at every grade.
+source $constraints_dir/ifu_grades.tcl
+set grade_budgets [ifu_grade_budgets 850]
+set core_period   [dict get $grade_budgets period]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------

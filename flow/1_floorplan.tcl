@@ -178,6 +178,9 @@ lassign [area_by_kind] cell_area macro_area
 set tap_area 0.0
 foreach trial {estimate final} {
     set core_side [snap [expr {sqrt(($cell_area + $macro_area + $tap_area) / $core_utilization)}] $row_height]
+    if {$released_core_side ne ""} {
+        set core_side $released_core_side
+    }
     set die_side  [expr {$core_side + 2 * $core_margin}]
     initialize_floorplan -site $site \
         -die_area  [list 0 0 $die_side $die_side] \
@@ -211,16 +214,53 @@ set loop_y       [expr {$core_margin + [dict get $regions loop_y]}]
 set tag_south    [expr {$core_margin + [dict get $regions tag_south]}]
 set tag_north    [expr {$core_margin + [dict get $regions tag_north]}]
 
-# Clock pin straight above the root gates in the loop channel
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $loop_x $die_side] -force_to_die_boundary
+# A grade in the released block's place takes each pin's layer and box from
+# the file; every port must have exactly one line.
+proc place_released_pins {path} {
+    set block [ord::get_db_block]
+    set tech  [[$block getDataBase] getTech]
+    set placed {}
+    set channel [open $path r]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} {
+            continue
+        }
+        lassign $line name layer_name x_low y_low x_high y_high
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL" || [dict exists $placed $name]} {
+            error "released pins: no port or layer, or a second line, for '$line'"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x_low $y_low $x_high $y_high
+        dict set placed $name 1
+    }
+    close $channel
+    foreach bterm [$block getBTerms] {
+        if {![dict exists $placed [$bterm getName]]} {
+            error "released pins: port [$bterm getName] has no line"
+        }
+    }
+    return [dict size $placed]
+}
 
-set_io_pin_constraint -pin_names [get_ports dec_*]   -region left:$core_low-$core_high
-set_io_pin_constraint -pin_names [get_ports bru_*]   -region bottom:$data_east-$core_high
-set_io_pin_constraint -pin_names [get_ports itlb_*]  -region right:$tag_south-$tag_north
-set_io_pin_constraint -pin_names [get_ports rfl_*]   -region right:$core_low-$core_high
-set_io_pin_constraint -pin_names [get_ports ahb_*]   -region top:$core_low-$data_east
-set_io_pin_constraint -pin_names [get_ports {scan_* rst_n hclk hresetn}] -region top:$core_low-$core_high
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2
+if {$released_pins ne ""} {
+    puts "released pins placed: [place_released_pins $released_pins]"
+} else {
+    # Clock pin straight above the root gates in the loop channel
+    place_pin -pin_name clk -layer $clock_pin_layer -location [list $loop_x $die_side] -force_to_die_boundary
+
+    set_io_pin_constraint -pin_names [get_ports dec_*]   -region left:$core_low-$core_high
+    set_io_pin_constraint -pin_names [get_ports bru_*]   -region bottom:$data_east-$core_high
+    set_io_pin_constraint -pin_names [get_ports itlb_*]  -region right:$tag_south-$tag_north
+    set_io_pin_constraint -pin_names [get_ports rfl_*]   -region right:$core_low-$core_high
+    set_io_pin_constraint -pin_names [get_ports ahb_*]   -region top:$core_low-$data_east
+    set_io_pin_constraint -pin_names [get_ports {scan_* rst_n hclk hresetn}] -region top:$core_low-$core_high
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2
+}
 
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {

@@ -140,15 +140,18 @@ set chains [stitch_scan_chains [list $scan_core_clock $scan_clock_chains $scan_f
 puts "scan chains stitched: $chains"
 
 # The scan ports follow their chains along the north edge, within the
-# constraints that the floorplan stored; every other pin stays.
-foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
-        foreach bpin [$bterm getBPins] {
-            $bpin setPlacementStatus PLACED
+# constraints that the floorplan stored; every other pin stays. A grade in the
+# released block's place keeps the released scan ports too.
+if {$released_pins eq ""} {
+    foreach bterm [$block getBTerms] {
+        if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+            foreach bpin [$bterm getBPins] {
+                $bpin setPlacementStatus PLACED
+            }
         }
     }
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2
 }
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         $bpin setPlacementStatus FIRM
@@ -171,7 +174,7 @@ repair_design -case_ports
 
 # Setup repair at ideal clocks, so that the tree is built on a placement that
 # already meets timing and the repair after the tree only trims.
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 global_connect
 detailed_placement
 check_placement -verbose

@@ -223,7 +223,7 @@ set tree_timing [timing_summary]
 # ============================================================================
 
 with_scan_free {repair_design -slew_margin $slew_margin}
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 with_scan_free {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 

@@ -39,7 +39,7 @@ set global_timing [timing_summary]
 
 global_route -start_incremental
 with_scan_free {repair_design -slew_margin $slew_margin}
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 with_scan_free {repair_timing -hold -hold_margin $hold_margin}
 
 detailed_placement

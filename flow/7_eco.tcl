@@ -243,7 +243,7 @@ while {($setup < 0 || $hold < 0 || $data_misses > 0) && $rounds < $eco_rounds} {
     global_route -start_incremental
 
     with_scan_free {repair_design -slew_margin $slew_margin}
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup
     with_scan_free {repair_timing -hold -hold_margin 0}
 
     detailed_placement

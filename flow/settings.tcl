@@ -11,6 +11,13 @@ set platform_dir      $::env(FLOW_HOME)/platforms/asap7
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
+# Speed grade, from make's GRADE: 850 is the block, 950 the faster grade,
+# whose own settings close this file.
+set grade 850
+if {[info exists ::env(IFU_GRADE)] && $::env(IFU_GRADE) ne ""} {
+    set grade $::env(IFU_GRADE)
+}
+
 # ============================================================================
 # Platform
 # ============================================================================
@@ -81,6 +88,12 @@ set loop_channel_width      14.04
 set tag_logic_width         10.80
 set predictor_channel       10.80
 set predictor_south_margin   1.08
+
+# A grade that drops into the released block's place takes its core side and
+# its pins, from a file of name, layer and box; empty, the core is sized to
+# the utilization and the pins are placed.
+set released_core_side ""
+set released_pins      ""
 
 # Rows are cut this far from every macro edge; facing backs abut.
 set macro_halo        1.08
@@ -190,6 +203,24 @@ set setup_margin      15
 set hold_margin       10
 set eco_rounds        3
 
+# Cells that setup repair alone may take besides the others; none at 850 MHz
+set setup_repair_cells {}
+
+# Setup repair, with the grade's extra cells freed for it alone
+proc repair_setup {args} {
+    if {[llength $::setup_repair_cells]} {
+        unset_dont_use $::setup_repair_cells
+        set_dont_use [lmap pattern $::dont_use_cells {
+            if {$pattern in $::setup_repair_cells} continue
+            set pattern
+        }]
+    }
+    repair_timing -setup -setup_margin $::setup_margin {*}$args
+    if {[llength $::setup_repair_cells]} {
+        set_dont_use $::dont_use_cells
+    }
+}
+
 # Clock nets over this transition at SS get a larger driver in the ECO. It
 # stays under the 50 ps limit, because sign-off's extraction reads the same
 # nets up to 0.4 ps slower.
@@ -278,4 +309,26 @@ foreach vt {R L SL} {
     foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${master}_ASAP7_75t_$vt
     }
+}
+
+# ============================================================================
+# Settings by grade
+# ============================================================================
+
+# The 950 MHz grade (Specification, section 11) drops into the released
+# block's place, so it keeps the block's outline, macros, pins, grid and feed
+# points. Its own settings follow, each with its reason.
+if {$grade eq "950"} {
+    # Outline and pins of release 1.1's layout, which release 1.2 kept
+    set released_core_side 202.770
+    set released_pins      flow/released_pins.txt
+
+    # Macro power at 950 MHz for the early drop estimate, as the grade's
+    # limits scale it with the clock
+    set macro_power_mw     {fakeram_256x128 4.5 fakeram7_128x64 1.7 fakeram7_256x32 1.7}
+
+    # SLVT for setup repair, so that only cells on late paths take it
+    set setup_repair_cells {*_ASAP7_75t_SL}
+} elseif {$grade ne "850"} {
+    error "settings.tcl: no speed grade $grade"
 }

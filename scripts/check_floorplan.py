@@ -229,14 +229,20 @@ def macros_of(layout, masters):
             if masters[component["master"]]["class"] == "BLOCK"}
 
 
-def check_utilization(report, floorplan, masters, settings):
+def check_utilization(report, floorplan, masters, settings, released_side=None):
     target = 100 * setting(settings, "core_utilization", float)
     box = core_box(floorplan)
     core = (box[2] - box[0]) * (box[3] - box[1])
     used = sum(area(component, masters) for component in floorplan["components"].values())
     utilization = 100 * used / core
     faults = []
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+    if released_side is not None:
+        # A grade in the released block's place keeps its core, so utilization
+        # is only reported.
+        for side in (box[2] - box[0], box[3] - box[1]):
+            if abs(side - released_side) > 0.0005:
+                faults.append(f"core side {side:.3f} um is not the released {released_side:.3f} um")
+    elif abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target:.0f}%")
     width, height = box[2] - box[0], box[3] - box[1]
     if abs(width / height - 1) > 0.05:
@@ -604,6 +610,8 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF, default BUILD/1_floorplan.def")
     parser.add_argument("--placed", help="placed DEF, default BUILD/3_place.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--released-core-side", type=float,
+                        help="core side of the released block in um, which a grade keeps; utilization is then reported")
     arguments = parser.parse_args()
 
     report = Report()
@@ -618,7 +626,7 @@ def main():
         if unknown:
             raise CheckError(f"masters without LEF: {sorted(unknown)[:5]}")
 
-        check_utilization(report, floorplan, masters, settings)
+        check_utilization(report, floorplan, masters, settings, arguments.released_core_side)
         boxes = check_macros(report, placed, masters, settings)
         check_hold_room(report, placed, masters, settings, boxes)
         check_loop_reach(report, placed, masters, settings, boxes)

@@ -73,5 +73,15 @@ if {$stage ne "floorplan"} {
     puts [format "FIGURE utilization_%s %.2f" $stage $utilization]
     exit 0
 }
+
+# A grade in the released block's place keeps its core side, and its
+# utilization is reported against it.
+set released_side [expr {[info exists ::env(CHECK_RELEASED_CORE_SIDE)] ? $::env(CHECK_RELEASED_CORE_SIDE) : ""}]
+if {$released_side ne ""} {
+    set same_core [expr {abs($core_width - $released_side) < 0.0005 && abs($core_height - $released_side) < 0.0005}]
+    check_result $check_name $same_core \
+        [format "%.2f%%,core=%.3fum" $utilization $core_width] "core=${released_side}um"
+    exit 0
+}
 check_result $check_name [expr {abs($utilization - $target) <= $tolerance}] \
     [format "%.2f%%" $utilization] $limit_text

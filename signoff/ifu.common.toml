@@ -1,43 +1,11 @@
 # ============================================================================
 # ifu.common.toml
-# Sign-off settings shared by the block and its ECO
+# Sign-off settings shared by the block, its ECO and the 950 MHz grade
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Modes
+# Port budgets the specification chooses, at every grade
 # ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/ifu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ifu_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets the specification chooses
-# ----------------------------------------------------------------------------
-
-[[timing.port]]
-name     = "dec_ready"
-modes    = ["func"]
-input_ns = [0.000, 0.500]
-
-[[timing.port]]
-name     = "itlb_req_ready"
-modes    = ["func"]
-input_ns = [0.000, 0.590]
-
-[[timing.port]]
-name      = "rfl_*"
-modes     = ["func"]
-output_ns = [0.000, 0.530]
-
-[[timing.port]]
-name      = "bru_*"
-modes     = ["func"]
-output_ns = [0.000, 0.470]
 
 [[timing.port]]
 name      = "scan_*"

@@ -3,7 +3,7 @@
 # Sign-off configuration of the fetch unit
 # ============================================================================
 
-include = ["signoff/ifu.limits.toml", "signoff/ifu.sources.toml", "signoff/ifu.common.toml"]
+include = ["signoff/ifu.limits.toml", "signoff/ifu.sources.toml", "signoff/ifu.common.toml", "signoff/ifu.modes.toml"]
 design  = "design.json"
 patience = 3
 

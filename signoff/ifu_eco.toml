@@ -3,7 +3,7 @@
 # Sign-off configuration of the fetch unit ECO
 # ============================================================================
 
-include = ["signoff/ifu_eco.limits.toml", "signoff/ifu.sources.toml", "signoff/ifu.common.toml"]
+include = ["signoff/ifu_eco.limits.toml", "signoff/ifu.sources.toml", "signoff/ifu.common.toml", "signoff/ifu.modes.toml"]
 name     = "ifu_eco"
 design   = "eco/design.json"
 patience = 3
