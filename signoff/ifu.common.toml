@@ -103,15 +103,6 @@ stage  = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan"
 
 # ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
-from_ns  = "load_start_ns"
-to_ns    = "load_end_ns"
-
-# ----------------------------------------------------------------------------
 # Generated files
 # ----------------------------------------------------------------------------
 

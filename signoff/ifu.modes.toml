@@ -1,6 +1,6 @@
 # ============================================================================
 # ifu.modes.toml
-# Modes and reverse-direction port budgets of the 850 MHz block and its ECO
+# Modes, port budgets and workload of the 850 MHz block and its ECO
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -38,3 +38,12 @@ output_ns = [0.000, 0.530]
 name      = "bru_*"
 modes     = ["func"]
 output_ns = [0.000, 0.470]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"

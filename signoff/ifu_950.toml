@@ -63,6 +63,16 @@ modes      = ["func"]
 output_pct = [0.0, 40.0]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload runs at the grade's period.
+[power]
+workload = "test=workload,period_ns=1.052"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
+
+# ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
 
