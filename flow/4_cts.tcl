@@ -198,7 +198,21 @@ foreach {port iterm} $held_macros {
         set location [list [expr {[$pin xMax] + $dbu}] [$pin yMin]]
     }
     set name "[string map {. _ \\ "" \[ _ \] ""} [$macro getName]]_clock"
-    set net [add_clock_buffer $name $macro_clock_cell [[$nearest findITerm A] getNet] $location]
+    set tap [[$nearest findITerm A] getNet]
+    set parent [$tap getFirstOutput]
+    if {$macro_clock_tap eq "branch" && $parent ne "NULL"} {
+        # A copy of the leaf's parent, beside it, feeds the macro buffers
+        # of that leaf alone.
+        set parent [$parent getInst]
+        set branch "[$parent getName]_macro"
+        if {[$block findNet $branch] eq "NULL"} {
+            add_clock_buffer $branch [[$parent getMaster] getName] [[$parent findITerm A] getNet] \
+                [$parent getLocation]
+            lappend macro_buffers ${branch}_buffer
+        }
+        set tap [$block findNet $branch]
+    }
+    set net [add_clock_buffer $name $macro_clock_cell $tap $location]
     $iterm connect $net
     lappend macro_buffers $name
 }

@@ -282,6 +282,10 @@ set clock_cells       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                        BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_cell   BUFx16f_ASAP7_75t_SL
 set macro_clock_cell  BUFx12f_ASAP7_75t_SL
+
+# A held macro's buffer is driven from the input net of the nearest ungated
+# leaf buffer (leaf), or from a copy of that leaf's parent (branch).
+set macro_clock_tap   leaf
 set gate_feed_cell    BUFx4_ASAP7_75t_SL
 set clock_wire_layer  M5
 set cluster_size      32
@@ -329,6 +333,17 @@ if {$grade eq "950"} {
 
     # SLVT for setup repair, so that only cells on late paths take it
     set setup_repair_cells {*_ASAP7_75t_SL}
+
+    # The tree came to 329 ps of insertion at SS, over the 325 ps that the
+    # reserve allows. Upper levels built to 41 ps need one level fewer and
+    # took it to about 300; the leaves keep their slew at the pins.
+    set tree_slew          41
+
+    # The predictor macros' clock buffers, which drive 25 fF of clock pin,
+    # came 16 ps after the registers of their leaf, the latest sinks of the
+    # tree. On a branch of their own they pass as many stages as those
+    # registers, and leave the parent's net.
+    set macro_clock_tap    branch
 } elseif {$grade ne "850"} {
     error "settings.tcl: no speed grade $grade"
 }

@@ -6,8 +6,12 @@
 source [file dirname [info script]]/check_session.tcl
 
 set check_name    clock_latency
-set latency_limit 350.0
-set limit_text    "insertion<=${latency_limit}ps"
+# The core balances against the tree, which may take an ECO, so 25 ps of the
+# 350 ps cap are kept in reserve.
+set latency_cap     350.0
+set latency_reserve 25.0
+set latency_limit   [expr {$latency_cap - $latency_reserve}]
+set limit_text      "insertion<=${latency_limit}ps"
 
 set database $::env(CHECK_DATABASE)
 set spef     $::env(CHECK_SPEF)
