@@ -432,3 +432,103 @@ The findings are listed below. None is serious.
      - The monitor clears the state in reset.
      - The same_edge part resets the core right after pairs (tb/README.rst, section 9).
 
+
+6. Review of the 950 MHz grade
+==============================
+
+The grade (specification, section 11) was reviewed against the requirements,
+the specification and the grade's limits before its first layout. The review
+recomputed the budgets and the shares from the kit's Liberty files and worked
+the loop, each port path, hold at FF, the SLVT share, idle power, the drop and
+the clock tree through as cases. It ran nothing else. The shares, the port
+budgets and their rounding, the loop's arithmetic, the estimates of section
+11.3, the refill path's window at FF, the outline and the throughput of 7.605
+instructions per ns held.
+
+The findings are listed below.
+
+.. list-table:: Findings of the 950 MHz grade review
+   :header-rows: 1
+   :widths: 6 10 30 27 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R33
+     - serious
+     - The FTQ class had to gain 97 ps. A swap from LVT to SLVT gains about 7 ps a
+       cell at SS, so eight cells a path, as the plan assumed, give 57 to 64 ps.
+       Nothing showed that SLVT could close the class.
+     - The grade's setup repair takes SLVT on failing paths, and a trial at
+       placement was run before routing.
+     - Run grade-1: the FTQ class went from -75.4 to +127.3 ps at placement, and
+       signed off at +68.2 ps.
+   * - R34
+     - serious
+     - The macros have a typical view only, slowed by 15% at SS. A macro that
+       slowed like the kit's cells (1.26 to 1.39 times) and took the 10% derate
+       would need 302 to 321 ps to its output, not 251, and the loop's estimated
+       margin of section 11.3 (+66 ps, +24 ps to the data macros) would vanish.
+       Sign-off reads the same views and cannot see it.
+     - Section 11.2 states the loop figures as estimates on the macro model. The
+       grade's records give the loop's slack against the 70 ps of model error.
+     - Runs grade-1 and grade-2 list the loop's slack at SS: +111 ps to the data
+       macros and +152 ps to the NLP macros in signoff-11.
+   * - R35
+     - minor
+     - With 7 to 13 cells a path the SLVT count would be 4,900 to 9,800, 10 to
+       21% of the cells, not 6 to 12%.
+     - Section 11.4 restates the estimate.
+     - ``make grade-checks`` (SLVT share): 6.61% in grade-1.
+   * - R36
+     - minor
+     - SLVT cells and flops are 3 to 14 ps faster at FF. A scan link launched by
+       an SLVT flop, or a short path to a macro's 50 ps hold, needs more hold
+       buffers, and the channels hold about five a pin.
+     - Hold repair follows every setup repair, and repair keeps SLVT out of hold
+       buffers. ``scripts/macro_hold_buffers.tcl`` counts the hold buffers ahead
+       of each macro pin.
+     - Signoff-11: hold +9.7 ps at FF. Grade-1: at most five hold buffers at one
+       macro pin, 163 of 1,794 pins with any.
+   * - R37
+     - minor
+     - The macro power is 8 x 4.5 + 12 x 1.7 = 56.4 mW, not 56.3. The drop's
+       margin to 2% is 0.15 points, and the plan named no change of the grid.
+     - Section 11.4 gives 56.4 mW, reads the drop on the first routed layout and
+       names the change (closer M5 and M6 straps over the data array).
+     - Run grade-1, sign-off of power and drop: 1.83%.
+   * - R38
+     - minor
+     - Insertion delay of 315 ps at SS in release 1.2 leaves 10 ps under the 325
+       ps that the reserve allows, and the tree has moved by 19 ps between
+       layouts.
+     - The insertion check holds the tree to 325 ps, 350 ps less the reserve.
+     - Grade-1 read 329.4 ps and failed it. Run grade-2 rebuilt the tree.
+   * - R39
+     - minor
+     - The F3 row took the flop's clock to output without the derate (811 ps, not
+       819), and the port rows left out the capture register's setup. Section
+       9.1 had the same rows.
+     - Both tables are corrected.
+     - The specification, sections 9.1 and 11.2.
+   * - R40
+     - minor
+     - Section 11.3 listed no reverse-direction port classes, and left the I-TLB
+       response (+3 ps, under the 15 ps repair margin) off the repair list.
+     - Section 11.3 adds both.
+     - Run grade-1 gives each class's slack: I-TLB input +63.5 ps in signoff-11.
+   * - R41
+     - minor
+     - The synchronisers into ``clk`` lose 124 ps of resolution time, and no MTBF
+       is stated at either clock.
+     - None. The kit gives no resolution time constant, so section 11.2 states
+       the lost time and no MTBF.
+     - None.
+   * - R42
+     - minor
+     - The interface still gave ``clk`` at 850 MHz, and the specification gave
+       the I-TLB response about 550 ps.
+     - Both name the grade's figures.
+     - The interface, sections 2.1 and 5; the specification, sections 2.4 and 4.
