@@ -3,14 +3,22 @@
 # Hand-off folder of the fetch unit for core integration
 # ============================================================================
 
-.PHONY: handoff
+.PHONY: handoff handoff-one
 
-# Release 1.2 hands off the ECO's layout with its sign-off, and compares each
-# file with that of release 1.1, the ECO's start. HANDOFF_BUILD=$(BUILD_DIR)
-# HANDOFF_SIGNOFF=build/signoff/ifu HANDOFF_PREVIOUS= hands off release 1.1.
+# Release 1.3 hands off two layouts, each with its sign-off: the 850 MHz ECO
+# of release 1.2, compared file by file with release 1.1, its start, and the
+# 950 MHz grade, compared with the ECO, whose LEF it must equal.
+# HANDOFF_BUILD=$(BUILD_DIR) HANDOFF_SIGNOFF=build/signoff/ifu
+# HANDOFF_PREVIOUS= with make handoff-one hands off release 1.1.
+handoff:
+	$(MAKE) --no-print-directory handoff-one
+	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(GRADE_DIR) HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_DIR) \
+	    HANDOFF_PREVIOUS=$(ECO_DIR) HANDOFF_EQUAL=views/ifu.lef
+
 HANDOFF_BUILD    ?= $(ECO_DIR)
 HANDOFF_SIGNOFF  ?= $(ECO_SIGNOFF_DIR)
 HANDOFF_PREVIOUS ?= $(BUILD_DIR)
+HANDOFF_EQUAL    ?=
 HANDOFF_DIR      ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -44,7 +52,7 @@ handoff_files = \
 # stage, and the one with every cell and the supply connections is written here.
 # The overlay is generated again from the installed kit and must equal the
 # committed one. Nothing in the folder is committed.
-handoff:
+handoff-one:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_BUILD)/overlay_check
 	mkdir -p $(HANDOFF_DIR)/netlist $(LOG_DIR)
 	@take() { \
@@ -73,4 +81,5 @@ handoff:
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --require def \
 	    --layout def $(HANDOFF_BUILD)/6_final.def $(HANDOFF_DIR)/layout/ifu.def \
 	    --layout gds $(HANDOFF_BUILD)/6_final.gds $(HANDOFF_DIR)/layout/ifu.gds \
-	    $(if $(HANDOFF_PREVIOUS),--build $(HANDOFF_BUILD) --previous $(HANDOFF_PREVIOUS) $$files)
+	    $(if $(HANDOFF_PREVIOUS),--build $(HANDOFF_BUILD) --previous $(HANDOFF_PREVIOUS) $$files) \
+	    $(foreach name,$(HANDOFF_EQUAL),--equal $(name))

@@ -132,9 +132,10 @@ def compare_feed_points(handoff_dir):
 # Each file from the build is compared by sha256 with its counterpart in the
 # previous release's build. Files of the repository and the sign-off's
 # timing reports are not compared.
-def compare_previous(build, previous, pairs, handed):
+def compare_previous(build, previous, pairs, handed, must_equal):
     lines = []
     compared = set()
+    differing = []
     for source, name in pairs:
         relative = os.path.relpath(source, build)
         if relative.startswith(".."):
@@ -145,10 +146,17 @@ def compare_previous(build, previous, pairs, handed):
         state = "equal  " if sha256(counterpart) == sha256(source) else "changed"
         lines.append(f"    {state}  {name:26} {counterpart}")
         compared.add(name)
+        if state == "changed" and name in must_equal:
+            differing.append(name)
     others = [name for name in handed if name not in compared]
     lines.append(f"    not compared: {len(others)} files of the repository, of the sign-off and written at"
                  " hand-off (overlay/, timing/, netlist/ifu_physical.v)")
-    return lines
+    unknown = [name for name in must_equal if name not in compared]
+    if unknown:
+        raise ManifestError(f"--equal names a file that was not compared: {' '.join(unknown)}")
+    for name in must_equal:
+        lines.append(f"    must be equal: {name}, {'changed' if name in differing else 'equal'}")
+    return lines, differing
 
 
 # ============================================================================
@@ -167,6 +175,8 @@ def main():
     parser.add_argument("--output", default="MANIFEST.txt")
     parser.add_argument("--build", help="the build folder of the layout handed off")
     parser.add_argument("--previous", help="the build folder of the release that it changes")
+    parser.add_argument("--equal", action="append", default=[], metavar="HANDED",
+                        help="a file handed off that must equal the previous release's")
     parser.add_argument("--file", nargs=2, action="append", default=[], metavar=("SOURCE", "HANDED"),
                         help="a file as the build names it and as handed off, for the comparison")
     arguments = parser.parse_args()
@@ -230,9 +240,15 @@ def main():
     lines += ["", "Scan chains and grid feed points, from the build:"]
     lines += [f"    {name:24} {meaning}" for name, meaning in OTHER_FILES]
     lines += [f"    {line}" for line in feed_lines]
+    differing = []
+    compared = []
+    if arguments.equal and not arguments.previous:
+        raise ManifestError("--equal needs --previous")
     if arguments.previous:
         lines += ["", f"Against the previous release, built in {arguments.previous}:"]
-        lines += compare_previous(arguments.build, arguments.previous, arguments.file, files)
+        compared, differing = compare_previous(arguments.build, arguments.previous, arguments.file, files,
+                                               arguments.equal)
+        lines += compared
     lines += ["", f"{'sha256':64}  {'bytes':>12}  file"]
     for name in files:
         path = os.path.join(arguments.handoff, name)
@@ -240,10 +256,12 @@ def main():
 
     with open(os.path.join(arguments.handoff, arguments.output), "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:8 + len(layout_lines)]))
+    print("\n".join(lines[:8 + len(layout_lines)] + compared))
     print(f"{len(files)} files listed in {os.path.join(arguments.handoff, arguments.output)}")
     if same is False:
         raise ManifestError("the sign-off folder belongs to another layout")
+    if differing:
+        raise ManifestError(f"changed against the previous release, but must be equal: {' '.join(differing)}")
     if unsigned:
         raise ManifestError(f"the sign-off record does not name the {' and '.join(label.upper() for label in unsigned)} handed off")
 
