@@ -38,6 +38,10 @@ eco-1/4   ECO, corner words    23.8    0        6.0    0         0    --
 eco-1/5   ECO, whole cones     -511.7  -1,979   6.0    0         0    --
 eco-1/6   ECO, deep check      -0.1    -0.1     6.0    0         0    --
 eco-1/7   ECO, pin swaps       22.3    0        6.0    0         0    22,714
+grade-1a  placement, 950 MHz   -75.4   -18,575  --     --        --   22,586
+grade-1b  placement, 950 MHz   69.4    0        --     --        --   22,338
+grade-1   finish, sign-off     54.2    0        5.2    0         0    22,670
+grade-2   finish, sign-off     40.2    0        8.9    0         0    22,761
 ========  ===================  ======  =======  =====  ========  ===  =========
 
 The whole sign-off runs are listed below. Slacks are the sign-off's, setup at
@@ -60,6 +64,8 @@ signoff-9    size-1, 21     64.7   7.9   0           0      PASS
 release-1.1  size-1, 21     64.7   7.9   0           0      PASS, release bars
 signoff-10   eco-1/7        31.1   7.9   0           0      PASS
 release-1.2  eco-1/7        31.1   7.9   0           0      PASS, release bars
+signoff-11   grade-1        63.3   9.7   0           0      FAIL, 3 checks
+signoff-12   grade-2        45.6   9.0   0           0      PASS
 ===========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -99,6 +105,10 @@ The records are the following.
 - signoff-10.rst: the sign-off of the ECO, against signoff-9.
 - release-1.2.rst: release 1.2 from commit 3157d26, on the layout of
   signoff-10.
+- grade-1.rst: the 950 MHz grade placed with and without SLVT in setup
+  repair, its first layout and sign-off (signoff-11), whose tree missed the
+  insertion reserve.
+- grade-2.rst: trials of the grade's tree, and the layout of signoff-12.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both
