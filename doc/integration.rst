@@ -24,7 +24,9 @@ in the modes ``func`` and ``shift`` at SS, TT and FF with the grade overlay appl
 Every figure below names the run that made it. Figures that the sign-off does not record
 were measured on the build folder of signoff-9 and carry its name, and section 12 gives
 what the ECO changed, from signoff-10, whose routed DEF equals that of release-1.2
-(runs/release-1.2.rst).
+(runs/release-1.2.rst). Release 1.3 hands off that layout again, as the 850 MHz block,
+and adds a grade of the block at 950 MHz on the same outline and pins, whose figures
+section 13 gives.
 
 2. Hand-off
 ===========
@@ -32,7 +34,8 @@ what the ECO changed, from signoff-10, whose routed DEF equals that of release-1
 2.1 Files
 ---------
 
-``make handoff`` collects the files of the ECO's layout into ``build/ifu_eco/handoff``:
+``make handoff`` collects the files of the ECO's layout into ``build/ifu_eco/handoff``,
+and those of the 950 MHz grade into ``build/ifu_950/handoff`` (section 13.1):
 the layout and views from the build folder, and the timing reports from the folder of
 the sign-off that judged that layout (``build/signoff/ifu_eco``). With
 ``HANDOFF_BUILD=build/ifu HANDOFF_SIGNOFF=build/signoff/ifu HANDOFF_PREVIOUS=`` it
@@ -553,3 +556,80 @@ byte for byte, and the manifest lists which other files changed (section 2.2). T
 flop ``u_fetch_target_queue.release_held`` sits on chain 3, and the chain report of the
 hand-off lists its place.
 
+
+13. The 950 MHz grade
+=====================
+
+Release 1.3 adds a grade of the block with ``clk`` at 1.052 ns (950 MHz), laid out
+anew from the RTL of release 1.2 (specification, section 11). Its outline, pins, pin
+order and abstract are those of the released block: the sign-off's frozen check
+compares them with release 1.1's routed DEF, and the grade's LEF equals release 1.2's
+byte for byte (the manifest of its hand-off). The core therefore changes nothing on its
+floorplan to take the grade in the block's place, and keeps the blockages, the supply
+mesh and the feed points of section 3. What it changes is its timing at the ports, its
+clock balance and its power budget, with the figures below. They are those of run
+signoff-12 on the layout of run grade-2 (runs/grade-2.rst).
+
+13.1 Hand-off
+-------------
+
+``make handoff`` collects the grade's files into ``build/ifu_950/handoff``, with the same
+names as in section 2.1, from ``build/ifu_950`` and the sign-off folder
+``build/signoff/ifu_950``. Its manifest compares each built file with release 1.2's
+and fails if the LEF differs. The Liberty views and the ``func`` SDC differ, because
+they carry the grade's timing. The shift SDC keeps the block's shift budgets.
+
+13.2 Port budgets
+-----------------
+
+Each core port budget keeps its share of the period, with the same reference to the
+mean clock arrival as section 6. The budgets that change are listed below. The AHB
+budgets, the scan budgets and all shift-mode budgets stay as in section 6, and every
+minimum delay is 0.
+
+=================================================  ===  =====  ======  =========
+Ports                                              Dir  Clock  Share   Max (ps)
+=================================================  ===  =====  ======  =========
+``dec_*`` outputs                                  out  clk    40.0%   421
+``dec_ready``                                      in   clk    42.6%   449
+``bru_*`` inputs                                   in   clk    54.5%   574
+``bru_redirect_ready``, ``bru_update_ready``       out  clk    40.0%   421
+``itlb_req_valid``, ``itlb_req_vpn``               out  clk    45.1%   475
+``itlb_resp_*``, ``itlb_req_ready``                in   clk    50.2%   529
+``rfl_*`` inputs                                   in   clk    45.1%   475
+``rfl_*`` outputs                                  out  clk    45.1%   475
+=================================================  ===  =====  ======  =========
+
+``rst_n`` and the crossings between the clocks are bounded to 1,052 ps, one core period.
+
+13.3 Timing, power and clocks
+-----------------------------
+
+The grade's figures are listed below beside those of release 1.2.
+
+============================================  ===================  ===================
+Figure                                        Release 1.2,         950 MHz grade,
+                                              signoff-10           signoff-12
+============================================  ===================  ===================
+Period of ``clk``                             1.176 ns             1.052 ns
+Worst setup slack at SS, ``func``             +31.1 ps             +45.6 ps
+Worst hold slack at FF                        +7.9 ps              +9.0 ps
+Power, workload, cells and macros             118.1 mW             131.9 mW
+Macro power for the drop (each 256x128,       4.0, 1.5 mW          4.5, 1.7 mW
+each other macro)
+Static IR drop                                1.64%                1.81%
+Idle over full-load power, cells              10.57%               10.72%
+SLVT share of cells                           1.19%                3.21%
+Placed cells, no fill, decap or tap           49,779               50,514
+Insertion delay of ``clk``, SS / TT / FF      314.9 / 229.8 /      309.3 / 223.8 /
+                                              196.5 ps             190.1 ps
+Port registers from their mean arrival, SS    --                   23.2 ps
+Scan chains 0 to 7                            1,178 to 1,179,      1,178 to 1,179,
+                                              and 63               and 63
+============================================  ===================  ===================
+
+The insertion delays carry the constraints' derates. The grade's tree is not release
+1.2's: a core that balances its own tree against the block must take the grade's
+figures, and time hold at its ports again with the grade's fast view. The drop is the
+block's own, and a core that shares the 2% between its levels must count 1.81% for the
+grade. The macro power is an estimate, since the macros have no power view.

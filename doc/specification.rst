@@ -865,3 +865,35 @@ an LVT cell at FF and 7 to 9 ps faster than an RVT cell, and an SLVT scan flop's
 output is 5 to 14 ps shorter. Hold repair runs after every setup repair, as at 850 MHz,
 and the grade's records count the hold buffers at the macro inputs against the room of
 about five a pin.
+
+11.6 Measured
+-------------
+
+The grade signed off in run signoff-12 on the layout of run grade-2
+(runs/grade-2.rst). Its figures against the estimates above are listed below.
+
+=====================================  ==============  ==========================
+Figure                                 Estimate        Measured (signoff-12)
+=====================================  ==============  ==========================
+Setup slack at SS                      --              +45.6 ps (redirect and
+                                                       update inputs)
+Hold slack at FF                       --              +9.0 ps
+FTQ class at SS                        -82 ps before   +51.1 ps
+                                       repair
+SLVT share of cells                    10 to 21%       3.21%
+Idle power over full load              about 11%       10.72%
+Standard-cell and macro power          about 132 mW    131.9 mW
+IR drop                                1.84%           1.81%
+Insertion delay at SS                  about 315 ps    309.3 ps
+Loop's slack at SS                     +66 ps          +189 ps
+=====================================  ==============  ==========================
+
+SLVT in setup repair closed every class at placement (runs/grade-1.rst), and
+far fewer cells took it than estimated, because repair swapped the cells of the
+shared cones first. The tree of the block's settings reached 329.4 ps at SS,
+over the 325 ps that the reserve allows, with a predictor macro's clock pin
+the latest sink. The grade therefore builds its upper levels to a slew of
+41 ps, which took one level out of the tree, and feeds the predictor macros'
+clock buffers from a copy of their leaf's parent, so that they pass as many
+stages as the registers of their leaf (runs/grade-2.rst).
+
