@@ -576,8 +576,10 @@ signoff-12 on the layout of run grade-2 (runs/grade-2.rst).
 ``make handoff`` collects the grade's files into ``build/ifu_950/handoff``, with the same
 names as in section 2.1, from ``build/ifu_950`` and the sign-off folder
 ``build/signoff/ifu_950``. Its manifest compares each built file with release 1.2's
-and fails if the LEF differs. The Liberty views and the ``func`` SDC differ, because
-they carry the grade's timing. The shift SDC keeps the block's shift budgets.
+and fails if the LEF differs. The Liberty views and both SDCs differ. The views and
+the ``func`` SDC carry the grade's period and budgets, and both SDCs name the grade's
+own reference register for the mean clock arrival, while the shift SDC keeps the
+block's shift budgets.
 
 13.2 Port budgets
 -----------------
