@@ -66,6 +66,8 @@ signoff-10   eco-1/7        31.1   7.9   0           0      PASS
 release-1.2  eco-1/7        31.1   7.9   0           0      PASS, release bars
 signoff-11   grade-1        63.3   9.7   0           0      FAIL, 3 checks
 signoff-12   grade-2        45.6   9.0   0           0      PASS
+release-1.3  eco-1/7        31.1   7.9   0           0      PASS, release bars
+release-1.3  grade-2        45.6   9.0   0           0      PASS, release bars
 ===========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -109,6 +111,8 @@ The records are the following.
   repair, its first layout and sign-off (signoff-11), whose tree missed the
   insertion reserve.
 - grade-2.rst: trials of the grade's tree, and the layout of signoff-12.
+- release-1.3.rst: release 1.3 from commit 7cdac8b, the ECO's layout of
+  release 1.2 and the grade's of signoff-12, against release 1.2.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both
