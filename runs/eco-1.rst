@@ -112,7 +112,7 @@ with up to three of the 43 inputs of the changed cones flipped, and its
 patch failed the equivalence checker again. The stage now proves the
 patched netlist equal to the changed RTL (``make eco-equiv``) before the
 finish, and stops otherwise. Trial 4's netlist failed that proof
-(NOT-EQUIVALENT), and trial 5's, which copies the whole cone of each
+(found not equivalent), and trial 5's, which copies the whole cone of each
 changed register, passed it, but missed setup by 512 ps: its 327 copied
 cells could not be placed near each other.
 

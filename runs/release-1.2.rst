@@ -42,7 +42,7 @@ release 1.1's::
     eco-start-check: build/ifu/6_final.def is release 1.1's routed DEF
 
 and the ECO stage proved its patched netlist equal to the changed RTL
-(``Verdict: EQUIVALENT``). The sign-off run of ``make signoff`` ended with::
+(its verdict: equivalent). The sign-off run of ``make signoff`` ended with::
 
     PASS  equiv        6 of 6 items passed, 237 s
     PASS  frozen       7 of 7 items passed, 329 s

@@ -43,10 +43,10 @@ that of signoff-12, and the ECO's equals that of release-1.2, byte for byte.
 
 The make rebuilt release 1.1's layout and found its routed DEF equal to
 release 1.1's, and the ECO stage proved its patched netlist equal to the
-changed RTL::
+changed RTL (the equivalence tool's verdict was equivalent, with exit
+status 0; its own line stands in the tool notes' log excerpts)::
 
     eco-start-check: build/ifu/6_final.def is release 1.1's routed DEF
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
 
 The two sign-off runs of ``make signoff`` ended with::
 

@@ -43,7 +43,7 @@ The ECO stage reported::
     ff  setup WNS   247.61 TNS       0.00   hold WNS     6.02 TNS       0.00
 
 and the equivalence checker proved the patched netlist equal to the changed
-RTL (``Verdict: EQUIVALENT``). The sign-off command ended with::
+RTL (its verdict: equivalent). The sign-off command ended with::
 
     PASS  equiv        6 of 6 items passed, 235 s
     PASS  frozen       7 of 7 items passed, 314 s
