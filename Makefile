@@ -26,13 +26,31 @@ RELEASED_PINS := flow/released_pins.txt
 endif
 IFU_GRADE := $(GRADE)
 
+# Base layout: released is the layout of releases 1.0 to 1.3; spare is the new
+# 850 MHz base of release 1.4 (Specification, section 12), laid out anew from
+# the ECO's RTL with spare cells, in a build folder of its own with the same
+# stage scripts. The stage settings read the base from IFU_BASE.
+BASE := released
+ifeq ($(BASE),spare)
+ifneq ($(GRADE),850)
+$(error the spare base is laid out at 850 MHz only)
+endif
+BUILD_DIR := build/ifu_spare
+RTL_LIST  := eco/files.f
+SIGNOFF   := signoff/ifu_spare.toml
+RELEASED_PINS := flow/released_pins.txt
+else ifneq ($(BASE),released)
+$(error no base $(BASE))
+endif
+IFU_BASE := $(BASE)
+
 SEED_DIR  := $(BUILD_DIR)/seed
 SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST   := $(SYNTH_DIR)/ifu.v
 STAMP_DIR := $(BUILD_DIR)/stamps
 LOG_DIR   := $(BUILD_DIR)/logs
 
-export BUILD_DIR NETLIST SDC THREADS IFU_GRADE
+export BUILD_DIR NETLIST SDC THREADS IFU_GRADE IFU_BASE
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -61,7 +79,7 @@ seed_inputs      = $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(FLO
 synth_inputs     = $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) scripts/synth_timing.tcl $(SEED_DIR)/1_floorplan.def
 floorplan_inputs = $(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/1_floorplan.tcl
 pdn_inputs       = $(BUILD_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/2_pdn.tcl
-place_inputs     = $(BUILD_DIR)/2_pdn.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/3_place.tcl
+place_inputs     = $(BUILD_DIR)/2_pdn.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/spares.tcl flow/3_place.tcl
 
 # ============================================================================
 # Content stamps
@@ -131,23 +149,30 @@ eco-bench-check:
 floorplan-check: place $(BUILD_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
 
-# The block's placement and the grade's run side by side.
+# The placements of the base with spares and of the grade side by side
 ci-placements:
-	$(MAKE) --no-print-directory place & block=$$!; \
+	$(SPARE_MAKE) place & spare=$$!; \
 	$(GRADE_MAKE) place & grade=$$!; \
-	status=0; wait $$block || status=1; wait $$grade || status=1; exit $$status
+	status=0; wait $$spare || status=1; wait $$grade || status=1; exit $$status
 
-ci: bench-check check-bench-depths eco-bench-check grade-bench-check ci-placements early equiv-place floorplan-check \
-    grade-early grade-floorplan-check
+# The layouts that the release holds as current: the base with spares and the
+# grade. Release 1.1's layout is rebuilt and checked by make signoff.
+ci: bench-check check-bench-depths eco-bench-check spare-bench-check grade-bench-check ci-placements \
+    spare-early spare-equiv-place spare-floorplan-check grade-early grade-floorplan-check
 
-# Release 1.3: the rebuild of release 1.1's layout, release 1.2's ECO on it
-# (eco.mk) and the 950 MHz grade (grade.mk), each to GDS and the hand-off
-# views, then the sign-off of the ECO and of the grade with their own checks.
-# A failure of the first does not stop the second.
+# Release 1.4: the rebuild of release 1.1's layout, then side by side
+# release 1.2's ECO on it (eco.mk), the 950 MHz grade (grade.mk) and the base
+# with spares (spare.mk), each to GDS and the hand-off views and each signed
+# off with its own checks. A failure of one does not stop the others. The
+# three branches take release 1.1's layout as built, so that no two makes
+# run or stamp its stages at once.
 signoff:
+	$(MAKE) --no-print-directory eco-start-check
 	status=0; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory START_READY=1 eco-signoff & eco=$$!; \
+	$(MAKE) --no-print-directory START_READY=1 grade-signoff & grade=$$!; \
+	$(MAKE) --no-print-directory START_READY=1 spare-signoff & spare=$$!; \
+	wait $$eco || status=1; wait $$grade || status=1; wait $$spare || status=1; \
 	exit $$status
 
 # The sign-off of release 1.1, the ECO's start, with its own checks. A failure
@@ -190,6 +215,12 @@ include eco.mk
 # ============================================================================
 
 include grade.mk
+
+# ============================================================================
+# The base with spares
+# ============================================================================
+
+include spare.mk
 
 # ============================================================================
 # Hand-off to core integration

@@ -75,7 +75,11 @@ eco_session = BUILD_DIR=$(ECO_DIR) $(1)
 
 # The ECO is made on release 1.1 alone, which its routed DEF identifies. The
 # check was seen to fail on a copy of that DEF with one byte changed.
-eco-start-check: finish views
+# With START_READY=1 the start is taken as built, for makes that run beside
+# each other once it is.
+START_STAGES := $(if $(filter 1,$(START_READY)),,finish views)
+
+eco-start-check: $(START_STAGES)
 	@test -f $(ECO_START_DEF) || { echo "eco-start-check: $(ECO_START_DEF) is missing"; exit 1; }
 	@sum=$$(sha256sum $(ECO_START_DEF) | cut -d' ' -f1); \
 	if [ "$$sum" != "$(RELEASE_DEF_SHA256)" ]; then \
@@ -94,7 +98,7 @@ eco-start-files:
 # Stages
 # ============================================================================
 
-eco-synth: seed
+eco-synth: $(if $(filter 1,$(START_READY)),,seed)
 	$(eco_folders)$(call stage,eco-synth,$(eco_synth_inputs),$(ECO_SYNTH_DIR)/ifu.v,$(ECO_SYNTH_COMMAND))
 
 eco-patch: eco-start-check eco-synth

@@ -5,6 +5,7 @@
 
 source flow/settings.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 set start_time [clock seconds]
 
@@ -164,6 +165,17 @@ foreach blockage $hold_blockages {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters of spare cells go in after the last global placement, so that
+# legalization makes their room; none without a mix.
+set spare_clusters 0
+if {[dict size $spare_mix]} {
+    set spare_clusters [place_spares]
+}
+
+# ============================================================================
 # Repair and legalization
 # ============================================================================
 
@@ -178,6 +190,7 @@ repair_setup
 global_connect
 detailed_placement
 check_placement -verbose
+fix_spares
 
 # Every new buffer must sit on both supplies.
 set floating 0
@@ -255,6 +268,7 @@ puts $report "instances        [llength [$block getInsts]]"
 puts $report "scan chains      $chains"
 puts $report "loop centre      [llength $loop_cells] cells"
 puts $report "scan_en tree     $tree_buffers buffers"
+puts $report "spare clusters   $spare_clusters"
 puts $report "early IR drop    [join $drop {, }]"
 puts $report "run time s       [expr {[clock seconds] - $start_time}]"
 puts $report "worst paths at SS"

@@ -130,6 +130,40 @@ proc spread_trunk_pins {net} {
     return $moved
 }
 
+# A buffer right under a clock port's pin shares a routing cell with it, so
+# the router joins them below the trunk layers. Such a buffer moves twice the
+# spread away from the pin, into the core, since the legalizer put it back
+# into its old site from a spread away.
+proc spread_port_loads {net} {
+    set spread [expr {round($::trunk_pin_spread * $::dbu)}]
+    set die    [[ord::get_db_block] getDieArea]
+    set moved  {}
+    foreach bterm [$net getBTerms] {
+        set pin [$bterm getBBox]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x y
+            if {[$inst getPlacementStatus] eq "FIRM" ||
+                abs($x - [$pin xMin]) + abs($y - [$pin yMin]) >= $spread} {
+                continue
+            }
+            set height [[$inst getMaster] getHeight]
+            set away   [expr {2 * $spread}]
+            if {[$pin yMax] >= [$die yMax]} {
+                $inst setLocation $x [expr {[$pin yMin] - $away - $height}]
+            } elseif {[$pin yMin] <= [$die yMin]} {
+                $inst setLocation $x [expr {[$pin yMax] + $away}]
+            } elseif {[$pin xMin] <= [$die xMin]} {
+                $inst setLocation [expr {[$pin xMax] + $away}] $y
+            } else {
+                $inst setLocation [expr {[$pin xMin] - $away - [[$inst getMaster] getWidth]}] $y
+            }
+            lappend moved $inst
+        }
+    }
+    return $moved
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set strays [stray_trunk_nets]
 puts "trunk nets off the trunk layers: [lmap net $strays {$net getName}]"
@@ -142,7 +176,7 @@ while {[llength $strays] && $trunk_rounds < $eco_rounds} {
     # nets and of every net on a moved cell go first.
     set rerouted $strays
     foreach net $strays {
-        foreach inst [spread_trunk_pins $net] {
+        foreach inst [concat [spread_trunk_pins $net] [spread_port_loads $net]] {
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
                     lappend rerouted [$iterm getNet]

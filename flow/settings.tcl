@@ -18,6 +18,13 @@ if {[info exists ::env(IFU_GRADE)] && $::env(IFU_GRADE) ne ""} {
     set grade $::env(IFU_GRADE)
 }
 
+# Base layout, from make's BASE: released is the layout of releases 1.0 to
+# 1.3, spare the new base with spare cells, whose settings close this file.
+set base released
+if {[info exists ::env(IFU_BASE)] && $::env(IFU_BASE) ne ""} {
+    set base $::env(IFU_BASE)
+}
+
 # ============================================================================
 # Platform
 # ============================================================================
@@ -316,6 +323,13 @@ foreach vt {R L SL} {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# An empty mix places none (flow/spares.tcl).
+set spare_mix          {}
+
+# ============================================================================
 # Settings by grade
 # ============================================================================
 
@@ -346,4 +360,66 @@ if {$grade eq "950"} {
     set macro_clock_tap    branch
 } elseif {$grade ne "850"} {
     error "settings.tcl: no speed grade $grade"
+}
+
+# ============================================================================
+# Settings by base
+# ============================================================================
+
+# The new base (Specification, section 12) drops into the released block's
+# place at 850 MHz, so it keeps the block's outline, macros, pins, grid and
+# feed points, and carries spare cells for later metal-only changes.
+if {$base eq "spare"} {
+    if {$grade ne "850"} {
+        error "settings.tcl: the spare base is laid out at 850 MHz only"
+    }
+    set released_core_side 202.770
+    set released_pins      flow/released_pins.txt
+
+    # One mix for every cluster, from the cell types that the synthesized
+    # netlist uses most, at small drive and without SLVT. The flop is RVT,
+    # since repair sizes it until the tree is built, and swapped LVT spare
+    # flops to RVT.
+    set spare_mix {
+        DFFHQNx1_ASAP7_75t_R 2
+        INVx1_ASAP7_75t_R    2
+        AO32x1_ASAP7_75t_R   1
+        AO21x1_ASAP7_75t_R   1
+        AO22x1_ASAP7_75t_R   1
+        OA222x2_ASAP7_75t_R  1
+        NOR2x1_ASAP7_75t_R   1
+        OAI22x1_ASAP7_75t_R  1
+        OA332x1_ASAP7_75t_R  1
+        AO221x1_ASAP7_75t_R  1
+        OR2x2_ASAP7_75t_R    1
+        AND2x2_ASAP7_75t_R   1
+        XOR2x2_ASAP7_75t_R   1
+        NAND2x1_ASAP7_75t_R  1
+    }
+    set spare_tie          TIELOx1_ASAP7_75t_R
+    set spare_clock_port   clk
+
+    # Spares as a share of the logic cells as routed. Release 1.1 grew from
+    # 33,807 logic cells at global placement to 49,671 routed.
+    set spare_share        0.02
+    set spare_logic_growth 1.47
+
+    # Cluster rows, the bins of the logic's density, the k-means rounds and
+    # the grid of candidate centres
+    set spare_rows          3
+    set spare_bin           5.4
+    set spare_kmeans_rounds 12
+    set spare_step          1.08
+
+    # Every point of the rows within this distance of a cluster's centre: 25
+    # um less the footprint's half diagonal (1.6 um) and 1.4 um for
+    # legalization, counted over bins of 2.7 um from their farthest corner
+    set spare_cover_radius  22.0
+    set spare_cover_bin     2.7
+
+    # Band along the decode edge, the crowded west side with its 348 pins,
+    # where no cluster stands unless a cell has no other cover
+    set spare_decode_band  10.8
+} elseif {$base ne "released"} {
+    error "settings.tcl: no base $base"
 }
