@@ -532,3 +532,167 @@ The findings are listed below.
        the I-TLB response about 550 ps.
      - Both name the grade's figures.
      - The interface, sections 2.1 and 5; the specification, sections 2.4 and 4.
+
+
+7. Review of the base with spare cells
+======================================
+
+The base with spare cells (specification, section 12) was reviewed against the
+requirements, sections 9 to 11 of the specification and the spare part of the
+layout scripts (``flow/spares.tcl``, the end of ``flow/settings.tcl``) before its
+first layout. Cell counts, the cluster cover, the keep-outs and the room at the
+decode edge were computed on the routed DEF of release 1.2 (same outline and
+macro places) and the placed DEF of release 1.1, the clock cost from the kit's
+Liberty files, and one small equivalence case with spare cells was run. The cluster
+size (8.4 um of row, 2.27 um2 with its tie), the added utilization (50 clusters,
+114 um2, 0.28 points of the core), the tie's load (47 inputs, about 25 fF against
+its 46 fF limit) and the plan's arithmetic of clock power held.
+
+The findings are listed below.
+
+.. list-table:: Findings of the review of the base with spare cells
+   :header-rows: 1
+   :widths: 6 10 30 27 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R43
+     - serious
+     - The clock pin of the kit's flop is declared with USE CLOCK, so the
+       script's test for signal inputs skips it and the branch that connects
+       ``CLK`` never runs. Every spare flop is left with a floating clock pin,
+       the tree never sees it, and section 12.4 describes clocking that the
+       script does not build.
+     - Connect the clock pin by name ahead of the signal test. Or tie it to
+       the cluster's tie net on purpose and let the change that uses the flop
+       connect it to the nearest leaf, which costs no clock power (R49).
+       Section 12.4 states the choice.
+     - Run spare-1: every spare flop's ``CLK`` is on the chosen net, and no
+       spare pin is unconnected (to be run).
+   * - R44
+     - serious
+     - The script sizes the clusters to 2.1% of the logic at global placement.
+       Release 1.1 had 33,807 logic cells there and 49,671 when routed, 47%
+       more, not 6%. The script then makes 36 clusters (720 spares), 1.45% of
+       release 1.2's 49,779 placed logic cells, under the 1.5% floor.
+     - Size the count on the routed estimate: 50 clusters for about 50,000
+       cells, or 3.0% of the count at global placement. The floor of 1.5% is
+       checked on the routed layout, with taps, fill, decap, macros and the
+       spares themselves left out of the count.
+     - Run spare-1 and the layout's sign-off run give spares over placed
+       logic cells (to be run).
+   * - R45
+     - serious
+     - The script grows every macro by 5.4 um on all four sides. That closes
+       the 10.8 um channels between facing data macros and the 6.48 um gap
+       between the data rows, and 24,727 of the 49,779 logic cells lie inside
+       the keep-out. 11,807 cells lie more than 25 um from any legal cluster
+       place, the worst 69.0 um, at (109.5, 72.0) in the channel between data
+       ways 2 and 3. The cover loop then stops on its own error. With the hold
+       room kept on the pin edges alone, 1,080 cells still lie over 25 um, the
+       worst 44.8 um at (109.5, 141.6).
+     - Keep only the halos hard. Where nothing else covers a cell, a cluster
+       may stand in a channel's hold room, as the band allows at the decode
+       edge. One cluster takes 2.5 um2 of a channel's 726 um2 of hold room
+       (0.3%). Section 12.3 states where the rule wins over the keep-out.
+     - Run spare-1 places clusters in every data channel, and
+       ``scripts/macro_hold_buffers.tcl`` counts the hold buffers at those
+       macro pins against about five a pin (to be run).
+   * - R46
+     - serious
+     - A k-means of 50 centres, even free of every keep-out, leaves 148 cells
+       over 25 um, the worst 63.5 um. They are repair buffers in the sparse
+       north-west, such as one at (17.7, 187.5). At 60 centres 35 cells remain
+       over 25 um, and at 70 the worst is 42.5 um. The 7 by 7 squares of
+       29.7 um cover 43,222 um2, more than the core. The script covers only
+       the cells present at global placement, about 16,000 fewer than at
+       the end. With only the halos kept, a farthest-cell cover needs 45
+       clusters and a greedy set cover 39. K-means from 36 and 50 centres with
+       cover added took 54 and 63.
+     - The count is the larger of the share (R44) and the cover. The cover is
+       checked again on the legalized spares and on the routed layout, on
+       every logic cell, to the farthest cell of its cluster. Section 12.3
+       drops the grid argument.
+     - Run spare-1 and the layout's sign-off run report the worst distance
+       and the cluster count (to be run).
+   * - R47
+     - minor
+     - The checks that section 12.5 names were still being written during the
+       review. The floorplan check had gained its spare option and left spare
+       flops out of the plain-flop rule, but ``spare.mk`` calls a
+       ``check-spares`` target that no make file defines, so ``spare-checks``
+       stops there, and the hand-off does not yet write the spare list. None
+       of these checks has been seen to fail on a bad input.
+     - Define ``check-spares`` on the spare list of the placement and of the
+       routed layout, and write the list with the hand-off views. Each check is
+       run once on a DEF with a spare removed, moved or resized, and fails.
+     - CI on the trial placement of run spare-1, and the layout's sign-off
+       run (to be run).
+   * - R48
+     - minor
+     - The netlist's flop is ``SDFHx1`` LVT (8,229 of 8,311 registers), and no
+       ``DFFHQNx1`` is left after the scan swap. ``INVx1`` is the third most
+       used cell after ``SDFHx1`` and ``BUFx2``, and ``AO32x1`` the fifth.
+       ``NAND2x1`` (237 cells, 32nd) and ``OAI21x1`` (270, 29th) are in the
+       mix, and ``OA332x1`` (738), ``OA22x2`` (446), ``AO221x1`` (377) and
+       ``XOR2x2`` (323) are not.
+     - Section 12.3 states the ranks from the netlist. The mix takes ``XOR2x2``
+       in place of one ``NAND2x1`` and names why it keeps the others. The
+       plain flop stays only with the reason that a used spare is not in a
+       chain.
+     - The specification, section 12.3, and the spare mix of the floorplan check.
+   * - R49
+     - minor
+     - Clocked spare flops join the free branch, whose sinks grow from 533 to
+       605 (36 clusters) or 633 (50 clusters), spread over the whole core,
+       although section 8 keeps that branch short. The kit gives 0.49 fF of
+       clock pin and about 0.5 to 0.8 fJ an edge. At the plan's 5 uW a flop,
+       100 flops add 0.5 mW and raise the idle ratio from 10.57% to 10.95%.
+       The figure holds, but the cost buys nothing until a change uses a flop.
+     - Tie the spare clock pins (R43), or keep the plan's choice and read the
+       free branch's buffers and the idle ratio on the layout.
+     - The layout's sign-off run: idle ratio against 15% and the count of
+       free-branch buffers (to be run).
+   * - R50
+     - minor
+     - Spare flops are registers that the synthesized netlist and the RTL lack.
+       The project's own equivalence job (mode replace, registers free) passed
+       a small case with a clocked and an unclocked spare flop and a spare
+       NAND2 with tied inputs. The sign-off's checks compare register by
+       register with each register's clock, and were not tried with spares.
+     - None until the trial. If the sign-off lists the spares as unproved,
+       the row and its reason go into the pending list.
+     - Run spare-1 (``spare-equiv-place``) and the sign-off's equivalence
+       checks in the layout's sign-off run (to be run).
+   * - R51
+     - minor
+     - Spare flops have no reset. With the data pin tied they hold 0 after one
+       clock edge, or stay unknown with a floating clock, so the four-state
+       check sees nothing, since every spare output is open. A change that
+       uses a spare flop for a register with a reset must take the reset from
+       a spare gate, and the plan does not say so.
+     - Section 12.5 states that a used spare flop takes its reset from a spare
+       gate of its cluster, and that the change reruns the four-state check.
+     - The four-state check of the layout's sign-off run (to be run).
+   * - R52
+     - minor
+     - Every spare flop is on ``clk``. A change in the AHB slave (north band,
+       34 ungated ``hclk`` registers) needs an ``hclk`` flop, and the plan
+       does not say how one is clocked.
+     - Section 12.5 states that such a flop is moved to the nearest ``hclk``
+       leaf in metal, or the north band's clusters get their flops on
+       ``hclk``.
+     - The specification, section 12.5.
+   * - R53
+     - minor
+     - The script drops each cluster on the global placement and leaves it
+       PLACED through repair. Legalization then moves its cells among the
+       logic, and nothing checks the cluster's span or the distance after it.
+       The row snap can also shift a footprint by one row into a keep-out.
+     - Check every cluster's span and the distance rule after
+       ``detailed_placement``, before ``fix_spares``.
+     - Run spare-1 reports the largest cluster span after legalization (to
+       be run).

@@ -897,3 +897,137 @@ the latest sink. The grade therefore builds its upper levels to a slew of
 clock buffers from a copy of their leaf's parent, so that they pass as many
 stages as the registers of their leaf (runs/grade-2.rst).
 
+
+12. Base with spare cells
+=========================
+
+12.1 Scope
+----------
+
+Release 1.4 lays the 850 MHz block out anew from the RTL of release 1.2 (``rtl/`` with
+the changed files of ``eco/``, as listed in ``eco/files.f``), with spare cells placed so
+that a later change of a few dozen gates and a few flops can be made in the metal layers
+alone. The layout of release 1.2 is release 1.1's with a functional ECO, and it carries
+31.1 ps of setup margin at SS against 64.7 ps before the change, and no spare cells. The
+new base takes its place in the core's floorplan. The RTL, the testbench, the grade
+overlay, the corners, the modes and the 1.176 ns period are those of release 1.2, and the
+950 MHz grade of release 1.3 stays as released.
+
+The base is built by ``make BASE=spare`` in ``build/ifu_spare`` with the same stage
+scripts and constraints. The stage settings of the base stand at the end of
+``flow/settings.tcl``. The floorplan keeps the released core side (202.77 um) and takes
+every pin's layer and box from ``flow/released_pins.txt``, as the grade does, so that
+the outline, pins and pin order equal release 1.1's, which the sign-off's frozen check
+compares. Macro places, the power grid and the feed points follow from the same scripts
+and the same core side, since no report of the released layouts points to a change that
+pays: the grid's drop was 1.64% and every path class met timing on this floorplan.
+
+12.2 Margin
+-----------
+
+The ECO's compare and held release sit on the branch unit's input paths into the FTQ,
+which took the worst setup slack of release 1.2 to +31.1 ps. Laid out anew, synthesis
+and placement see these paths from the start, so the base aims at the margin of release
+1.1: at least +50 ps of setup at SS and +8 ps of hold at FF. The records give the worst
+slack by class against releases 1.1 and 1.2.
+
+12.3 Spare cells
+----------------
+
+The spare count follows from the distance rule and from the logic that the
+standard-cell area holds. Of the core's 41,116 um2, the macros take 15,510 um2, and
+release 1.2 placed 49,779 cells in the rest. A logic cell must have a complete cluster
+within 25 um, measured from the cell's centre to the centre of the farthest cell of the
+cluster. Repair, the tree and hold repair later place cells where global placement put
+none, such as port and wire buffers in the sparse north-west corner, so every point of
+the rows outside the macros' halos is covered, not only the logic of the moment. With a
+cluster's half diagonal (1.6 um) and 1.4 um for legalization taken off, every point
+must lie within 22 um of a cluster's centre, and a greedy cover of the rows on the
+released floorplan needs about 60 clusters. The long channels between the data
+macros, whose cells are farther than 22 um from any open area, take one or two
+clusters each.
+
+Spares take about 2% of the placed logic cells, and never fewer than 1.5%: about 1,000
+spares for the 50,000 cells that release 1.1 grew to. Global placement sees 33,800 of
+them, since release 1.1 grew by a factor of 1.47 from there to the routed layout, and
+the script scales the count by that factor. About 60 clusters of 16 cells meet both
+the share and the cover.
+
+Every cluster has the same mix, drawn from the cell types that the synthesized netlist
+uses most, counted over the three threshold voltages, at the smallest drive that repair
+may use (the kit's ``xp`` cells are barred) and without SLVT. A cluster adds one of
+each of the twelve most used logic functions besides the inverter, with the NAND2 for
+general use, and two flops.
+
+=========================  =====  =================================================
+Cell                       Count  Use in the synthesized netlist
+=========================  =====  =================================================
+``DFFHQNx1`` (RVT)         2      the netlist's flop (8,246), before the scan step
+``INVx1``                  2      most used logic cell (6,501)
+``AO32x1``, ``AO21x1``,    1 each AND-OR gates (3,396, 1,398, 1,362, 572)
+``AO22x1``, ``AO221x1``
+``OA222x2``, ``OA332x1``,  1 each OR-AND gates (1,203, 688, 935)
+``OAI22x1``
+``NOR2x1``, ``OR2x2``,     1 each two-input gates (1,191, 554, 548, 287)
+``AND2x2``, ``NAND2x1``
+``XOR2x2``                 1      comparison and parity (364)
+``TIELOx1``                1      tie for every input of the cluster
+=========================  =====  =================================================
+
+Logic cells are RVT. Repair sizes every cell that carries no dont_touch, and the
+flops can carry none until the tree is built (section 12.4). In the first trial, repair
+swapped every spare flop of LVT to RVT, so the spare flop is the RVT cell from the
+start. A cluster covers about 6.9 um of row in three rows, 1.9 um2 with its tie, so 66
+clusters add 125 um2, 0.30 points of utilization on the released core.
+
+The clusters are placed by ``flow/spares.tcl`` after the last global placement, ahead
+of repair, so that legalization makes their room. The script finds the rows, the
+macros and the logic by query. It first places clusters by a weighted k-means over the
+logic's density in bins of 5.4 um, then adds clusters by a greedy cover of the rows in
+bins of 2.7 um, and lowers the k-means count until the total meets the target. No
+cluster enters a macro's halo. The hold-buffer room before each macro's pins and a band
+of 10.8 um along the decode edge, the west side with its 348 pins, count half in the
+cover, so that a cluster stands there only where it covers twice as much as elsewhere.
+The long channels between facing data macros are all hold-buffer room, and they hold
+the clusters that cover their cells.
+
+12.4 Tie-off, clocking and scan
+-------------------------------
+
+Every input of a spare is held low by the cluster's tie cell, and every output is left
+open, so no spare gate switches. A spare flop takes the ungated core clock ``clk``: it
+is connected to the clock port ahead of the tree and joins the free branch as any
+ungated register, so that a later change needs only its data wiring. The tree builder
+cannot take a dont_touch sink, so the flops are held only once the tree is built. The
+free branch grows from about 530 to about 660 sinks. Each flop's clock pin and its share
+of the tree cost about 5 uW, about 0.7 mW for 132 flops or 0.6% of the block's power.
+Because they are never gated, they raise the ratio of idle to full-load power by about
+0.5 points, against a limit of 15%. The records give the measured figures. Tying the
+clock pins instead would cost nothing until a change used a flop, but that change
+would then have to reach a leaf of the tree in metal and add a sink that the tree was
+not balanced for.
+
+A spare flop has no reset. A change that uses one for a register with a reset takes
+the reset through a spare gate of its cluster, and reruns the four-state check. A
+change in the AHB slave, whose registers run on ``hclk``, moves the flop's clock pin in
+metal to the nearest ``hclk`` leaf, and its skew is read on the changed layout.
+
+Spare flops stand in no scan chain. A chain through a spare would have to be rewired
+by the change that uses it, and the hand-off's chain list would change with it. With its
+data input tied, a spare flop holds a constant, so the loss in test coverage is limited
+to the spares themselves, and a change that uses a flop states its test impact.
+
+12.5 Survival and use
+---------------------
+
+Spares and ties carry dont_touch, the gates from their creation and the flops from the
+end of the tree, so repair, hold repair and the timing ECO neither remove nor resize
+them, and the tie nets keep their loads. After legalization they are fixed in place,
+so no later detailed placement moves them, and fill goes only into free sites. The own
+check compares the spare list of the routed layout with that of the placement: every
+instance must stand with the same cell at the same place. The floorplan check of CI
+holds the count, the mix and the distance rule on the placement.
+
+A metal-only change finds the spares by their names (``spare_<cluster>_<index>``, ties
+``spare_<cluster>_tie``), with ``get_cells spare_*`` on the routed database, or in the
+spare list of the hand-off, which gives each instance's cell and place.
