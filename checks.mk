@@ -159,6 +159,27 @@ check-cells:
 	    $(LAYOUT_COMMAND) scripts/cell_breakdown.tcl
 
 # ============================================================================
+# Spare cells from placement to the routed layout
+# ============================================================================
+
+# The list of the routed layout is written, and every spare and tie must
+# stand in the placement with the same cell, place and orientation. A DEF
+# older than its database beside it, or a routed DEF older than the placed
+# one, is of an earlier run and fails.
+SPARE_PLACED_DEF ?= $(BUILD_DIR)/3_place.def
+SPARE_ROUTED_DEF ?= $(BUILD_DIR)/6_final.def
+
+.PHONY: check-spares
+check-spares:
+	mkdir -p $(CHECK_DIR)/spares
+	@if test -f $(SPARE_ROUTED_DEF) -a $(SPARE_PLACED_DEF) -nt $(SPARE_ROUTED_DEF); then \
+	    echo "not run: $(SPARE_ROUTED_DEF) is older than $(SPARE_PLACED_DEF)"; \
+	    echo "CHECK spares FAIL - 0"; \
+	    exit 1; \
+	fi
+	python3 scripts/spare_list.py $(SPARE_ROUTED_DEF) --check $(SPARE_PLACED_DEF) --output $(CHECK_DIR)/spares/spares.txt
+
+# ============================================================================
 # Idle power from the workload on the netlist
 # ============================================================================
 

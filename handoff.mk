@@ -5,20 +5,24 @@
 
 .PHONY: handoff handoff-one
 
-# Release 1.3 hands off two layouts, each with its sign-off: the 850 MHz ECO
-# of release 1.2, compared file by file with release 1.1, its start, and the
-# 950 MHz grade, compared with the ECO, whose LEF it must equal.
+# Release 1.4 hands off three layouts, each with its sign-off: the 850 MHz ECO
+# of release 1.2, compared file by file with release 1.1, its start; the 950
+# MHz grade, compared with the ECO, whose LEF it must equal; and the base with
+# spares, compared with the ECO likewise, with its spare list.
 # HANDOFF_BUILD=$(BUILD_DIR) HANDOFF_SIGNOFF=build/signoff/ifu
 # HANDOFF_PREVIOUS= with make handoff-one hands off release 1.1.
 handoff:
 	$(MAKE) --no-print-directory handoff-one
 	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(GRADE_DIR) HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_DIR) \
 	    HANDOFF_PREVIOUS=$(ECO_DIR) HANDOFF_EQUAL=views/ifu.lef
+	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(SPARE_DIR) HANDOFF_SIGNOFF=$(SPARE_SIGNOFF_DIR) \
+	    HANDOFF_PREVIOUS=$(ECO_DIR) HANDOFF_EQUAL=views/ifu.lef HANDOFF_SPARES=1
 
 HANDOFF_BUILD    ?= $(ECO_DIR)
 HANDOFF_SIGNOFF  ?= $(ECO_SIGNOFF_DIR)
 HANDOFF_PREVIOUS ?= $(BUILD_DIR)
 HANDOFF_EQUAL    ?=
+HANDOFF_SPARES   ?=
 HANDOFF_DIR      ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -49,7 +53,8 @@ handoff_files = \
     $(HANDOFF_BUILD)/2_pdn.VSS.vsrc            power/ifu.VSS.vsrc
 
 # The routed netlist without fill, tap and decap cells comes from the finish
-# stage, and the one with every cell and the supply connections is written here.
+# stage, and the one with every cell and the supply connections is written here,
+# as is the spare list of a base with spares.
 # The overlay is generated again from the installed kit and must equal the
 # committed one. Nothing in the folder is committed.
 handoff-one:
@@ -72,6 +77,8 @@ handoff-one:
 	printf 'read_db %s\nwrite_verilog -include_pwr_gnd %s\n' $(HANDOFF_BUILD)/6_final.odb $(HANDOFF_DIR)/netlist/ifu_physical.v \
 	    | $(LAYOUT_COMMAND) /dev/stdin > $(LOG_DIR)/handoff_netlist.log
 	test -s $(HANDOFF_DIR)/netlist/ifu_physical.v
+	$(if $(HANDOFF_SPARES),mkdir -p $(HANDOFF_DIR)/spares && python3 scripts/spare_list.py $(HANDOFF_BUILD)/6_final.def \
+	    --output $(HANDOFF_DIR)/spares/spares.txt)
 	tclsh scripts/make_grade_overlay.tcl $(RTL_LIST) $(HANDOFF_BUILD)/overlay_check > /dev/null
 	cmp $(HANDOFF_BUILD)/overlay_check/grade_overlay.sdc constraints/grade_overlay.sdc
 	cmp $(HANDOFF_BUILD)/overlay_check/clock_trunk_layers.tcl constraints/clock_trunk_layers.tcl

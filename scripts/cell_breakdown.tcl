@@ -130,6 +130,7 @@ set kinds       {synthesized       "synthesized logic"
                  setup_repair      "setup repair"
                  hold_repair       "hold repair"
                  tie               "tie cells"
+                 spare             "spare cells and their ties"
                  scan              "scan stitching"
                  eco               "ECO patch and its repair"
                  unclassified      "unclassified"}
@@ -177,6 +178,9 @@ if {$placement_design_first == 0} {
 }
 
 proc classify {inst name master_name} {
+    if {[string match spare_* $name]} {
+        return spare
+    }
     if {[dict size $::start_names] && ![dict exists $::start_names $name]} {
         return eco
     }

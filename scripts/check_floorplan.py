@@ -7,9 +7,11 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
+from collections import Counter
 
 PIN_SIDES = [
     ("dec_", "west"),
@@ -27,6 +29,9 @@ HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
 SIGNAL_LAYER_LIMIT = 7
 SUPPLY_NETS = {"VDD", "VSS"}
+SPARE_SHARE_MIN = 1.5
+SPARE_REACH_UM = 25.0
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+|tie)$")
 
 
 class CheckError(Exception):
@@ -37,13 +42,44 @@ class CheckError(Exception):
 # Readers
 # ============================================================================
 
-def read_settings(path):
+def read_settings(path, base):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}").split()
+        lines = handle.readlines()
+    for line in lines:
+        match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}").split()
+    settings.update(read_base_settings(lines, base))
+    return settings
+
+
+def read_base_settings(lines, base):
+    """Settings set directly in the block of one base, values over several lines included."""
+    opening = re.compile(r'^(?:\}\s*elseif|if)\s+\{\$base eq "' + re.escape(base) + r'"\}\s+\{$')
+    settings = {}
+    depth = None
+    statement = None
+    for line in lines:
+        stripped = line.strip()
+        if depth is None:
+            if opening.match(stripped):
+                depth = 0
+            continue
+        if depth == 0 and statement is None:
+            if stripped.startswith("}"):
+                break
+            if stripped.startswith("set "):
+                statement = []
+        if statement is not None:
+            statement.append(stripped)
+        depth += stripped.count("{") - stripped.count("}")
+        if statement is not None and depth == 0:
+            match = re.match(r"set\s+(\w+)\s+(.*)$", " ".join(statement))
+            if not match:
+                raise CheckError(f"setting not read in the block of base {base}: {' '.join(statement)[:80]}")
+            settings[match.group(1)] = match.group(2).strip().strip("{}").split()
+            statement = None
     return settings
 
 
@@ -64,6 +100,7 @@ def read_lefs(lef_dir):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             master = {
                 "class": re.search(r"CLASS (\w+)", body).group(1),
+                "subclass": re.search(r"CLASS \w+ ?(\w*)", body).group(1),
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "pins": {},
@@ -566,8 +603,9 @@ def check_scan(report, layout, masters, settings):
     if extra:
         faults.append(f"ports beyond {expected} chains: {extra}")
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flops stand in no chain and keep the plain flop.
     plain_flops = [name for name, component in components.items()
-                   if re.match(r"DFF(?!ASR)", component["master"])]
+                   if re.match(r"DFF(?!ASR)", component["master"]) and not name.startswith("spare_")]
     loose = sorted(scan_flops - chained)
     if loose:
         faults.append(f"{len(loose)} scan flops are in no chain, such as {loose[0]}")
@@ -601,6 +639,150 @@ def check_layers(report, layout, settings):
 
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+def read_spare_mix(settings):
+    values = settings.get("spare_mix", [])
+    if len(values) % 2:
+        raise CheckError(f"spare_mix is not a list of masters and counts: {' '.join(values)}")
+    mix = Counter()
+    for master, count in zip(values[::2], values[1::2]):
+        mix[master] += int(count)
+    return mix
+
+
+def is_logic(name, component, masters):
+    master = masters[component["master"]]
+    return (master["class"] == "CORE" and master["subclass"] == "" and component["status"] != "UNPLACED"
+            and not name.startswith("spare_"))
+
+
+def centre(component, masters):
+    box = footprint(component, masters)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def describe_mix(counts):
+    return ", ".join(f"{count} {master}" for master, count in sorted(counts.items()))
+
+
+def check_spares(report, layout, masters, settings, base, required):
+    mix = read_spare_mix(settings)
+    components = layout["components"]
+    spares = {name: component for name, component in components.items() if name.startswith("spare_")}
+    if not mix:
+        if required or spares:
+            faults = [f"the settings of base {base} hold no spare_mix, the DEF holds {len(spares)} spares"]
+            report.result("spares", faults, "spare cells against their mix")
+        else:
+            print(f"SKIP spares: the settings of base {base} hold no spare mix")
+        return
+    if not spares:
+        report.result("spares", [f"base {base} has a spare mix, but the DEF holds no cell named spare_*"],
+                      "spare cells against their mix")
+        return
+    tie_master = setting(settings, "spare_tie")
+    clock_port = setting(settings, "spare_clock_port")
+
+    # Share of the logic
+    logic = [name for name, component in components.items() if is_logic(name, component, masters)]
+    spare_cells = [name for name in spares if not name.endswith("_tie")]
+    share = 100 * len(spare_cells) / len(logic) if logic else 0.0
+    faults = [] if share >= SPARE_SHARE_MIN else [f"{share:.2f}% is below {SPARE_SHARE_MIN}%"]
+    report.result("spare share", faults,
+                  f"{len(spare_cells)} spares for {len(logic)} logic cells, {share:.2f}% (at least {SPARE_SHARE_MIN}%)")
+
+    # Mix and wiring of each cluster
+    faults = []
+    clusters = {}
+    for name, component in sorted(spares.items()):
+        match = SPARE_NAME.match(name)
+        if not match:
+            faults.append(f"{name} is not named spare_<cluster>_<index> or spare_<cluster>_tie")
+        elif component["status"] == "UNPLACED":
+            faults.append(f"{name} is not placed")
+        else:
+            cluster = clusters.setdefault(int(match.group(1)), {"cells": [], "tie": None})
+            if match.group(2) == "tie":
+                cluster["tie"] = name
+            else:
+                cluster["cells"].append(name)
+    drivers, loads, _ = connectivity(layout, masters)
+    clock_root = clock_root_finder(layout, drivers, loads)
+    pin_net = {(instance, pin): net for net, connections in layout["nets"].items() for instance, pin in connections}
+    complete = []
+    for index, cluster in sorted(clusters.items()):
+        held = Counter(components[name]["master"] for name in cluster["cells"])
+        missing, extra = mix - held, held - mix
+        if missing or extra:
+            faults.append(f"cluster {index} lacks {describe_mix(missing) or 'nothing'} "
+                          f"and holds {describe_mix(extra) or 'nothing'} beyond the mix")
+        tie = cluster["tie"]
+        if tie is None:
+            faults.append(f"cluster {index} has no tie")
+            continue
+        if components[tie]["master"] != tie_master:
+            faults.append(f"{tie} is {components[tie]['master']}, not {tie_master}")
+            continue
+        if not missing and not extra:
+            complete.append(index)
+
+        tie_nets = {pin_net.get((tie, pin)) for pin, data in masters[tie_master]["pins"].items()
+                    if data["direction"] == "OUTPUT"}
+        tie_net = tie_nets.pop() if len(tie_nets) == 1 else None
+        if tie_net is None:
+            faults.append(f"{tie} drives no net")
+            continue
+        members = set(cluster["cells"]) | {tie}
+        outsiders = [instance for instance, _pin in layout["nets"][tie_net] if instance not in members]
+        if outsiders:
+            faults.append(f"tie net {tie_net} of cluster {index} also reaches {', '.join(sorted(outsiders)[:3])}")
+        for name in cluster["cells"]:
+            for pin, data in masters[components[name]["master"]]["pins"].items():
+                net = pin_net.get((name, pin))
+                if data["direction"] == "INPUT" and pin == "CLK":
+                    if net is None or clock_root(net) != clock_port:
+                        faults.append(f"{name}/CLK is on {net}, not on the clock {clock_port}")
+                elif data["direction"] == "INPUT" and net != tie_net:
+                    faults.append(f"{name}/{pin} is on {net}, not on the tie net {tie_net}")
+                elif data["direction"] == "OUTPUT" and net is not None and len(layout["nets"][net]) > 1:
+                    faults.append(f"{name}/{pin} drives {net}, which must stay open")
+    report.result("spare clusters", faults,
+                  f"{len(clusters)} clusters, {len(complete)} complete, each of {describe_mix(mix)} "
+                  f"and a {tie_master} on every input but CLK, CLK on {clock_port}, outputs open")
+
+    # Reach of the logic, to the farthest cell of the nearest complete cluster
+    geometry = []
+    for index in complete:
+        points = [centre(components[name], masters) for name in clusters[index]["cells"] + [clusters[index]["tie"]]]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        geometry.append((middle, points))
+    faults = [] if geometry else ["no complete cluster"]
+    worst = (0.0, "-")
+    for name in logic if geometry else []:
+        x, y = centre(components[name], masters)
+        nearest = None
+        # A cluster's farthest cell is never closer than its mean point.
+        for lower, points in sorted(((math.hypot(x - mx, y - my), points) for (mx, my), points in geometry),
+                                    key=lambda entry: entry[0]):
+            if nearest is not None and lower >= nearest:
+                break
+            reach = max(math.hypot(x - px, y - py) for px, py in points)
+            nearest = reach if nearest is None else min(nearest, reach)
+        worst = max(worst, (nearest, name))
+        if nearest > SPARE_REACH_UM:
+            faults.append(f"{name} is {nearest:.1f} um from the farthest cell of its nearest complete cluster")
+    worst_text = f"worst {worst[0]:.1f} um at {worst[1]}" if geometry else "nothing to measure from"
+    report.result("spare reach", faults,
+                  f"every logic cell within {SPARE_REACH_UM} um of a complete cluster, {worst_text}")
+
+    slvt = [f"{name} is {component['master']}" for name, component in sorted(spares.items())
+            if component["master"].endswith("_SL")]
+    report.result("spare thresholds", slvt, f"{len(spares)} spares and ties, none of them SLVT")
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -610,6 +792,10 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF, default BUILD/1_floorplan.def")
     parser.add_argument("--placed", help="placed DEF, default BUILD/3_place.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--base", help="base whose settings apply, default spare with --spares, else IFU_BASE "
+                                       "or released, as the flow settings take it")
+    parser.add_argument("--spares", action="store_true",
+                        help="require spare cells: a base without a mix or a DEF without spares fails")
     parser.add_argument("--released-core-side", type=float,
                         help="core side of the released block in um, which a grade keeps; utilization is then reported")
     arguments = parser.parse_args()
@@ -619,7 +805,8 @@ def main():
         if "FLOW_HOME" not in os.environ:
             raise CheckError("FLOW_HOME is not set, so the kit's LEFs cannot be read")
         masters = read_lefs(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef"))
-        settings = read_settings(arguments.settings)
+        base = arguments.base or ("spare" if arguments.spares else os.environ.get("IFU_BASE") or "released")
+        settings = read_settings(arguments.settings, base)
         floorplan = read_def(arguments.floorplan or os.path.join(arguments.build, "1_floorplan.def"))
         placed = read_def(arguments.placed or os.path.join(arguments.build, "3_place.def"))
         unknown = {component["master"] for component in placed["components"].values()} - set(masters)
@@ -633,6 +820,7 @@ def main():
         check_pins(report, placed, masters, settings, boxes)
         check_scan(report, placed, masters, settings)
         check_layers(report, placed, settings)
+        check_spares(report, placed, masters, settings, base, arguments.spares)
     except (CheckError, OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         report.result("run", [f"{type(error).__name__}: {error}"], "the check could not run")
 

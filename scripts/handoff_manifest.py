@@ -32,6 +32,7 @@ OTHER_FILES = [
     ("power/ifu.sources.toml", "feed points of the VDD and VSS grids on M9 (layer, x and y in um), as the sign-off reads them"),
     ("power/ifu.VDD.vsrc", "the same VDD feed points for analyze_power_grid -vsrc, the rail voltage last"),
     ("power/ifu.VSS.vsrc", "the same VSS feed points for analyze_power_grid -vsrc"),
+    ("spares/spares.txt", "each spare cell and tie: instance, cell, lower-left x and y in um, orientation"),
 ]
 
 
@@ -150,7 +151,7 @@ def compare_previous(build, previous, pairs, handed, must_equal):
             differing.append(name)
     others = [name for name in handed if name not in compared]
     lines.append(f"    not compared: {len(others)} files of the repository, of the sign-off and written at"
-                 " hand-off (overlay/, timing/, netlist/ifu_physical.v)")
+                 " hand-off (overlay/, timing/, netlist/ifu_physical.v, spares/ if any)")
     unknown = [name for name in must_equal if name not in compared]
     if unknown:
         raise ManifestError(f"--equal names a file that was not compared: {' '.join(unknown)}")
@@ -237,8 +238,8 @@ def main():
         lines.append(f"    changed: {line[3:]}")
     lines += ["", "Timing files under timing/MODE/CORNER, from the sign-off:"]
     lines += [f"    {name:20} {meaning}" for name, meaning in TIMING_FILES]
-    lines += ["", "Scan chains and grid feed points, from the build:"]
-    lines += [f"    {name:24} {meaning}" for name, meaning in OTHER_FILES]
+    lines += ["", "Scan chains, grid feed points and spares, from the build:"]
+    lines += [f"    {name:24} {meaning}" for name, meaning in OTHER_FILES if name in files]
     lines += [f"    {line}" for line in feed_lines]
     differing = []
     compared = []
