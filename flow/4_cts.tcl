@@ -265,15 +265,57 @@ proc overlaps_fixed {x0 y0 x1 y1} {
 
 # Each feed buffer abuts its gate on the side of the gate's clock pin, so
 # that the short net between them, which the router keeps below the trunk
-# layers, stays within reach of the pins. Where a tap or the row's end lies
-# there, the gate moves over by the feed's width. Both are fixed from here on.
+# layers, stays within reach of the pins. Where a tap, a fixed cell or the
+# row's end lies there, the gate moves over by the feed's width, or, where a
+# fixed cell lies there too, to the nearest free place in its row. Both are
+# fixed from here on.
+set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 foreach {gate feed} $gate_feeds {
     set box   [$gate getBBox]
     set width [[$feed getMaster] getWidth]
     set x [expr {[$box xMin] - $width}]
     if {[overlaps_fixed $x [$box yMin] [$box xMin] [$box yMax]]} {
-        set x [$box xMin]
-        $gate setLocation [expr {$x + $width}] [$box yMin]
+        set row_spans {}
+        foreach row [[ord::get_db_block] getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] == [$box yMin]} {
+                lappend row_spans [list [$row_box xMin] [$row_box xMax]]
+            }
+        }
+        set row_fixed {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set other [$inst getBBox]
+            if {([$inst getPlacementStatus] in {FIXED FIRM LOCKED} || [[$inst getMaster] isBlock]) &&
+                [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+                lappend row_fixed [list [$other xMin] [$other xMax]]
+            }
+        }
+        set shift $width
+        while 1 {
+            set low  [expr {[$box xMin] + $shift - $width}]
+            set high [expr {[$box xMax] + $shift}]
+            set free 0
+            foreach span $row_spans {
+                if {[lindex $span 0] <= $low && [lindex $span 1] >= $high} {
+                    set free 1
+                }
+            }
+            foreach span $row_fixed {
+                if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                break
+            }
+            set shift [expr {$shift > 0 ? -$shift : $site_width - $shift}]
+            if {abs($shift) > 20 * $width} {
+                error "no free place for the feed of [$gate getName]"
+            }
+        }
+        set x $low
+        $gate setLocation [expr {[$box xMin] + $shift}] [$box yMin]
     }
     $feed setOrient [$gate getOrient]
     $feed setLocation $x [$box yMin]

@@ -164,6 +164,46 @@ proc spread_port_loads {net} {
     return $moved
 }
 
+# Wire of other nets within a micron of a net's stray shapes, which the router
+# met on the trunk layers and went round below them
+proc nets_beside_strays {net} {
+    set reach [expr {round($::trunk_pin_reach * $::dbu)}]
+    set boxes {}
+    set shape  [odb::dbShape]
+    set walker [odb::dbWireShapeItr]
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] ni $::clock_trunk_layers &&
+            ![reaches_pin $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            lappend boxes [list [expr {[$shape xMin] - $reach}] [expr {[$shape yMin] - $reach}] \
+                                [expr {[$shape xMax] + $reach}] [expr {[$shape yMax] + $reach}]]
+        }
+    }
+    set beside {}
+    foreach other [[ord::get_db_block] getNets] {
+        if {$other eq $net || [$other getWire] eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+            continue
+        }
+        $walker begin [$other getWire]
+        while {[$walker next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ni $::clock_trunk_layers} {
+                continue
+            }
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+                    lappend beside $other
+                    break
+                }
+            }
+            if {[llength $beside] && [lindex $beside end] eq $other} {
+                break
+            }
+        }
+    }
+    return $beside
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set strays [stray_trunk_nets]
 puts "trunk nets off the trunk layers: [lmap net $strays {$net getName}]"
@@ -176,7 +216,11 @@ while {[llength $strays] && $trunk_rounds < $eco_rounds} {
     # nets and of every net on a moved cell go first.
     set rerouted $strays
     foreach net $strays {
-        foreach inst [concat [spread_trunk_pins $net] [spread_port_loads $net]] {
+        set moved [concat [spread_trunk_pins $net] [spread_port_loads $net]]
+        if {![llength $moved] && $trunk_rounds > 1} {
+            lappend rerouted {*}[nets_beside_strays $net]
+        }
+        foreach inst $moved {
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
                     lappend rerouted [$iterm getNet]

@@ -21,33 +21,60 @@ proc spare_is_flop {inst} {
     return [[$inst getMaster] isSequential]
 }
 
-# Keep-out boxes in dbu: each macro grown by its halo, which no cluster
-# enters, and the soft ones, which a cluster enters only where no other place
-# covers a cell: each macro's hold buffer room before its pins, and the
+# Keep-out boxes in dbu: each macro grown by its halo; the hard ones, which
+# no cluster enters, the halos and the hold buffer room before the pins; and
+# the soft ones, which a cluster enters only where no other place covers a
+# cell. The room of two macros whose pins face each other across a channel
+# leaves no cluster's width free between them, so it is soft, as is the
 # decode edge's band along the core's west side.
-proc spare_keepouts {block} {
+proc spare_keepouts {block half_w} {
     set dbu  [$block getDbUnitsPerMicron]
     set halo [expr {round($::macro_halo * $dbu)}]
     set room [expr {round(($::macro_halo + $::hold_room_depth) * $dbu)}]
     set macros {}
-    set soft {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
         }
+    }
+    set halos {}
+    set hard {}
+    set soft {}
+    foreach inst $macros {
         set box [$inst getBBox]
-        lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
         if {[$inst getOrient] eq "R0"} {
-            lappend soft [list [expr {[$box xMin] - $room}] [$box yMin] [$box xMin] [$box yMax]]
+            set strip [list [expr {[$box xMin] - $room}] [$box yMin] [$box xMin] [$box yMax]]
         } else {
-            lappend soft [list [$box xMax] [$box yMin] [expr {[$box xMax] + $room}] [$box yMax]]
+            set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $room}] [$box yMax]]
+        }
+        set facing 0
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other eq $inst || [$other getOrient] eq [$inst getOrient] ||
+                [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
+                continue
+            }
+            if {[$inst getOrient] eq "R0"} {
+                set gap [expr {[$box xMin] - [$other_box xMax]}]
+            } else {
+                set gap [expr {[$other_box xMin] - [$box xMax]}]
+            }
+            if {$gap > 0 && $gap < 2 * $room + 4 * $half_w} {
+                set facing 1
+            }
+        }
+        if {$facing} {
+            lappend soft $strip
+        } else {
+            lappend hard $strip
         }
     }
     set core [$block getCoreArea]
     lappend soft [list [$core xMin] [$core yMin] \
         [expr {[$core xMin] + round($::spare_decode_band * $dbu)}] [$core yMax]]
-    return [list $macros $soft]
+    return [list $halos [concat $halos $hard] $soft]
 }
 
 proc spare_box_overlaps {box boxes} {
@@ -339,9 +366,9 @@ proc place_spares {} {
 
     # Every row's area is covered, since repair, the tree and hold repair
     # later place cells where global placement put none.
-    lassign [spare_keepouts $block] macros soft
-    set cover_points [spare_row_points $block $macros]
-    set candidates [spare_candidates $block $macros $soft $half_w $half_h]
+    lassign [spare_keepouts $block $half_w] halos hard soft
+    set cover_points [spare_row_points $block $halos]
+    set candidates [spare_candidates $block $hard $soft $half_w $half_h]
 
     # 2. Clusters for the share of the logic as routed. Cover can add
     # clusters, so the k-means count falls by those until the total meets
