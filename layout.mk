@@ -9,7 +9,7 @@ VIEW_DIR     := $(BUILD_DIR)/views
 VIEW_CORNERS := SS TT FF
 SHIFT_SDC    := constraints/ifu_shift.sdc
 
-cts_inputs    = $(BUILD_DIR)/3_place.odb $(CONSTRAINTS) flow/settings.tcl $(LAYOUT_HOOKS) flow/spares.tcl flow/4_cts.tcl
+cts_inputs    = $(BUILD_DIR)/3_place.odb $(CONSTRAINTS) flow/settings.tcl $(LAYOUT_HOOKS) flow/4_cts.tcl
 route_inputs  = $(BUILD_DIR)/4_cts.odb $(CONSTRAINTS) flow/settings.tcl $(LAYOUT_HOOKS) flow/5_route.tcl
 eco_inputs    = $(BUILD_DIR)/5_route.odb $(CONSTRAINTS) flow/settings.tcl $(LAYOUT_HOOKS) flow/7_eco.tcl
 finish_inputs = $(BUILD_DIR)/7_eco.odb $(CONSTRAINTS) flow/settings.tcl $(LAYOUT_HOOKS) flow/6_finish.tcl flow/gds_merge.py

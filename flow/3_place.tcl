@@ -190,7 +190,6 @@ repair_setup
 global_connect
 detailed_placement
 check_placement -verbose
-fix_spares
 
 # Every new buffer must sit on both supplies.
 set floating 0

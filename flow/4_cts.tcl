@@ -4,7 +4,6 @@
 # ============================================================================
 
 source flow/settings.tcl
-source flow/spares.tcl
 
 set start_time [clock seconds]
 
@@ -142,10 +141,6 @@ unset_dont_use $clock_cells
 clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -apply_ndr none {*}[tree_bounds $tree_max_skew $tree_sink_slew]
-
-# Spare flops joined the tree free, since it takes no dont_touch sink; from
-# here they are held like the other spares.
-hold_spare_flops
 
 # ============================================================================
 # Macros on the register tree

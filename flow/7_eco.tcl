@@ -103,9 +103,11 @@ proc stray_trunk_nets {} {
 
 # The router joins two trunk pins that lie close together with a short wire on
 # a low layer. Such pins are moved apart, the movable one of each pair, so that
-# the net climbs to the trunk layers between them.
-proc spread_trunk_pins {net} {
+# the net climbs to the trunk layers between them. The legalizer put a moved
+# buffer back into its old site, so each round moves it one spread further.
+proc spread_trunk_pins {net round} {
     set spread [expr {round($::trunk_pin_spread * $::dbu)}]
+    set away   [expr {$round * $spread}]
     set insts [lmap iterm [$net getITerms] {$iterm getInst}]
     set moved {}
     foreach a $insts {
@@ -122,7 +124,7 @@ proc spread_trunk_pins {net} {
             }
             lassign [$move getLocation] mx my
             lassign [$other getLocation] ox oy
-            set step [expr {$mx >= $ox ? $spread : -$spread}]
+            set step [expr {$mx >= $ox ? $away : -$away}]
             $move setLocation [expr {$ox + $step}] $my
             lappend moved $move
         }
@@ -204,6 +206,76 @@ proc nets_beside_strays {net} {
     return $beside
 }
 
+# The legalizer puts a moved buffer back into its old site where no other
+# site is free near the new one. From the second round a moved buffer is held
+# at the nearest site clear of fixed cells and a spread from the net's other
+# cells, and its neighbours make way.
+proc hold_clear_of_fixed {inst net} {
+    set block [ord::get_db_block]
+    set spread [expr {round($::trunk_pin_spread * $::dbu)}]
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend others [[$iterm getInst] getLocation]
+        }
+    }
+    set box   [$inst getBBox]
+    set site  [[[lindex [$block getRows] 0] getSite] getWidth]
+    set spans {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin]} {
+            lappend spans [list [$row_box xMin] [$row_box xMax]]
+        }
+    }
+    set fixed {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && ([$other isFixed] || [[$other getMaster] isBlock]) &&
+            [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            lappend fixed [list [$other_box xMin] [$other_box xMax]]
+        }
+    }
+    if {![llength $spans]} {
+        return 0
+    }
+    set origin [lindex $spans 0 0]
+    set start  [expr {$origin + round(double([$box xMin] - $origin) / $site) * $site}]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set shift 0
+    while 1 {
+        set low  [expr {$start + $shift}]
+        set high [expr {$low + $width}]
+        set free 0
+        foreach span $spans {
+            if {[lindex $span 0] <= $low && [lindex $span 1] >= $high} {
+                set free 1
+            }
+        }
+        foreach span $fixed {
+            if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+                set free 0
+            }
+        }
+        foreach other $others {
+            lassign $other ox oy
+            if {abs($low - $ox) + abs([$box yMin] - $oy) < $spread} {
+                set free 0
+            }
+        }
+        if {$free} {
+            break
+        }
+        set shift [expr {$shift > 0 ? -$shift : $site - $shift}]
+        if {abs($shift) > 400 * $site} {
+            return 0
+        }
+    }
+    $inst setLocation [expr {$start + $shift}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    return 1
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set strays [stray_trunk_nets]
 puts "trunk nets off the trunk layers: [lmap net $strays {$net getName}]"
@@ -215,10 +287,18 @@ while {[llength $strays] && $trunk_rounds < $eco_rounds} {
     # The router goes on from the wires it finds, so the wires of the stray
     # nets and of every net on a moved cell go first.
     set rerouted $strays
+    set held {}
     foreach net $strays {
-        set moved [concat [spread_trunk_pins $net] [spread_port_loads $net]]
+        set moved [concat [spread_trunk_pins $net $trunk_rounds] [spread_port_loads $net]]
         if {![llength $moved] && $trunk_rounds > 1} {
             lappend rerouted {*}[nets_beside_strays $net]
+        }
+        if {$trunk_rounds > 1} {
+            foreach inst $moved {
+                if {[hold_clear_of_fixed $inst $net]} {
+                    lappend held $inst
+                }
+            }
         }
         foreach inst $moved {
             foreach iterm [$inst getITerms] {
@@ -234,6 +314,9 @@ while {[llength $strays] && $trunk_rounds < $eco_rounds} {
         }
     }
     detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     global_route -end_incremental
     filler_placement $fill_cells
     global_connect
@@ -295,6 +378,9 @@ while {$clock_misses > 0 && $clock_rounds < $eco_rounds} {
         }
     }
     detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     global_route -end_incremental
     filler_placement $fill_cells
     global_connect
@@ -325,6 +411,9 @@ while {($setup < 0 || $hold < 0 || $data_misses > 0) && $rounds < $eco_rounds} {
     with_scan_free {repair_timing -hold -hold_margin 0}
 
     detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     global_route -end_incremental
     filler_placement $fill_cells
     global_connect

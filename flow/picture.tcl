@@ -70,13 +70,14 @@ if {[info exists ::env(PICTURE_START_DEF)]} {
     exit
 }
 
-# Units by region, one highlight colour each
+# Units by region and spare cells, one highlight colour each
 set regions {
     0 {u_instruction_queue* u_predecode*}
     1 {u_icache*}
     2 {u_next_select* u_next_line_predictor*}
     3 {u_address_check* u_fetch_target_queue* u_btb* u_direction_counters* u_return_stack*}
     4 {u_ahb_registers* u_*sync* u_*reset*}
+    5 {spare_*}
 }
 foreach {group patterns} $regions {
     foreach pattern $patterns {

@@ -377,9 +377,9 @@ if {$base eq "spare"} {
     set released_pins      flow/released_pins.txt
 
     # One mix for every cluster, from the cell types that the synthesized
-    # netlist uses most, at small drive and without SLVT. The flop is RVT,
-    # since repair sizes it until the tree is built, and swapped LVT spare
-    # flops to RVT.
+    # netlist uses most, at small drive and without SLVT. The flops' clock
+    # pins are tied too: on the tree they took the insertion delay to 329.5
+    # ps and the idle ratio from 10.6 to 12.6%.
     set spare_mix {
         DFFHQNx1_ASAP7_75t_R 2
         INVx1_ASAP7_75t_R    2
@@ -397,7 +397,6 @@ if {$base eq "spare"} {
         NAND2x1_ASAP7_75t_R  1
     }
     set spare_tie          TIELOx1_ASAP7_75t_R
-    set spare_clock_port   clk
 
     # Spares as a share of the logic cells as routed. Release 1.1 grew from
     # 33,807 logic cells at global placement to 49,671 routed.
@@ -406,7 +405,7 @@ if {$base eq "spare"} {
 
     # Cluster rows, the bins of the logic's density, the k-means rounds and
     # the grid of candidate centres
-    set spare_rows          3
+    set spare_rows          5
     set spare_bin           5.4
     set spare_kmeans_rounds 12
     set spare_step          1.08
@@ -416,6 +415,16 @@ if {$base eq "spare"} {
     # legalization, counted over bins of 2.7 um from their farthest corner
     set spare_cover_radius  22.0
     set spare_cover_bin     2.7
+
+    # The base's netlist left 439 cells before the first tag macro's pins,
+    # against 247 in release 1.1, and 21.5 um2 free against 26.6 um2 for its
+    # hold buffers, so global placement keeps the strips at a lower density.
+    set hold_room_density   40
+
+    # That placement left the FTQ class at -52.9 ps and 34.5 ps of setup once
+    # routed, short of the +50 ps that the base aims at, so setup repair may
+    # take SLVT, as in the 950 MHz grade.
+    set setup_repair_cells  {*_ASAP7_75t_SL}
 
     # Band along the decode edge, the crowded west side with its 348 pins,
     # where no cluster stands unless a cell has no other cover

@@ -6,21 +6,6 @@
 # Spares are named spare_<cluster>_<index> and ties spare_<cluster>_tie. A
 # metal-only change finds them with [get_cells spare_*].
 
-# Spare and tie instances of the block
-proc spare_insts {} {
-    set insts {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]]} {
-            lappend insts $inst
-        }
-    }
-    return $insts
-}
-
-proc spare_is_flop {inst} {
-    return [[$inst getMaster] isSequential]
-}
-
 # Keep-out boxes in dbu: each macro grown by its halo; the hard ones, which
 # no cluster enters, the halos and the hold buffer room before the pins; and
 # the soft ones, which a cluster enters only where no other place covers a
@@ -89,7 +74,7 @@ proc spare_box_overlaps {box boxes} {
 }
 
 # Candidate centres on a grid of spare_step um whose footprint lies in the
-# core and clear of the halos; each is marked when it enters a soft box.
+# core and clear of the hard boxes; each is marked when it enters a soft box.
 proc spare_candidates {block macros soft half_w half_h} {
     set dbu  [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -391,12 +376,24 @@ proc place_spares {} {
         incr count -$excess
     }
 
-    # 4. Clusters, each cell in the orientation of its row
-    set clock_net [[$block findBTerm $::spare_clock_port] getNet]
+    # 4. Clusters, each cell in the orientation of its row. A cluster is laid
+    # out on the rows' sites and moves along its rows, a site at a time, until
+    # it meets no tap, macro or other cluster and stays on its rows. It is
+    # fixed at once, so legalization moves the logic round it.
     set core [$block getCoreArea]
     set row_orient {}
+    set row_spans {}
     foreach row [$block getRows] {
-        dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+        set box [$row getBBox]
+        dict set row_orient [$box yMin] [$row getOrient]
+        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
     set index 0
     foreach centre $placed {
@@ -411,40 +408,68 @@ proc place_spares {} {
             set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$k]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
-                    continue
-                }
-                if {[$mterm getName] eq "CLK"} {
-                    $iterm connect $clock_net
-                } else {
+                if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                     $iterm connect $tie_net
                 }
             }
             lappend cells $inst
             incr k
         }
-        # Rows from the footprint's lower edge, on the row grid
-        set y0 [expr {[$core yMin] + (($cy - $half_h - [$core yMin]) / $row_h) * $row_h}]
-        set x0 [expr {[$core xMin] + (($cx - $half_w - [$core xMin]) / $site) * $site}]
-        set x $x0
-        set y $y0
+
+        # Offsets of each cell within the footprint, rows from its lower edge
+        set offsets {}
+        set x 0
+        set y 0
         foreach inst $cells {
             set w [[$inst getMaster] getWidth]
-            if {$x + $w > $x0 + $row_w} {
-                set x $x0
+            if {$x + $w > $row_w} {
+                set x 0
                 incr y $row_h
             }
-            if {![dict exists $row_orient $y]} {
-                error "spares: no row at [expr {$y / double($dbu)}] um for cluster $index"
-            }
-            $inst setOrient [dict get $row_orient $y]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            if {![spare_is_flop $inst]} {
-                $inst setDoNotTouch 1
-            }
+            lappend offsets [list $x $y $w]
             incr x $w
         }
+        set y0 [expr {[$core yMin] + (($cy - $half_h - [$core yMin]) / $row_h) * $row_h}]
+        set x0 [expr {[$core xMin] + (($cx - $half_w - [$core xMin]) / $site) * $site}]
+        set shift 0
+        while 1 {
+            set boxes {}
+            set legal 1
+            foreach offset $offsets {
+                lassign $offset dx dy w
+                set box [list [expr {$x0 + $shift + $dx}] [expr {$y0 + $dy}] \
+                              [expr {$x0 + $shift + $dx + $w}] [expr {$y0 + $dy + $row_h}]]
+                lassign $box bx0 by0 bx1
+                set on_row 0
+                if {[dict exists $row_spans $by0]} {
+                    foreach span [dict get $row_spans $by0] {
+                        if {[lindex $span 0] <= $bx0 && [lindex $span 1] >= $bx1} {
+                            set on_row 1
+                        }
+                    }
+                }
+                if {!$on_row || [spare_box_overlaps $box $fixed]} {
+                    set legal 0
+                    break
+                }
+                lappend boxes $box
+            }
+            if {$legal} {
+                break
+            }
+            set shift [expr {$shift > 0 ? -$shift : $site - $shift}]
+            if {abs($shift) > 200 * $site} {
+                error "spares: no legal place for cluster $index near [expr {$cx / $dbu}] [expr {$cy / $dbu}] um"
+            }
+        }
+        foreach inst $cells box $boxes {
+            lassign $box bx0 by0
+            $inst setOrient [dict get $row_orient $by0]
+            $inst setLocation $bx0 $by0
+            $inst setPlacementStatus FIRM
+            $inst setDoNotTouch 1
+        }
+        lappend fixed {*}$boxes
         $tie_net setDoNotTouch 1
         incr index
     }
@@ -454,18 +479,4 @@ proc place_spares {} {
     puts [format "spares: %d clusters of %d cells and a tie, %d spares for %d logic cells at global placement" \
         [llength $placed] [llength $mix] $spares $logic]
     return [llength $placed]
-}
-
-# Spares stay where legalization put them through every later stage.
-proc fix_spares {} {
-    foreach inst [spare_insts] {
-        $inst setPlacementStatus FIRM
-    }
-}
-
-# Once the tree is built, the flops are held as well.
-proc hold_spare_flops {} {
-    foreach inst [spare_insts] {
-        $inst setDoNotTouch 1
-    }
 }

@@ -683,7 +683,6 @@ def check_spares(report, layout, masters, settings, base, required):
                       "spare cells against their mix")
         return
     tie_master = setting(settings, "spare_tie")
-    clock_port = setting(settings, "spare_clock_port")
 
     # Share of the logic
     logic = [name for name, component in components.items() if is_logic(name, component, masters)]
@@ -708,8 +707,6 @@ def check_spares(report, layout, masters, settings, base, required):
                 cluster["tie"] = name
             else:
                 cluster["cells"].append(name)
-    drivers, loads, _ = connectivity(layout, masters)
-    clock_root = clock_root_finder(layout, drivers, loads)
     pin_net = {(instance, pin): net for net, connections in layout["nets"].items() for instance, pin in connections}
     complete = []
     for index, cluster in sorted(clusters.items()):
@@ -741,16 +738,13 @@ def check_spares(report, layout, masters, settings, base, required):
         for name in cluster["cells"]:
             for pin, data in masters[components[name]["master"]]["pins"].items():
                 net = pin_net.get((name, pin))
-                if data["direction"] == "INPUT" and pin == "CLK":
-                    if net is None or clock_root(net) != clock_port:
-                        faults.append(f"{name}/CLK is on {net}, not on the clock {clock_port}")
-                elif data["direction"] == "INPUT" and net != tie_net:
+                if data["direction"] == "INPUT" and net != tie_net:
                     faults.append(f"{name}/{pin} is on {net}, not on the tie net {tie_net}")
                 elif data["direction"] == "OUTPUT" and net is not None and len(layout["nets"][net]) > 1:
                     faults.append(f"{name}/{pin} drives {net}, which must stay open")
     report.result("spare clusters", faults,
                   f"{len(clusters)} clusters, {len(complete)} complete, each of {describe_mix(mix)} "
-                  f"and a {tie_master} on every input but CLK, CLK on {clock_port}, outputs open")
+                  f"and a {tie_master} on every input, clock pins too, outputs open")
 
     # Reach of the logic, to the farthest cell of the nearest complete cluster
     geometry = []
