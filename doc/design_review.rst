@@ -570,8 +570,11 @@ The findings are listed below.
        the cluster's tie net on purpose and let the change that uses the flop
        connect it to the nearest leaf, which costs no clock power (R49).
        Section 12.4 states the choice.
-     - Run spare-1: every spare flop's ``CLK`` is on the chosen net, and no
-       spare pin is unconnected (to be run).
+     - Trial c of run spare-1 showed the open pins. The script then put the
+       clock pins on ``clk``, and signoff-13 measured the cost (insertion
+       329.5 ps, idle ratio 12.64%), so the clock pins are now tied with the
+       other inputs (section 12.4). The floorplan check fails a spare input
+       off its tie, and was seen to.
    * - R44
      - serious
      - The script sizes the clusters to 2.1% of the logic at global placement.
@@ -582,8 +585,10 @@ The findings are listed below.
        cells, or 3.0% of the count at global placement. The floor of 1.5% is
        checked on the routed layout, with taps, fill, decap, macros and the
        spares themselves left out of the count.
-     - Run spare-1 and the layout's sign-off run give spares over placed
-       logic cells (to be run).
+     - The script scales the count at global placement by 1.47. Run spare-1
+       placed 1,056 spares, 2.5% of the logic at placement; the release run
+       gives the share on the routed layout. The floorplan check fails below
+       1.5%, and was seen to at 0.76%.
    * - R45
      - serious
      - The script grows every macro by 5.4 um on all four sides. That closes
@@ -598,9 +603,11 @@ The findings are listed below.
        may stand in a channel's hold room, as the band allows at the decode
        edge. One cluster takes 2.5 um2 of a channel's 726 um2 of hold room
        (0.3%). Section 12.3 states where the rule wins over the keep-out.
-     - Run spare-1 places clusters in every data channel, and
-       ``scripts/macro_hold_buffers.tcl`` counts the hold buffers at those
-       macro pins against about five a pin (to be run).
+     - Run spare-1, trials a and h: halos hard, hold room hard except in
+       channels too narrow for a cluster, and a legalization margin of 1.08
+       um. The floorplan check's hold room item passes on the final
+       placement, and failed on trial h at a tag macro (24.8 against 26.6
+       um2).
    * - R46
      - serious
      - A k-means of 50 centres, even free of every keep-out, leaves 148 cells
@@ -616,8 +623,11 @@ The findings are listed below.
        checked again on the legalized spares and on the routed layout, on
        every logic cell, to the farthest cell of its cluster. Section 12.3
        drops the grid argument.
-     - Run spare-1 and the layout's sign-off run report the worst distance
-       and the cluster count (to be run).
+     - The script covers every row point outside the halos (about 60
+       clusters, 66 placed). The floorplan check measures every logic cell
+       to the farthest cell of a complete cluster on the placement (worst
+       22.3 um), and the spare list check holds every spare in place to the
+       routed layout.
    * - R47
      - minor
      - The checks that section 12.5 names were still being written during the
@@ -629,8 +639,9 @@ The findings are listed below.
      - Define ``check-spares`` on the spare list of the placement and of the
        routed layout, and write the list with the hand-off views. Each check is
        run once on a DEF with a spare removed, moved or resized, and fails.
-     - CI on the trial placement of run spare-1, and the layout's sign-off
-       run (to be run).
+     - ``make check-spares`` and the hand-off's spare list exist. Each check
+       was seen to fail on a DEF with a spare missing, moved by 30 um,
+       resized, rewired or too few (runs/spare-1.rst, section 4).
    * - R48
      - minor
      - The netlist's flop is ``SDFHx1`` LVT (8,229 of 8,311 registers), and no
@@ -654,8 +665,9 @@ The findings are listed below.
        The figure holds, but the cost buys nothing until a change uses a flop.
      - Tie the spare clock pins (R43), or keep the plan's choice and read the
        free branch's buffers and the idle ratio on the layout.
-     - The layout's sign-off run: idle ratio against 15% and the count of
-       free-branch buffers (to be run).
+     - Signoff-13 measured 12.64% against 10.57% with the flops clocked,
+       four times the estimate, and an insertion delay over the reserve. The
+       flops' clock pins are now tied (R43).
    * - R50
      - minor
      - Spare flops are registers that the synthesized netlist and the RTL lack.
@@ -665,8 +677,10 @@ The findings are listed below.
        register with each register's clock, and were not tried with spares.
      - None until the trial. If the sign-off lists the spares as unproved,
        the row and its reason go into the pending list.
-     - Run spare-1 (``spare-equiv-place``) and the sign-off's equivalence
-       checks in the layout's sign-off run (to be run).
+     - ``make BASE=spare equiv-place`` proved the placed netlist with spares
+       equal to the RTL, and signoff-13's equivalence, gate simulation and
+       four-state checks passed with spares in. CI runs the first on every
+       placement.
    * - R51
      - minor
      - Spare flops have no reset. With the data pin tied they hold 0 after one
@@ -674,17 +688,18 @@ The findings are listed below.
        check sees nothing, since every spare output is open. A change that
        uses a spare flop for a register with a reset must take the reset from
        a spare gate, and the plan does not say so.
-     - Section 12.5 states that a used spare flop takes its reset from a spare
-       gate of its cluster, and that the change reruns the four-state check.
-     - The four-state check of the layout's sign-off run (to be run).
+     - Section 12.4 states that a used spare flop takes its reset through a
+       spare gate of its cluster, and that the change reruns the four-state
+       check.
+     - Section 12.4 states it. The four-state check passed on signoff-13's
+       layout.
    * - R52
      - minor
      - Every spare flop is on ``clk``. A change in the AHB slave (north band,
        34 ungated ``hclk`` registers) needs an ``hclk`` flop, and the plan
        does not say how one is clocked.
-     - Section 12.5 states that such a flop is moved to the nearest ``hclk``
-       leaf in metal, or the north band's clusters get their flops on
-       ``hclk``.
+     - Section 12.4 states that such a flop takes the nearest ``hclk`` leaf
+       in metal, as a ``clk`` flop takes a ``clk`` leaf.
      - The specification, section 12.5.
    * - R53
      - minor
@@ -694,5 +709,7 @@ The findings are listed below.
        The row snap can also shift a footprint by one row into a keep-out.
      - Check every cluster's span and the distance rule after
        ``detailed_placement``, before ``fix_spares``.
-     - Run spare-1 reports the largest cluster span after legalization (to
-       be run).
+     - The floorplan check measures the distance to the farthest cell of
+       each cluster as legalized, on every placement in CI. The largest span
+       seen was 4.8 by 2.4 um (run spare-1), and candidate footprints keep
+       1.08 um from every hard box.

@@ -941,9 +941,9 @@ within 25 um, measured from the cell's centre to the centre of the farthest cell
 cluster. Repair, the tree and hold repair later place cells where global placement put
 none, such as port and wire buffers in the sparse north-west corner, so every point of
 the rows outside the macros' halos is covered, not only the logic of the moment. With a
-cluster's half diagonal (1.6 um) and 1.4 um for legalization taken off, every point
-must lie within 22 um of a cluster's centre, and a greedy cover of the rows on the
-released floorplan needs about 60 clusters. The long channels between the data
+cluster's half diagonal (1.1 um) and room for its snap to the rows taken off, every
+point must lie within 22 um of a cluster's centre, and a greedy cover of the rows on
+the released floorplan needs about 60 clusters. The long channels between the data
 macros, whose cells are farther than 22 um from any open area, take one or two
 clusters each.
 
@@ -974,59 +974,65 @@ Cell                       Count  Use in the synthesized netlist
 ``TIELOx1``                1      tie for every input of the cluster
 =========================  =====  =================================================
 
-Logic cells are RVT. Repair sizes every cell that carries no dont_touch, and the
-flops can carry none until the tree is built (section 12.4). In the first trial, repair
-swapped every spare flop of LVT to RVT, so the spare flop is the RVT cell from the
-start. A cluster covers about 6.9 um of row in three rows, 1.9 um2 with its tie, so 66
-clusters add 125 um2, 0.30 points of utilization on the released core.
+Logic cells and flops are RVT, the kit's slowest and least leaky cells, since a spare
+never switches until it is used. A cluster covers about 6.9 um of row in five rows of
+1.6 um, 1.9 um2 with its tie, so 67 clusters add 127 um2, 0.31 points of utilization on
+the released core.
 
 The clusters are placed by ``flow/spares.tcl`` after the last global placement, ahead
-of repair, so that legalization makes their room. The script finds the rows, the
-macros and the logic by query. It first places clusters by a weighted k-means over the
+of repair. Each is laid out on the rows' sites, clear of taps and other clusters, and
+fixed at once, so that legalization moves the logic round it and never spreads a
+cluster. The script finds the rows, the macros and the logic by query. It first places clusters by a weighted k-means over the
 logic's density in bins of 5.4 um, then adds clusters by a greedy cover of the rows in
 bins of 2.7 um, and lowers the k-means count until the total meets the target. No
-cluster enters a macro's halo. The hold-buffer room before each macro's pins and a band
-of 10.8 um along the decode edge, the west side with its 348 pins, count half in the
-cover, so that a cluster stands there only where it covers twice as much as elsewhere.
-The long channels between facing data macros are all hold-buffer room, and they hold
-the clusters that cover their cells.
+cluster enters a macro's halo or the hold-buffer room before a macro's pins. Where two
+macros' pins face each other across a channel too narrow for a cluster between their
+rooms, as between the data macros and in the loop channel, the room and a band of 10.8
+um along the decode edge, the west side with its 348 pins, count half in the cover, so
+that a cluster stands there only where it covers twice as much as elsewhere.
+
+The base's netlist places more logic before the pins of the first tag macro than
+release 1.1's: 439 cells against 247, which left 21.5 um2 for its hold buffers against
+26.6 um2 needed. Global placement of the base therefore holds the hold-buffer strips to
+a density of 40%, against 50% in the released layouts.
 
 12.4 Tie-off, clocking and scan
 -------------------------------
 
-Every input of a spare is held low by the cluster's tie cell, and every output is left
-open, so no spare gate switches. A spare flop takes the ungated core clock ``clk``: it
-is connected to the clock port ahead of the tree and joins the free branch as any
-ungated register, so that a later change needs only its data wiring. The tree builder
-cannot take a dont_touch sink, so the flops are held only once the tree is built. The
-free branch grows from about 530 to about 660 sinks. Each flop's clock pin and its share
-of the tree cost about 5 uW, about 0.7 mW for 132 flops or 0.6% of the block's power.
-Because they are never gated, they raise the ratio of idle to full-load power by about
-0.5 points, against a limit of 15%. The records give the measured figures. Tying the
-clock pins instead would cost nothing until a change used a flop, but that change
-would then have to reach a leaf of the tree in metal and add a sink that the tree was
-not balanced for.
+Every input of a spare is held low by the cluster's tie cell, the flops' clock pins
+included, and every output is left open, so no spare switches and the spares cost
+leakage alone. The spares carry dont_touch from their creation.
+
+The first layout of the base clocked the spare flops instead, from the free branch of
+``clk``, which the tree builder can take only while the flops carry no dont_touch. The
+132 flops, spread over the whole core with the clusters, became the latest sinks of
+that branch: the insertion delay rose to 329.5 ps at SS with the derates, over the 325
+ps that the reserve allows, and the ratio of idle to full-load power rose from 10.57%
+to 12.64%, four times the estimate (runs/signoff-13.rst). A change that uses a spare
+flop therefore connects its clock pin in metal to the net of the nearest leaf buffer of
+the tree, whose clusters span at most 50 um, and reads the leaf's slew and skew on the
+changed layout. One flop adds about 0.5 fF to a leaf that drives up to 32 sinks.
 
 A spare flop has no reset. A change that uses one for a register with a reset takes
 the reset through a spare gate of its cluster, and reruns the four-state check. A
-change in the AHB slave, whose registers run on ``hclk``, moves the flop's clock pin in
-metal to the nearest ``hclk`` leaf, and its skew is read on the changed layout.
+change in the AHB slave, whose registers run on ``hclk``, takes the nearest ``hclk``
+leaf in the same way.
 
 Spare flops stand in no scan chain. A chain through a spare would have to be rewired
 by the change that uses it, and the hand-off's chain list would change with it. With its
-data input tied, a spare flop holds a constant, so the loss in test coverage is limited
-to the spares themselves, and a change that uses a flop states its test impact.
+inputs tied, a spare flop holds nothing, so the loss in test coverage is limited to the
+spares themselves, and a change that uses a flop states its test impact.
 
 12.5 Survival and use
 ---------------------
 
-Spares and ties carry dont_touch, the gates from their creation and the flops from the
-end of the tree, so repair, hold repair and the timing ECO neither remove nor resize
-them, and the tie nets keep their loads. After legalization they are fixed in place,
-so no later detailed placement moves them, and fill goes only into free sites. The own
-check compares the spare list of the routed layout with that of the placement: every
-instance must stand with the same cell at the same place. The floorplan check of CI
-holds the count, the mix and the distance rule on the placement.
+Spares and ties carry dont_touch, so repair, the tree, hold repair and the timing ECO
+neither remove nor resize them, and the tie nets keep their loads. After legalization
+they are fixed in place, so no later detailed placement moves them, and fill goes only
+into free sites. The own check compares the spare list of the routed layout with that
+of the placement: every instance must stand with the same cell at the same place. The
+floorplan check of CI holds the count, the mix, the ties and the distance rule on the
+placement.
 
 A metal-only change finds the spares by their names (``spare_<cluster>_<index>``, ties
 ``spare_<cluster>_tie``), with ``get_cells spare_*`` on the routed database, or in the
