@@ -15,7 +15,7 @@ GRADE_CHECK_DIR   := build/checks-$(GRADE_NAME)
 GRADE_DESIGN      := eco/design_$(GRADE_NAME).json
 GRADE_START_DIR   := build/ifu
 GRADE_PINS        := flow/released_pins.txt
-GRADE_CORE_SIDE   := $(shell sed -n 's/^ *set released_core_side *\([0-9.][0-9.]*\) *$$/\1/p' flow/settings.tcl)
+GRADE_CORE_SIDE   := $(firstword $(shell sed -n 's/^ *set released_core_side *\([0-9.][0-9.]*\) *$$/\1/p' flow/settings.tcl))
 
 # Each grade target runs the stages in a make of its own with GRADE set, so
 # that the grade's build folder, RTL list and settings hold throughout.

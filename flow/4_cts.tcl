@@ -26,6 +26,44 @@ set_dont_use $dont_use_cells
 # port's buffer onto the port's own net, which left the port unbuffered, so
 # the nets between the ports and their buffers are held.
 buffer_ports
+
+# An input whose only load is a buffer that placement took far into the core
+# gets a buffer of its own at its pin, where a port reach is set, since the
+# timing view lumps the long wire into the pin's capacitance.
+if {$port_buffer_reach ne ""} {
+    set reach [expr {round($port_buffer_reach * $dbu)}]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" ||
+            [$bterm getName] in {clk hclk} || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set load  [[lindex [$net getITerms] 0] getInst]
+        set pin  [$bterm getBBox]
+        lassign [$load getLocation] x y
+        if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) <= $reach} {
+            continue
+        }
+        set core [$block getCoreArea]
+        set px [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2 * $dbu)}]
+        set py [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $dbu)}]
+        set name "[string map {\[ _ \] ""} [$bterm getName]]_pin"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] ${name}_buffer]
+        set inner  [odb::dbNet_create $block $name]
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    global_connect
+    puts "port buffers at the pins: $added"
+}
+
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk hclk}} {

@@ -233,6 +233,11 @@ proc repair_setup {args} {
 # nets up to 0.4 ps slower.
 set eco_clock_slew    47
 
+# An input's buffer at its pin where placement took the only load farther
+# than this, in um; empty, the ports keep the loads that placement gave them.
+set port_buffer_reach ""
+set port_buffer_cell  BUFx2_ASAP7_75t_R
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -425,6 +430,10 @@ if {$base eq "spare"} {
     # routed, short of the +50 ps that the base aims at, so setup repair may
     # take SLVT, as in the 950 MHz grade.
     set setup_repair_cells  {*_ASAP7_75t_SL}
+
+    # The refill input rfl_beat_data[6] reached its only load 69 um away, and
+    # its timing view then read hold at SS 2.7 ps apart from the block.
+    set port_buffer_reach   10.0
 
     # Band along the decode edge, the crowded west side with its 348 pins,
     # where no cluster stands unless a cell has no other cover
