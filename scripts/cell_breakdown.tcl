@@ -141,6 +141,7 @@ set clock_stage_names {*_root_buffer *_free_buffer *_feed_buffer *_clock_buffer}
 # Names of the cells that the repair steps and the scan stitching add
 #                  pattern                                               kind
 set added_names   {{^(input|output)[0-9]+$}                               port_buffer
+                   {^[a-z_0-9]+_pin_buffer$}                              port_buffer
                    {^(load_slew|max_cap|max_length|wire|fanout)[0-9]+$}   design_repair
                    {^(remap|split)[0-9]+$}                                setup_repair
                    {^hold[0-9]+$}                                         hold_repair
