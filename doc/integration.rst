@@ -26,7 +26,9 @@ were measured on the build folder of signoff-9 and carry its name, and section 1
 what the ECO changed, from signoff-10, whose routed DEF equals that of release-1.2
 (runs/release-1.2.rst). Release 1.3 hands off that layout again, as the 850 MHz block,
 and adds a grade of the block at 950 MHz on the same outline and pins, whose figures
-section 13 gives.
+section 13 gives. Release 1.4 replaces release 1.2's layout of the 850 MHz block with a
+new base laid out anew from the same RTL with spare cells, on the same outline and pins
+(section 14), and keeps the grade of release 1.3.
 
 2. Hand-off
 ===========
@@ -35,7 +37,8 @@ section 13 gives.
 ---------
 
 ``make handoff`` collects the files of the ECO's layout into ``build/ifu_eco/handoff``,
-and those of the 950 MHz grade into ``build/ifu_950/handoff`` (section 13.1):
+those of the 950 MHz grade into ``build/ifu_950/handoff`` (section 13.1) and those of
+the base with spares into ``build/ifu_spare/handoff`` (section 14.1):
 the layout and views from the build folder, and the timing reports from the folder of
 the sign-off that judged that layout (``build/signoff/ifu_eco``). With
 ``HANDOFF_BUILD=build/ifu HANDOFF_SIGNOFF=build/signoff/ifu HANDOFF_PREVIOUS=`` it
@@ -627,7 +630,7 @@ Insertion delay of ``clk``, SS / TT / FF      314.9 / 229.8 /      309.3 / 223.8
                                               196.5 ps             190.1 ps
 Port registers from their mean arrival, SS    --                   23.2 ps
 Scan chains 0 to 7                            1,178 to 1,179,      1,178 to 1,179,
-                                              and 63               and 63
+                                              and 63               and 63               and 63
 ============================================  ===================  ===================
 
 The insertion delays carry the constraints' derates. The grade's tree is not release
@@ -635,3 +638,75 @@ The insertion delays carry the constraints' derates. The grade's tree is not rel
 figures, and time hold at its ports again with the grade's fast view. The drop is the
 block's own, and a core that shares the 2% between its levels must count 1.81% for the
 grade. The macro power is an estimate, since the macros have no power view.
+
+
+14. The base with spare cells
+=============================
+
+Release 1.4 adds a new layout of the 850 MHz block, laid out anew from the RTL of
+release 1.2 with spare cells for later metal-only changes (specification, section 12).
+It takes the place of release 1.2's layout in the core. Its outline, pins, pin order
+and abstract are those of the released block: the sign-off's frozen check compares them
+with release 1.1's routed DEF, and its LEF equals release 1.2's byte for byte (the
+manifest of its hand-off). The core therefore changes nothing on its floorplan, and
+keeps the blockages, the supply mesh and the feed points of section 3. The ports, the
+period, the port budgets of section 6, the modes and the overlay are those of release
+1.2. The figures below are those of run signoff-15.
+
+14.1 Hand-off
+-------------
+
+``make handoff`` collects the base's files into ``build/ifu_spare/handoff``, with the
+same names as in section 2.1, from ``build/ifu_spare`` and the sign-off folder
+``build/signoff/ifu_spare``, and adds ``spares/spares.txt``, the spare list (section
+14.3). Its manifest compares each built file with release 1.2's and fails if the LEF
+differs. The Liberty views, both SDC files, the scan chain list and the layout files
+differ from release 1.2's.
+
+14.2 Timing, power and clocks
+-----------------------------
+
+The base's figures are listed below beside those of release 1.2.
+
+============================================  ===================  ===================
+Figure                                        Release 1.2,         Base with spares,
+                                              signoff-10           signoff-15
+============================================  ===================  ===================
+Worst setup slack at SS, ``func``             +31.1 ps             +52.7 ps
+Worst hold slack at FF                        +7.9 ps              +9.8 ps
+Power, workload, cells and macros             118.1 mW             117.8 mW
+Static IR drop                                1.64%                1.59%
+Idle over full-load power, cells              10.57%               11.18%
+SLVT share of cells                           1.19%                3.19%
+Placed cells, spares in, no fill, decap       49,779               49,444
+or tap
+Insertion delay of ``clk``, SS / TT / FF      314.9 / 229.8 /      323.3 / 238.6 /
+                                              196.5 ps             205.5 ps
+Scan chains 0 to 7                            1,178 to 1,179,      1,178 to 1,179,
+                                              and 63               and 63
+============================================  ===================  ===================
+
+The tree of the base is its own. A core that balances its tree against the block must
+take the base's insertion delays, and time hold at its ports again with the base's fast
+view. The Liberty views and both SDC files differ from release 1.2's, since the paths
+and the reference register for the mean clock arrival differ. The scan chains hold the
+same flops in another order, which ``scan/scan_chains.txt`` gives.
+
+14.3 Spare cells
+----------------
+
+The base holds 65 clusters of 16 spare cells and a tie, 1,040 spares in all.
+Every logic cell has a complete cluster within 25 um. Each cluster holds two
+``DFFHQNx1`` flops and one or two of the netlist's most used gates, all RVT (the
+specification, section 12.3, lists the mix). Every input, the flops' clock pins too, is
+tied low by the cluster's ``TIELOx1``, and every output is open, so the spares draw
+leakage alone. They carry dont_touch and are fixed, and no step after placement moved
+or resized one (``make check-spares``).
+
+``spares/spares.txt`` gives each spare's instance, cell, lower-left corner in um and
+orientation, written from the routed DEF. The names are ``spare_<cluster>_<index>``
+and ``spare_<cluster>_tie``, and ``get_cells spare_*`` finds them in the routed
+database. A metal-only change disconnects the inputs it uses from the tie net, wires the
+cells into the logic, and connects a flop's clock pin to the nearest leaf buffer's net
+of its clock. It then reruns the sign-off, the equivalence check against the changed
+RTL and the four-state check, since spare flops have no reset.

@@ -931,6 +931,19 @@ and placement see these paths from the start, so the base aims at the margin of 
 1.1: at least +50 ps of setup at SS and +8 ps of hold at FF. The records give the worst
 slack by class against releases 1.1 and 1.2.
 
+Global placement of the base keeps the hold-buffer strips at a lower density than the
+released layouts (section 12.3). That placement left the FTQ class at -52.9 ps and the
+routed layout at +34.5 ps, so setup repair of the base may take SLVT cells, as in the
+950 MHz grade (section 11.4). Design repair and hold repair take none, the tree keeps
+its SLVT buffers, and the spares are RVT.
+
+In the released layouts placement takes some inputs' only load, a buffer, far into the
+core. In the base this left ``rfl_beat_data[6]`` 69 um of wire to its buffer, which its
+timing view lumps into the pin's capacitance, and the view read hold at SS 2.7 ps apart
+from the block, over the 2 ps that the views' check allows. Each input whose only load
+lies farther than 10 um from its pin therefore gets a buffer at the pin when the tree
+stage buffers the ports (128 inputs).
+
 12.3 Spare cells
 ----------------
 

@@ -42,6 +42,12 @@ grade-1a  placement, 950 MHz   -75.4   -18,575  --     --        --   22,586
 grade-1b  placement, 950 MHz   69.4    0        --     --        --   22,338
 grade-1   finish, sign-off     54.2    0        5.2    0         0    22,670
 grade-2   finish, sign-off     40.2    0        8.9    0         0    22,761
+spare-1c  placement, spares    -14.7   --       --     --        --   --
+spare-1h  finish, sign-off     54.1    0        9.3    0         0    22,493
+spare-2i  finish               48.1    0        9.1    0         0    --
+spare-2k  finish               34.5    0        9.0    0         0    --
+spare-2l  finish, sign-off     55.7    0        8.4    0         0    --
+spare-2m  finish, sign-off     49.1    0        10.0   0         0    --
 ========  ===================  ======  =======  =====  ========  ===  =========
 
 The whole sign-off runs are listed below. Slacks are the sign-off's, setup at
@@ -68,6 +74,9 @@ signoff-11   grade-1        63.3   9.7   0           0      FAIL, 3 checks
 signoff-12   grade-2        45.6   9.0   0           0      PASS
 release-1.3  eco-1/7        31.1   7.9   0           0      PASS, release bars
 release-1.3  grade-2        45.6   9.0   0           0      PASS, release bars
+signoff-13   spare-1h       61.4   9.6   0           0      FAIL, record
+signoff-14   spare-2l       58.8   8.4   0           0      PASS, own check open
+signoff-15   spare-2m       52.7   9.8   0           0      PASS
 ===========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -113,6 +122,16 @@ The records are the following.
 - grade-2.rst: trials of the grade's tree, and the layout of signoff-12.
 - release-1.3.rst: release 1.3 from commit 7cdac8b, the ECO's layout of
   release 1.2 and the grade's of signoff-12, against release 1.2.
+- spare-1.rst: trial placements of the base with spare cells, the spare
+  script's faults and fixes, and the checks of the spares failing on bad
+  inputs.
+- signoff-13.rst: the first sign-off of the base, whose clocked spare flops
+  took the insertion delay over the reserve.
+- spare-2.rst: the closure of the base (tied flops, fixed clusters, hold
+  strips, SLVT repair, held trunk buffers, input buffers at the pins), and
+  signoff-14 and signoff-15.
+- release-1.4.rst: release 1.4, the base of signoff-15
+  and the grade of signoff-12, against releases 1.2 and 1.1.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both

@@ -56,3 +56,22 @@ ifu_eco,setup_slack_ns,0.031146
 ifu_eco,synth_cells,33576
 ifu_eco,timed_endpoints,37776
 ifu_eco,wire_length_um,478021
+ifu_spare,bench_cycles,3645
+ifu_spare,bench_idle_end_ns,4285.93
+ifu_spare,bench_idle_start_ns,3909.61
+ifu_spare,bench_instructions_per_ns,6.8027
+ifu_spare,bench_load_end_ns,3861.4
+ifu_spare,bench_load_start_ns,3108.76
+ifu_spare,cell_area_um2,7238.58
+ifu_spare,core_area_um2,41115.7
+ifu_spare,die_area_um2,42886.3
+ifu_spare,excepted_endpoints,464
+ifu_spare,exceptions,16
+ifu_spare,hold_slack_ns,0.009765
+ifu_spare,max_delays_ns,14.276
+ifu_spare,period_ns,1.176
+ifu_spare,power_mw,117.801
+ifu_spare,setup_slack_ns,0.05265
+ifu_spare,synth_cells,33662
+ifu_spare,timed_endpoints,37776
+ifu_spare,wire_length_um,479531
