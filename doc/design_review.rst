@@ -585,10 +585,10 @@ The findings are listed below.
        cells, or 3.0% of the count at global placement. The floor of 1.5% is
        checked on the routed layout, with taps, fill, decap, macros and the
        spares themselves left out of the count.
-     - The script scales the count at global placement by 1.47. Run spare-1
-       placed 1,056 spares, 2.5% of the logic at placement; the release run
-       gives the share on the routed layout. The floorplan check fails below
-       1.5%, and was seen to at 0.76%.
+     - The script scales the count at global placement by 1.47. The final
+       layout holds 1,040 spares, 2.15% of its 48,336 logic cells as routed
+       (run spare-2). The floorplan check fails below 1.5%, and was seen to
+       at 0.76%.
    * - R45
      - serious
      - The script grows every macro by 5.4 um on all four sides. That closes
@@ -603,11 +603,12 @@ The findings are listed below.
        may stand in a channel's hold room, as the band allows at the decode
        edge. One cluster takes 2.5 um2 of a channel's 726 um2 of hold room
        (0.3%). Section 12.3 states where the rule wins over the keep-out.
-     - Run spare-1, trials a and h: halos hard, hold room hard except in
-       channels too narrow for a cluster, and a legalization margin of 1.08
-       um. The floorplan check's hold room item passes on the final
-       placement, and failed on trial h at a tag macro (24.8 against 26.6
-       um2).
+     - Runs spare-1 and spare-2: halos hard, hold room hard except in
+       channels too narrow for a cluster, clusters fixed on legal sites
+       before repair, and hold strips at 40% in the base's global placement.
+       The floorplan check's hold room item passes on the final placement
+       (tightest 1.6 times the need), and failed on trials h, i and j at a
+       tag macro.
    * - R46
      - serious
      - A k-means of 50 centres, even free of every keep-out, leaves 148 cells
@@ -624,10 +625,10 @@ The findings are listed below.
        every logic cell, to the farthest cell of its cluster. Section 12.3
        drops the grid argument.
      - The script covers every row point outside the halos (about 60
-       clusters, 66 placed). The floorplan check measures every logic cell
-       to the farthest cell of a complete cluster on the placement (worst
-       22.3 um), and the spare list check holds every spare in place to the
-       routed layout.
+       clusters, 65 placed). The floorplan check measures every logic cell
+       to the farthest cell of a complete cluster (worst 22.0 um placed, 22.3
+       um routed), and the spare list check holds every spare in place to
+       the routed layout.
    * - R47
      - minor
      - The checks that section 12.5 names were still being written during the
@@ -678,9 +679,9 @@ The findings are listed below.
      - None until the trial. If the sign-off lists the spares as unproved,
        the row and its reason go into the pending list.
      - ``make BASE=spare equiv-place`` proved the placed netlist with spares
-       equal to the RTL, and signoff-13's equivalence, gate simulation and
-       four-state checks passed with spares in. CI runs the first on every
-       placement.
+       equal to the RTL, and the equivalence, gate simulation and four-state
+       checks of signoff-13 to signoff-15 passed with spares in. CI runs the
+       first on every placement.
    * - R51
      - minor
      - Spare flops have no reset. With the data pin tied they hold 0 after one
@@ -691,8 +692,8 @@ The findings are listed below.
      - Section 12.4 states that a used spare flop takes its reset through a
        spare gate of its cluster, and that the change reruns the four-state
        check.
-     - Section 12.4 states it. The four-state check passed on signoff-13's
-       layout.
+     - Section 12.4 states it. The four-state check passed on the layouts of
+       signoff-13 and signoff-15.
    * - R52
      - minor
      - Every spare flop is on ``clk``. A change in the AHB slave (north band,
@@ -710,6 +711,7 @@ The findings are listed below.
      - Check every cluster's span and the distance rule after
        ``detailed_placement``, before ``fix_spares``.
      - The floorplan check measures the distance to the farthest cell of
-       each cluster as legalized, on every placement in CI. The largest span
-       seen was 4.8 by 2.4 um (run spare-1), and candidate footprints keep
-       1.08 um from every hard box.
+       each cluster as placed, on every placement in CI. Legalization spread
+       clusters up to 4.8 by 2.4 um (run spare-1), so clusters are now laid
+       out on legal sites and fixed before repair (run spare-2), and the
+       worst distance on the routed layout is 22.3 um.
