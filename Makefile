@@ -5,6 +5,11 @@
 
 THREADS   := 8
 SEED      := 1
+
+# A sign-off run takes up to 15 GB, and three side by side ran this machine
+# (47 GB) out of memory, so runs of make signoff hold one of two slots.
+SIGNOFF_SLOTS := 2
+SIGNOFF_RUN   := scripts/in_slot.sh $(SIGNOFF_SLOTS) build/.signoff_slots signoff run
 SDC       := constraints/ifu_func.sdc
 SIGNOFF_ARGS :=
 
@@ -179,7 +184,7 @@ signoff:
 # here is the next piece of work, and does not stop the own checks.
 signoff-start: finish views
 	rm -f build/signoff/ifu.failed
-	signoff run $(SIGNOFF) -D build=$(BUILD_DIR) --out build/signoff/ifu $(SIGNOFF_ARGS) || touch build/signoff/ifu.failed
+	$(SIGNOFF_RUN) $(SIGNOFF) -D build=$(BUILD_DIR) --out build/signoff/ifu $(SIGNOFF_ARGS) || touch build/signoff/ifu.failed
 	$(MAKE) checks
 	test ! -e build/signoff/ifu.failed
 

@@ -152,7 +152,7 @@ eco-checks:
 
 eco-signoff: eco-views
 	rm -f $(ECO_SIGNOFF_DIR).failed
-	signoff run $(ECO_SIGNOFF) -D build=$(ECO_DIR) -D start=$(ECO_START_DIR) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) \
+	$(SIGNOFF_RUN) $(ECO_SIGNOFF) -D build=$(ECO_DIR) -D start=$(ECO_START_DIR) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) \
 	    || touch $(ECO_SIGNOFF_DIR).failed
 	$(MAKE) eco-checks
 	test ! -e $(ECO_SIGNOFF_DIR).failed

@@ -71,7 +71,7 @@ grade-checks:
 grade-signoff: grade-pins-check
 	$(GRADE_MAKE) views
 	rm -f $(GRADE_SIGNOFF_DIR).failed
-	signoff run $(GRADE_SIGNOFF) -D build=$(GRADE_DIR) -D start=$(GRADE_START_DIR) --out $(GRADE_SIGNOFF_DIR) \
+	$(SIGNOFF_RUN) $(GRADE_SIGNOFF) -D build=$(GRADE_DIR) -D start=$(GRADE_START_DIR) --out $(GRADE_SIGNOFF_DIR) \
 	    $(SIGNOFF_ARGS) || touch $(GRADE_SIGNOFF_DIR).failed
 	$(MAKE) grade-checks
 	test ! -e $(GRADE_SIGNOFF_DIR).failed

@@ -62,7 +62,7 @@ spare-checks:
 spare-signoff: grade-pins-check
 	$(SPARE_MAKE) views
 	rm -f $(SPARE_SIGNOFF_DIR).failed
-	signoff run $(SPARE_SIGNOFF) -D build=$(SPARE_DIR) -D start=$(GRADE_START_DIR) --out $(SPARE_SIGNOFF_DIR) \
+	$(SIGNOFF_RUN) $(SPARE_SIGNOFF) -D build=$(SPARE_DIR) -D start=$(GRADE_START_DIR) --out $(SPARE_SIGNOFF_DIR) \
 	    $(SIGNOFF_ARGS) || touch $(SPARE_SIGNOFF_DIR).failed
 	$(MAKE) spare-checks
 	test ! -e $(SPARE_SIGNOFF_DIR).failed
