@@ -651,7 +651,8 @@ with release 1.1's routed DEF, and its LEF equals release 1.2's byte for byte (t
 manifest of its hand-off). The core therefore changes nothing on its floorplan, and
 keeps the blockages, the supply mesh and the feed points of section 3. The ports, the
 period, the port budgets of section 6, the modes and the overlay are those of release
-1.2. The figures below are those of run signoff-15.
+1.2. The figures below are those of run signoff-15, whose layout release-1.4 rebuilt
+byte for byte and signed off again with the same figures.
 
 14.1 Hand-off
 -------------

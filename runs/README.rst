@@ -77,6 +77,9 @@ release-1.3  grade-2        45.6   9.0   0           0      PASS, release bars
 signoff-13   spare-1h       61.4   9.6   0           0      FAIL, record
 signoff-14   spare-2l       58.8   8.4   0           0      PASS, own check open
 signoff-15   spare-2m       52.7   9.8   0           0      PASS
+release-1.4  eco-1/7        31.1   7.9   0           0      PASS, release bars
+release-1.4  grade-2        45.6   9.0   0           0      PASS, release bars
+release-1.4  spare-2m       52.7   9.8   0           0      PASS, release bars
 ===========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
