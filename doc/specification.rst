@@ -972,20 +972,20 @@ may use (the kit's ``xp`` cells are barred) and without SLVT. A cluster adds one
 each of the twelve most used logic functions besides the inverter, with the NAND2 for
 general use, and two flops.
 
-=========================  =====  =================================================
-Cell                       Count  Use in the synthesized netlist
-=========================  =====  =================================================
-``DFFHQNx1`` (RVT)         2      the netlist's flop (8,246), before the scan step
-``INVx1``                  2      most used logic cell (6,501)
-``AO32x1``, ``AO21x1``,    1 each AND-OR gates (3,396, 1,398, 1,362, 572)
+=========================  ======  =================================================
+Cell                       Count   Use in the synthesized netlist
+=========================  ======  =================================================
+``DFFHQNx1`` (RVT)         2       the netlist's flop (8,246), before the scan step
+``INVx1``                  2       most used logic cell (6,501)
+``AO32x1``, ``AO21x1``,    1 each  AND-OR gates (3,396, 1,398, 1,362, 572)
 ``AO22x1``, ``AO221x1``
-``OA222x2``, ``OA332x1``,  1 each OR-AND gates (1,203, 688, 935)
+``OA222x2``, ``OA332x1``,  1 each  OR-AND gates (1,203, 688, 935)
 ``OAI22x1``
-``NOR2x1``, ``OR2x2``,     1 each two-input gates (1,191, 554, 548, 287)
+``NOR2x1``, ``OR2x2``,     1 each  two-input gates (1,191, 554, 548, 287)
 ``AND2x2``, ``NAND2x1``
-``XOR2x2``                 1      comparison and parity (364)
-``TIELOx1``                1      tie for every input of the cluster
-=========================  =====  =================================================
+``XOR2x2``                 1       comparison and parity (364)
+``TIELOx1``                1       tie for every input of the cluster
+=========================  ======  =================================================
 
 Logic cells and flops are RVT, the kit's slowest and least leaky cells, since a spare
 never switches until it is used. A cluster covers about 6.9 um of row in five rows of
