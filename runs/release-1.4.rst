@@ -131,12 +131,41 @@ signoff`` of this run was using the machine.
 same commit, started when the ECO's release run ended; its outcome is
 recorded below.
 
-4. Sign-off of release 1.1
+3. Sign-off of release 1.1
 ==========================
 
-Running when this record was first written.
+In release-1.4, ``make signoff-start`` on commit 8017949 signed off release
+1.1's rebuilt layout::
 
-3. Against releases 1.2 and 1.1
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ifu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its own checks were still running when the machine was shut down, and their
+output was lost with the build folder, so none of them was seen in this run.
+
+``make signoff-start`` was therefore run again on commit aadf108, which
+differs from 8017949 only in documents and records, from a clean checkout in
+an empty build folder at 8 threads. It rebuilt release 1.1's layout, whose
+routed DEF has release 1.1's sha256 (f269262b...), signed it off and ran its
+own checks, in 38 minutes::
+
+   SIGNOFF PASS ifu: 30 passed; not applicable: frozen, antenna, levels, faults
+   CHECK clock_tree PASS transition=45.5ps,trunk_off_M6_M7=0.0um transition<=50.0ps,trunk_off_M6_M7=0um
+   CHECK clock_latency PASS 314.8ps insertion<=325.0ps
+   CHECK slvt_share PASS 1.19% 25.0%
+   CHECK utilization PASS 52.05% 52.0+-1.0%
+   CHECK idle_power PASS 10.55% 15.0%
+   CHECK scan_shift PASS 8 8
+   CHECK xcheck PASS 0 0
+   CHECK ahb_reset PASS 0 0
+   CHECK liberty PASS 1.33ps difference<=2.0ps
+   CHECK bench_depths PASS - -
+
+The test command (``make ci``) also passed on commit aadf108 in a clean
+checkout with an empty environment, in 22.5 minutes, side by side with that
+run.
+
+4. Against releases 1.2 and 1.1
 ===============================
 
 The main figures of the base are listed below beside those of release 1.2 and
