@@ -32,6 +32,13 @@ ECO_SYNTH_COMMAND = $(SYNTHESIS) $(SYNTH_SCRIPT) $(ECO_RTL_LIST) $(SDC) $(ECO_SY
                        -f $(ECO_RTL_LIST) --remove-port scan_out -o $(ECO_SYNTH_DIR)/reference_scan.v \
                     && SYNTH_DIR=$(ECO_SYNTH_DIR) $(LAYOUT_COMMAND) scripts/synth_timing.tcl
 
+# $(call eco_synth_command,RTL_LIST,SYNTH_DIR,SEED_DIR): a changed RTL
+# synthesized on a start's first-pass floorplan, as ECO_SYNTH_COMMAND
+eco_synth_command = $(SYNTHESIS) $(SYNTH_SCRIPT) $(1) $(SDC) $(2) $(THREADS) $(3)/1_floorplan.def \
+                    && $(SYNTHESIS) ref --top ifu --threads $(THREADS) $$(sed 's/^/--lib /' $(2)/libraries.txt) \
+                       -f $(1) --remove-port scan_out -o $(2)/reference_scan.v \
+                    && SYNTH_DIR=$(2) $(LAYOUT_COMMAND) scripts/synth_timing.tcl
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
@@ -73,6 +80,11 @@ equivalence = cd "$$(tclsh tools/eqcheck_job.tcl $(SYNTH_DIR) $(1) $(2) $(THREAD
 # its changed RTL
 eco_equivalence = cd "$$(tclsh tools/eqcheck_job.tcl $(ECO_SYNTH_DIR) $(1) $(2) $(THREADS) stitched)" \
                   && $(EQUIVALENCE) --config job.yaml
+
+# $(call synth_dir_equivalence,SYNTH_DIR,NETLIST,JOB_DIR): a stitched netlist
+# against the RTL synthesized in SYNTH_DIR
+synth_dir_equivalence = cd "$$(tclsh tools/eqcheck_job.tcl $(1) $(2) $(3) $(THREADS) stitched)" \
+                        && $(EQUIVALENCE) --config job.yaml
 
 # ----------------------------------------------------------------------------
 # Tool commands, for the CI's check of the machine
