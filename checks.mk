@@ -169,6 +169,10 @@ check-cells:
 SPARE_PLACED_DEF ?= $(BUILD_DIR)/3_place.def
 SPARE_ROUTED_DEF ?= $(BUILD_DIR)/6_final.def
 
+# A metal-only change compares with the base's routed DEF, and holds every
+# spare that it leaves free to the base's connections too (--hold-free).
+SPARE_CHECK_OPTIONS ?=
+
 .PHONY: check-spares
 check-spares:
 	mkdir -p $(CHECK_DIR)/spares
@@ -177,7 +181,8 @@ check-spares:
 	    echo "CHECK spares FAIL - 0"; \
 	    exit 1; \
 	fi
-	python3 scripts/spare_list.py $(SPARE_ROUTED_DEF) --check $(SPARE_PLACED_DEF) --output $(CHECK_DIR)/spares/spares.txt
+	python3 scripts/spare_list.py $(SPARE_ROUTED_DEF) --check $(SPARE_PLACED_DEF) $(SPARE_CHECK_OPTIONS) \
+	    --output $(CHECK_DIR)/spares/spares.txt
 
 # ============================================================================
 # Idle power from the workload on the netlist

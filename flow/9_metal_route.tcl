@@ -1,0 +1,73 @@
+# ============================================================================
+# 9_metal_route.tcl
+# Routing of the nets that the metal-only patch changed
+# ============================================================================
+
+source flow/settings.tcl
+
+set patch_dir $build_dir/patch
+
+# The router also moves neighbours and trunks of a routed database, whatever
+# their wire type, so this scratch session reads the patched DEF and holds
+# every other net as special wiring, which the router never moves. Only the
+# changed nets' wires are taken from it.
+read_physical_libraries
+read_def $build_dir/7_patch.def
+set block [ord::get_db_block]
+
+set channel [open $patch_dir/changed_nets.txt]
+set changed_nets [split [string trim [read $channel]] \n]
+close $channel
+
+# ============================================================================
+# Held wires
+# ============================================================================
+
+set held_nets   0
+set held_shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $changed_nets} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    set shapes  [odb::dbWireShapeItr]
+    set shape   [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set tech_via [$shape getTechVia]
+            if {$tech_via ne "NULL"} {
+                odb::dbSBox_create $special $tech_via $x $y NONE
+            } else {
+                odb::dbSBox_create $special [$shape getVia] $x $y NONE
+            }
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax] NONE
+        }
+        incr held_shapes
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held_nets
+}
+puts "metal route: $held_nets nets held as special wiring, $held_shapes shapes"
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The change keeps M6 and above, which carry the clock trunks and the
+# supply mesh, so its nets stay on M2 to M5.
+set metal_layers M2-M5
+set_routing_layers -signal $metal_layers
+global_route -verbose
+lassign [split $metal_layers -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+write_def $build_dir/7_route_scratch.def

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+# ============================================================================
+# def_splice.py
+# Changed nets' wiring spliced into a patched DEF
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_nets(path):
+    """Lines of the DEF, and each regular net's entry as (first, last) line index."""
+    with open(path) as handle:
+        lines = handle.readlines()
+    entries = {}
+    inside = False
+    start = None
+    name = None
+    for index, line in enumerate(lines):
+        text = line.strip()
+        if not inside:
+            if re.match(r"NETS\s+\d+\s*;", text):
+                inside = True
+            continue
+        if text.startswith("END NETS"):
+            break
+        if start is None:
+            match = re.match(r"-\s+(\S+)", text)
+            if not match:
+                continue
+            start = index
+            name = unescape(match.group(1))
+        if text.endswith(";"):
+            entries[name] = (start, index)
+            start = None
+    if not inside:
+        raise SystemExit(f"def_splice: {path} has no NETS section")
+    if start is not None:
+        raise SystemExit(f"def_splice: {path} ends inside the entry of net {name}")
+    return lines, entries
+
+
+def routed_layers(entry_lines):
+    """Routing layers and vias named in a net's wiring."""
+    layers = set()
+    for line in entry_lines:
+        for match in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", line):
+            layers.add(match.group(1))
+        for match in re.finditer(r"\)\s+([A-Za-z]\S*)", line):
+            layers.add(match.group(1))
+    return sorted(layer for layer in layers if layer != "RECT")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--patched", required=True, help="DEF of the patched database, changed nets unrouted")
+    parser.add_argument("--routed", required=True, help="DEF of the session that routed the changed nets")
+    parser.add_argument("--start", required=True, help="routed DEF of the start, for the layers of the old wiring")
+    parser.add_argument("--nets", required=True, help="names of the changed nets, one a line")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.nets) as handle:
+        changed = [unescape(line.strip()) for line in handle if line.strip()]
+    if not changed:
+        raise SystemExit("def_splice: no changed nets")
+
+    patched_lines, patched = read_nets(arguments.patched)
+    routed_lines, routed = read_nets(arguments.routed)
+    start_lines, start = read_nets(arguments.start)
+
+    # Each changed net's entry comes from the routing session whole.
+    replacement = {}
+    report = []
+    for name in changed:
+        for label, entries in (("patched", patched), ("routed", routed)):
+            if name not in entries:
+                raise SystemExit(f"def_splice: net {name} is missing from the {label} DEF")
+        first, last = routed[name]
+        entry = routed_lines[first:last + 1]
+        if not any("ROUTED" in line for line in entry) and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", "".join(entry))) > 1:
+            raise SystemExit(f"def_splice: net {name} has pins but no wiring in the routed DEF")
+        replacement[patched[name][0]] = (patched[name][1], entry)
+        before = routed_layers(start_lines[start[name][0]:start[name][1] + 1]) if name in start else []
+        report.append(f"{name:40s} before {' '.join(before) or '-':40s} after {' '.join(routed_layers(entry)) or '-'}")
+
+    output = []
+    index = 0
+    while index < len(patched_lines):
+        if index in replacement:
+            last, entry = replacement[index]
+            output.extend(entry)
+            index = last + 1
+        else:
+            output.append(patched_lines[index])
+            index += 1
+
+    with open(arguments.output, "w") as handle:
+        handle.writelines(output)
+    with open(arguments.report, "w") as handle:
+        handle.write("net                                      layers and vias of its wiring\n")
+        handle.write("\n".join(report) + "\n")
+    sys.stdout.write(open(arguments.report).read())
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,38 @@
+# ============================================================================
+# ifu_metal.toml
+# Sign-off configuration of the metal-only change on the base
+# ============================================================================
+
+include  = ["signoff/ifu_metal.limits.toml", "signoff/ifu.sources.toml", "signoff/ifu.common.toml", "signoff/ifu.modes.toml"]
+name     = "ifu_metal"
+design   = "metal/design.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[vars]
+build = "build/ifu_metal"
+start = "build/ifu_spare"
+
+[files]
+synth = "$build/synth/ifu.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------------
+
+# The base's routed DEF, which the build of the base checks by sha256. The
+# change rewires spares on M1 to M5 only, so the upper masks keep the clock
+# trunks and the supply mesh.
+[frozen]
+start  = "$start/6_final.def"
+layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the base's cells, fill and spares keep their masters and places, so that only metal masks change"
+
+# ----------------------------------------------------------------------------
+# Directed tests of the change
+# ----------------------------------------------------------------------------
