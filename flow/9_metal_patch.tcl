@@ -132,10 +132,11 @@ set start_pins [net_pins]
 
 # The patch file sets metal_spares, a role, master and the start pins that
 # the spare serves for each spare, and metal_connections, a target pin and a
-# source pin for each connection. A target is a start cell's input pin, or role/PIN for a spare's
+# source pin for each connection, and metal_open_outputs, the output pins
+# that it leaves open. A target is a start cell's input pin, or role/PIN for a spare's
 # input or output; a source names the net to join by a pin on it.
 source $patch_file
-foreach name {metal_spares metal_connections} {
+foreach name {metal_spares metal_connections metal_open_outputs} {
     if {![info exists $name]} {
         error "patch $patch_file: $name is not set"
     }
@@ -204,6 +205,27 @@ foreach entry $resolved {
 }
 foreach object $held {
     $object setDoNotTouch 1
+}
+
+# Outputs that the patch leaves open: the cell stays in place, and its net
+# goes when no other pin is on it.
+set removed_nets {}
+foreach spec $metal_open_outputs {
+    set iterm [pin_of $spec]
+    if {![$iterm isOutputSignal]} {
+        error "patch: $spec is no output pin"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "patch: $spec is open already"
+    }
+    $iterm disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        lappend removed_nets [$net getName]
+        odb::dbNet_destroy $net
+    } else {
+        error "patch: $spec leaves [$net getName] with other pins and no driver"
+    }
 }
 
 # ============================================================================
@@ -284,6 +306,9 @@ foreach entry $resolved {
 foreach name [lsort $changed_nets] {
     set before [expr {[dict exists $start_pins $name] ? [llength [dict get $start_pins $name]] : 0}]
     puts $channel [format "changed net %-40s pins %d -> %d" $name $before [llength [dict get $end_pins $name]]]
+}
+foreach name [lsort $removed_nets] {
+    puts $channel [format "removed net %-40s pins %d -> 0" $name [llength [dict get $start_pins $name]]]
 }
 puts $channel "cells added 0, removed 0, moved 0, resized 0"
 close $channel

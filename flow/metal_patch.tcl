@@ -18,12 +18,14 @@ set metal_registers {
 # Restart owed from the miss
 # ----------------------------------------------------------------------------
 
-# refill_owed's D is the AO221 _60115_: refill_start & A2 | B1 & B2 | C. With
-# refill_start at 1 its value is A2 (_34674_), which is core ready and no
-# drop, and its cone holds no refill_start. The new next state is
-#   miss_start & ready & no drop | old next state & refill_owed
-# where refill_start's D (_34737_) is miss_start & ready, and the old next
-# state with refill_owed at 1 is ready & no drop. One spare AO22 takes it.
+# refill_owed's D is the AO221 _60115_: refill_start & A2 | B1 & B2 | C.
+# Input A2 (_34674_) is core ready and no drop, and its cone holds no
+# refill_start; refill_start's D (_34737_) is miss_start & ready, and the
+# inverter _38074_ gives refill_owed. The new next state
+#   ready & no drop & (miss_start | refill_owed)
+# takes one spare AO22, and the AO221 is left with its output open. Fed from
+# the old next state instead, the AO22 cost the AO221's latest input 47 ps
+# and left 24.5 ps of setup.
 set metal_spares {
     owed_from_miss AO22x1_ASAP7_75t_R {
         u_next_select.refill_owed$_DFFE_PP_/D
@@ -36,9 +38,13 @@ set metal_spares {
 set metal_connections {
     owed_from_miss/A1                      u_next_select.refill_start$_SDFF_PP0_/D
     owed_from_miss/A2                      _60115_/A2
-    owed_from_miss/B1                      u_next_select.refill_owed$_DFFE_PP_/D
-    owed_from_miss/B2                      _38074_/Y
+    owed_from_miss/B1                      _38074_/Y
+    owed_from_miss/B2                      _60115_/A2
     u_next_select.refill_owed$_DFFE_PP_/D  owed_from_miss/Y
+}
+
+set metal_open_outputs {
+    _60115_/Y
 }
 
 # ----------------------------------------------------------------------------
