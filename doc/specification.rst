@@ -1050,3 +1050,126 @@ placement.
 A metal-only change finds the spares by their names (``spare_<cluster>_<index>``, ties
 ``spare_<cluster>_tie``), with ``get_cells spare_*`` on the routed database, or in the
 spare list of the hand-off, which gives each instance's cell and place.
+
+13. Metal-only change of release 1.5
+====================================
+
+13.1 Scope
+----------
+
+Release 1.5 fixes two faults of the released RTL on the routed base of release 1.4
+(section 12) by a change of the metal layers alone. Every cell of the base, fill, taps
+and spares included, keeps its master, place and orientation, and only wires and vias
+change. Outline, pins, pin order, the power grid and the clock tree are the base's. The
+950 MHz grade of release 1.3 and the layout of release 1.2 keep both faults, since the
+grade has no spares and its fix would need new base masks.
+
+The changed RTL stands in ``metal/`` (``next_select.sv`` and ``icache.sv``), listed
+with the other files of release 1.4 in ``metal/files.f``. The stage scripts are
+``flow/9_metal_patch.tcl`` and ``flow/9_metal_route.tcl``, the patch itself is
+``flow/metal_patch.tcl``, and ``make metal`` builds the change in
+``build/ifu_metal`` from the rebuilt base, which it identifies by the checksum of its
+routed DEF.
+
+13.2 Faults
+-----------
+
+The refill's restart is owed from the way-find miss on (section 2.6, step 5), and a
+redirect, resteer or restart taken in the same cycle cancels it. The released RTL set
+the flag ``refill_owed`` one cycle after the miss, from the registered
+``refill_start``, so a drop in the miss cycle was overwritten at the next edge. When
+the cancelled refill then returned a beat error, the next block that waited for a
+refill was delivered with ``dec_access_fault`` and no valid slot, fetch stopped until
+the next redirect, and that block's line was never requested. The flag is now set from
+the miss itself, and the drop keeps priority.
+
+The count of I-TLB responses owed to dropped requests (section 2.5) is four bits wide,
+and the request port closed when the next count reached 15. A request taken in a cycle
+is counted only one cycle later, so a request in flight could take the count from 15
+to 0. Later responses were then paired with the wrong request, and a block could be
+fetched with another page's PPN. The port now closes when the next count reaches 14,
+and the count never passes 15.
+
+A reading of every other file of the RTL for the same two patterns found no further
+fault (section 13.7).
+
+13.3 Netlist change
+-------------------
+
+A metal change can only reconnect cells that the base holds, so the patch is written by
+hand in the routed netlist's own cells and nets. The stage confirms its scope first: it
+synthesizes the changed RTL and simulates both netlists with shared random words, and
+only the next-state functions of ``refill_owed`` and ``owed_ok`` differ. Their fan-in
+cones hold 2,609 and 33 gates in the base, up to registers and ports.
+
+==================  ==============================================================
+Register            Change in the netlist
+==================  ==============================================================
+``refill_owed``     The spare AO22 ``spare_38_6`` takes ready and no drop (the net
+                    ``_34674_``) with ``miss_start`` (``refill_start``'s D) or
+                    ``refill_owed``, and drives the flop's D. The AO221 that drove D
+                    before keeps its inputs, and its output is left open.
+``owed_ok``         Input C of the AND4 ``_41424_``, which carried bit 0 of the next
+                    count, is moved to the net of input A, so that the gate reads the
+                    next count at 14 and 15.
+==================  ==============================================================
+
+The AO22 is taken from the cluster whose free AO22 lies nearest, by the sum of
+distances, to the four pins that it joins: cluster 38, whose AO22 stands 4.9 um to 6.0
+um (Manhattan, centre to centre) from the flops and gates that it serves. No
+cell is added, removed, moved or resized, and no flop is used, so the clock tree, the
+scan chains and the test coverage stay as they were. The patched netlist is proved
+equal to the synthesis of the changed RTL before any wire is drawn, and the stage stops
+if the proof fails or is undecided.
+
+A first form fed the AO22 from the old next state, the AO221's output. It cost that
+path the AO22's 47 ps and left +24.5 ps of setup at SS in the flow's own timing, so the
+AO221 was bypassed instead.
+
+13.4 Wires and masks
+--------------------
+
+Eight nets change: the four that gain a load of the AO22 or the AND4, the AND4's old
+input net, the AO22's output, the cluster's tie net, which loses four loads, and the
+AO221's old output net, which goes. The router of a routed database also moves
+neighbours and clock trunks, so the change is routed in a session of its own that reads
+the patched DEF and holds every other net as special wiring, which the router never
+moves. The changed nets are routed on M2 to M5 there, and their wiring alone is spliced
+into the patched DEF.
+
+The masks of M6 to M9 and of the vias V6 to V8 are held: they carry the clock trunks
+and the supply mesh, and the sign-off's frozen check compares them with the base. The
+hand-off lists every GDS layer that differs from release 1.4's by a layer-by-layer
+comparison, and fails if a base layer differs.
+
+13.5 Timing
+-----------
+
+The base signed off with +52.7 ps of setup at SS and +9.8 ps of hold at FF. The change
+aims at no more than 5 ps of setup less, and at least +8 ps of hold. Any repair would
+take spare buffers and rewiring alone. The new worst path runs from the I-TLB response
+through ``miss_start`` and the AO22 into ``refill_owed``; ``owed_ok`` keeps more than
+100 ps.
+
+13.6 Grade and release 1.2
+--------------------------
+
+The grade and release 1.2's layout keep both faults. The failing cases are those of the
+directed tests (tb/README.rst, section 10). A fix there takes a new layout, or new base
+masks.
+
+13.7 RTL read for the same patterns
+-----------------------------------
+
+Every file of ``metal/files.f`` was read for a flag set from a delayed start that a
+drop was meant to clear, and for a registered limit computed from a count that misses a
+request in flight. Besides the two faults, 43 sites were judged safe, each for a reason
+that the RTL or the interface gives. The same flag fault is also reached without a
+redirect: a resteer's way-find whose tag misses restarts in the next cycle, which
+drops the way-find in its miss cycle, and the fix covers it.
+
+One site disagrees with section 2.9. ``refill_flushed`` does not record a flush taken
+in the miss cycle or in the ``refill_start`` cycle, so that line ends the flush valid.
+No wrong instruction results, because the line's request leaves after the flush is
+taken, but a block issued after the sweep then hits on it instead of missing. This is
+listed in doc/design_review.rst, section 8, and left as it is in this release.
