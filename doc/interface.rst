@@ -148,7 +148,9 @@ itlb_resp_fault    in   1      the page may not be fetched
 The I-TLB gives exactly one response for every accepted request, in request order, one
 cycle after acceptance on a hit and later after a walk. There is no ready on the
 response. The block keeps count of responses that it still owes to flushed blocks and
-drops them when they arrive.
+drops them when they arrive. It owes at most 15: ``itlb_req_valid`` stays low in a
+cycle in which the count, with every request accepted up to two cycles before, has
+reached 14, so that the requests of the last two cycles still fit.
 
 2.5 Refill (``rfl_``, east edge)
 --------------------------------
@@ -355,4 +357,12 @@ Version  Release  Change
                   edge (sections 2.3 and 4.3)
 1.2      1.3      no change of function; release 1.3 adds a grade with ``clk`` at 950 MHz,
                   whose input and output budgets keep their share of the period
+1.2      1.4      no change of function; release 1.4 lays the 850 MHz block out anew with
+                  spare cells
+1.2      1.5      no change of the interface; the 850 MHz block of release 1.5 now behaves
+                  as sections 2.2, 2.4 and 4.3 state where a redirect, resteer or restart
+                  meets a way-find miss in its cycle (no false ``dec_access_fault``) and
+                  where more than 14 I-TLB responses would be owed (no response paired
+                  with the wrong request). The 950 MHz grade of release 1.3 and the
+                  layout of release 1.2 do not yet.
 =======  =======  ==========================================================================
