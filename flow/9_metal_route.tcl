@@ -62,9 +62,10 @@ puts "metal route: $held_nets nets held as special wiring, $held_shapes shapes"
 # Routing
 # ============================================================================
 
-# The change keeps M6 and above, which carry the clock trunks and the
-# supply mesh, so its nets stay on M2 to M5.
-set metal_layers M2-M5
+# The change keeps M5 and above, with the clock trunks and the supply mesh
+# on M6 to M9, so its nets stay on M2 to M4. M4 is the lowest top layer that
+# the router takes, since the macros' pins stand on M4.
+set metal_layers M2-M4
 set_routing_layers -signal $metal_layers
 global_route -verbose
 lassign [split $metal_layers -] bottom top
