@@ -5,18 +5,20 @@
 
 .PHONY: handoff handoff-one
 
-# Release 1.4 hands off three layouts, each with its sign-off: the 850 MHz ECO
-# of release 1.2, compared file by file with release 1.1, its start; the 950
-# MHz grade, compared with the ECO, whose LEF it must equal; and the base with
-# spares, compared with the ECO likewise, with its spare list.
+# Release 1.5 hands off two layouts, each with its sign-off: the metal-only
+# change on the base, compared file by file with the base of release 1.4,
+# whose LEF it must equal, with its spare list and a comparison of its masks
+# with the base's GDS; and the 950 MHz grade, compared with the base, whose
+# LEF it must equal too.
 # HANDOFF_BUILD=$(BUILD_DIR) HANDOFF_SIGNOFF=build/signoff/ifu
-# HANDOFF_PREVIOUS= with make handoff-one hands off release 1.1.
+# HANDOFF_PREVIOUS= with make handoff-one hands off release 1.1, and
+# HANDOFF_BUILD=$(ECO_DIR) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) release 1.2.
 handoff:
-	$(MAKE) --no-print-directory handoff-one
+	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(METAL_DIR) HANDOFF_SIGNOFF=$(METAL_SIGNOFF_DIR) \
+	    HANDOFF_PREVIOUS=$(SPARE_DIR) HANDOFF_EQUAL=views/ifu.lef HANDOFF_SPARES=1 \
+	    HANDOFF_MASKS_PREVIOUS=$(SPARE_DIR)/6_final.gds
 	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(GRADE_DIR) HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_DIR) \
-	    HANDOFF_PREVIOUS=$(ECO_DIR) HANDOFF_EQUAL=views/ifu.lef
-	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(SPARE_DIR) HANDOFF_SIGNOFF=$(SPARE_SIGNOFF_DIR) \
-	    HANDOFF_PREVIOUS=$(ECO_DIR) HANDOFF_EQUAL=views/ifu.lef HANDOFF_SPARES=1
+	    HANDOFF_PREVIOUS=$(SPARE_DIR) HANDOFF_EQUAL=views/ifu.lef
 
 HANDOFF_BUILD    ?= $(ECO_DIR)
 HANDOFF_SIGNOFF  ?= $(ECO_SIGNOFF_DIR)
@@ -26,6 +28,10 @@ HANDOFF_SPARES   ?=
 HANDOFF_DIR      ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
+
+# GDS of the release that a metal-only change starts from. When it is given,
+# the masks are compared layer by layer and a changed base layer fails here.
+HANDOFF_MASKS_PREVIOUS ?=
 
 # Sign-off's timing files of each mode and corner that are handed off. Its
 # fanout, skew and pulse-width reports stay behind, since they can be empty.
@@ -79,6 +85,8 @@ handoff-one:
 	test -s $(HANDOFF_DIR)/netlist/ifu_physical.v
 	$(if $(HANDOFF_SPARES),mkdir -p $(HANDOFF_DIR)/spares && python3 scripts/spare_list.py $(HANDOFF_BUILD)/6_final.def \
 	    --output $(HANDOFF_DIR)/spares/spares.txt)
+	$(if $(HANDOFF_MASKS_PREVIOUS),python3 scripts/gds_masks.py --previous $(HANDOFF_MASKS_PREVIOUS) \
+	    --changed $(HANDOFF_BUILD)/6_final.gds --output $(HANDOFF_DIR)/layout/masks.txt)
 	tclsh scripts/make_grade_overlay.tcl $(RTL_LIST) $(HANDOFF_BUILD)/overlay_check > /dev/null
 	cmp $(HANDOFF_BUILD)/overlay_check/grade_overlay.sdc constraints/grade_overlay.sdc
 	cmp $(HANDOFF_BUILD)/overlay_check/clock_trunk_layers.tcl constraints/clock_trunk_layers.tcl
