@@ -70,6 +70,43 @@ if {[info exists ::env(PICTURE_START_DEF)]} {
     exit
 }
 
+# With PICTURE_NETS set (a file of net names), the picture shows those nets
+# and the cells on them, and only the part of the die that holds them.
+if {[info exists ::env(PICTURE_NETS)]} {
+    set channel [open $::env(PICTURE_NETS)]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    set x_min 1e9
+    set y_min 1e9
+    set x_max 0
+    set y_max 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        select -type Net -name $name -highlight 0
+        foreach iterm [$net getITerms] {
+            select -type Inst -name [[$iterm getInst] getName] -highlight 1
+            set box [[$iterm getInst] getBBox]
+            set x_min [expr {min($x_min, [$box xMin] / double($dbu))}]
+            set y_min [expr {min($y_min, [$box yMin] / double($dbu))}]
+            set x_max [expr {max($x_max, [$box xMax] / double($dbu))}]
+            set y_max [expr {max($y_max, [$box yMax] / double($dbu))}]
+        }
+    }
+    if {$x_max == 0} {
+        error "none of the nets in $::env(PICTURE_NETS) is in [$::env(PICTURE_DEF)]"
+    }
+    gui::clear_selections
+    set margin 2
+    set area [list [expr {max(0, $x_min - $margin)}] [expr {max(0, $y_min - $margin)}] \
+                   [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+    puts "shown area: $area"
+    save_image -width $::env(PICTURE_WIDTH) -area $area $::env(PICTURE_FILE)
+    exit
+}
+
 # Units by region and spare cells, one highlight colour each
 set regions {
     0 {u_instruction_queue* u_predecode*}
