@@ -165,19 +165,22 @@ ci-placements:
 ci: bench-check check-bench-depths eco-bench-check spare-bench-check grade-bench-check ci-placements \
     spare-early spare-equiv-place spare-floorplan-check grade-early grade-floorplan-check
 
-# Release 1.4: the rebuild of release 1.1's layout, then side by side
-# release 1.2's ECO on it (eco.mk), the 950 MHz grade (grade.mk) and the base
-# with spares (spare.mk), each to GDS and the hand-off views and each signed
-# off with its own checks. A failure of one does not stop the others. The
-# three branches take release 1.1's layout as built, so that no two makes
-# run or stamp its stages at once.
+# Release 1.5: the rebuilds of release 1.1's layout and of the base with
+# spares side by side, each checked by the checksum of its routed DEF, then
+# side by side the metal-only change on the base (metal.mk) and the 950 MHz
+# grade (grade.mk), each to GDS and the hand-off views and each signed off
+# with its own checks. A failure of one does not stop the other. Release
+# 1.2's ECO and the base are signed off by make eco-signoff and make
+# spare-signoff.
 signoff:
-	$(MAKE) --no-print-directory eco-start-check
 	status=0; \
-	$(MAKE) --no-print-directory START_READY=1 eco-signoff & eco=$$!; \
+	$(MAKE) --no-print-directory eco-start-check & start=$$!; \
+	$(MAKE) --no-print-directory metal-start-check & base=$$!; \
+	wait $$start || status=1; wait $$base || status=1; \
+	test $$status = 0 || exit 1; \
+	$(MAKE) --no-print-directory START_READY=1 metal-signoff & metal=$$!; \
 	$(MAKE) --no-print-directory START_READY=1 grade-signoff & grade=$$!; \
-	$(MAKE) --no-print-directory START_READY=1 spare-signoff & spare=$$!; \
-	wait $$eco || status=1; wait $$grade || status=1; wait $$spare || status=1; \
+	wait $$metal || status=1; wait $$grade || status=1; \
 	exit $$status
 
 # The sign-off of release 1.1, the ECO's start, with its own checks. A failure
