@@ -148,9 +148,8 @@ itlb_resp_fault    in   1      the page may not be fetched
 The I-TLB gives exactly one response for every accepted request, in request order, one
 cycle after acceptance on a hit and later after a walk. There is no ready on the
 response. The block keeps count of responses that it still owes to flushed blocks and
-drops them when they arrive. It owes at most 15: ``itlb_req_valid`` stays low in a
-cycle in which the count, with every request accepted up to two cycles before, has
-reached 14, so that the requests of the last two cycles still fit.
+drops them when they arrive. No more than 15 responses are ever outstanding, and
+``itlb_req_valid`` may stay low while 14 or more are owed.
 
 2.5 Refill (``rfl_``, east edge)
 --------------------------------
@@ -276,10 +275,19 @@ are listed below.
        identifier after the entry's. Version 1.1 did not allow this case.
    * - Redirect while a line is outstanding
      - The refill goes on to its end. Only the restart owed at its end is cancelled.
+   * - Redirect, resteer or way restart in the cycle of a way-find miss
+     - The miss still sends its refill request, and the refill goes on to its end. The
+       restart owed at its end is cancelled, and a beat error on that line marks no
+       block. The next block that waits for a refill is delivered from its own line.
    * - Way-find miss while a line is outstanding
      - The restart waits for the outstanding refill to end, then looks up again.
    * - Flush while a line is outstanding
      - The refill ends with its tag written invalid.
+   * - Flush taken in the cycle of a way-find miss, or in the cycle after it
+     - The refill is not marked as flushed. If its tag write comes after the sweep has
+       passed its set, the line stays valid, and a block issued after the sweep can hit
+       on it instead of missing. Its data was requested after the flush was taken, so
+       no stale instruction is delivered.
    * - Redirect into the victim line between the beats
      - The victim tag is already invalid, so the lookup misses and waits for the refill.
    * - Refill beat, tag write or sweep against a fetch read

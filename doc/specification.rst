@@ -239,7 +239,10 @@ port is ready before the sweep ends. Fetch then waits for the first redirect.
 A flush from the AHB slave waits for F0, then runs the same sweep over the tags and NLP
 entries only, and fetch goes on from the saved position. Blocks issued before the sweep
 are delivered from the old contents. Every block issued after it reads the cleared
-tags, misses and is refilled.
+tags, misses and is refilled. The one exception is a line whose miss falls in the cycle
+in which the flush is taken or one cycle before: its refill is not marked as flushed,
+and when its tag write comes after the sweep has passed its set, the line stays valid.
+Its data was requested after the flush was taken, so it is current.
 
 2.10 Timing of internal steps
 -----------------------------
@@ -1114,6 +1117,10 @@ Register            Change in the netlist
                     next count at 14 and 15.
 ==================  ==============================================================
 
+Besides the AO221, the AND3 ``_51521_`` and the AND2 ``_51522_`` now drive only the
+AO221's inputs, so three cells of the base are left without a load. Removing them
+would change base masks, so they stay, and still switch with their inputs.
+
 The AO22 is taken from the cluster whose free AO22 lies nearest, by the sum of
 distances, to the four pins that it joins: cluster 38, whose AO22 stands 4.9 um to 6.0
 um (Manhattan, centre to centre) from the flops and gates that it serves. No
@@ -1134,13 +1141,16 @@ input net, the AO22's output, the cluster's tie net, which loses four loads, and
 AO221's old output net, which goes. The router of a routed database also moves
 neighbours and clock trunks, so the change is routed in a session of its own that reads
 the patched DEF and holds every other net as special wiring, which the router never
-moves. The changed nets are routed on M2 to M5 there, and their wiring alone is spliced
-into the patched DEF.
+moves. The changed nets are routed on M2 to M4 there, and their wiring alone is spliced
+into the patched DEF. M4 is the lowest top layer that the router takes, since the
+macros' pins stand on M4, and the eight nets need 38 um of wire.
 
-The masks of M6 to M9 and of the vias V6 to V8 are held: they carry the clock trunks
-and the supply mesh, and the sign-off's frozen check compares them with the base. The
-hand-off lists every GDS layer that differs from release 1.4's by a layer-by-layer
-comparison, and fails if a base layer differs.
+The masks change on M1 to M4 and on the vias V1 to V3, M1 only by the landing pads of
+new V1 vias. Every mask from V4 up is held, M6 to M9 among them with the clock trunks
+and the supply mesh, and the sign-off's frozen check compares those layers with the
+base. A first route on M2 to M5 changed M5 and V4 as well. The hand-off lists every GDS
+layer that differs from release 1.4's by a layer-by-layer comparison, and fails if a
+base layer differs.
 
 13.5 Timing
 -----------
@@ -1168,8 +1178,9 @@ that the RTL or the interface gives. The same flag fault is also reached without
 redirect: a resteer's way-find whose tag misses restarts in the next cycle, which
 drops the way-find in its miss cycle, and the fix covers it.
 
-One site disagrees with section 2.9. ``refill_flushed`` does not record a flush taken
-in the miss cycle or in the ``refill_start`` cycle, so that line ends the flush valid.
-No wrong instruction results, because the line's request leaves after the flush is
-taken, but a block issued after the sweep then hits on it instead of missing. This is
-listed in doc/design_review.rst, section 8, and left as it is in this release.
+One site disagreed with section 2.9 as it stood. ``refill_flushed`` does not record a
+flush taken in the miss cycle or in the ``refill_start`` cycle, so that line can end
+the flush valid. No wrong instruction results, because the line's request leaves after
+the flush is taken, but a block issued after the sweep then hits on it instead of
+missing. Section 2.9 and the interface (section 4.3) now state this case, and the RTL
+is left as it is (doc/design_review.rst, section 8).
