@@ -95,7 +95,7 @@ metal-cones: metal-synth
 metal_patch_inputs = $(METAL_START_DIR)/6_final.odb $(METAL_PATCH) flow/settings.tcl flow/9_metal_patch.tcl
 
 metal-patch: metal-cones
-	$(metal_folders)$(call stage,metal-patch,$(metal_patch_inputs),$(METAL_DIR)/7_patch.odb $(METAL_DIR)/7_patch.def $(METAL_DIR)/7_patch.v,METAL_START_DIR=$(METAL_START_DIR) METAL_PATCH=$(METAL_PATCH) $(call metal_session,$(call layout_stage,9_metal_patch)))
+	$(metal_folders)$(call stage,metal-patch,$(metal_patch_inputs),$(METAL_DIR)/7_patch.odb $(METAL_DIR)/7_patch.def $(METAL_DIR)/7_patch.v $(METAL_PATCH_DIR)/changed_nets.txt $(METAL_PATCH_DIR)/flags.txt,METAL_START_DIR=$(METAL_START_DIR) METAL_PATCH=$(METAL_PATCH) $(call metal_session,$(call layout_stage,9_metal_patch)))
 
 # The patched netlist must be proved equal to the changed RTL's synthesis
 # before any wire is drawn.
@@ -105,7 +105,8 @@ metal-equiv: metal-patch
 # Only the changed nets are routed, in a session that holds every other
 # wire; their wiring is spliced into the patched DEF, which becomes the
 # database of the change.
-metal_route_inputs  = $(METAL_DIR)/7_patch.def $(METAL_PATCH_DIR)/changed_nets.txt $(METAL_START_DIR)/6_final.def \
+metal_route_inputs  = $(METAL_DIR)/7_patch.def $(METAL_PATCH_DIR)/changed_nets.txt $(METAL_PATCH_DIR)/flags.txt \
+                      $(METAL_START_DIR)/6_final.def \
                       flow/settings.tcl flow/9_metal_route.tcl flow/9_metal_database.tcl scripts/def_splice.py
 metal_route_command = $(call metal_session,$(call layout_stage,9_metal_route)) \
                       && python3 scripts/def_splice.py --patched $(METAL_DIR)/7_patch.def \

@@ -314,6 +314,19 @@ puts $channel "cells added 0, removed 0, moved 0, resized 0"
 close $channel
 puts [exec cat $patch_dir/patch.rpt]
 
+# A DEF holds neither dont_touch nor the placement status that the database
+# keeps, so both are written here for the database of the change.
+set channel [open $patch_dir/flags.txt w]
+foreach inst [$block getInsts] {
+    puts $channel "cell [$inst getName] [$inst getPlacementStatus] [$inst isDoNotTouch]"
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        puts $channel "net [$net getName] 1"
+    }
+}
+close $channel
+
 write_db      $build_dir/7_patch.odb
 write_def     $build_dir/7_patch.def
 write_verilog -remove_cells [concat $fill_cells $tap_master] $build_dir/7_patch.v

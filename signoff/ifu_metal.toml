@@ -26,11 +26,11 @@ gds   = "$build/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # The base's routed DEF, which the build of the base checks by sha256. The
-# change rewires spares on M1 to M5 only, so the upper masks keep the clock
-# trunks and the supply mesh.
+# change routes on M2 to M4, so the masks from V4 up, with the clock trunks
+# on M6 and M7 and the supply mesh, stay the base's.
 [frozen]
 start  = "$start/6_final.def"
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the base's cells, fill and spares keep their masters and places, so that only metal masks change"
 
 # ----------------------------------------------------------------------------
