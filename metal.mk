@@ -157,6 +157,25 @@ metal-checks:
 	$(MAKE) check-spares BUILD_DIR=$(METAL_DIR) CHECK_DIR=$(METAL_CHECK_DIR) \
 	    SPARE_PLACED_DEF=$(METAL_START_DIR)/6_final.def SPARE_CHECK_OPTIONS=--hold-free
 	$(MAKE) directed-netlist-check DIRECTED_NETLIST=$(METAL_DIR)/6_final.v CHECK_DIR=$(METAL_CHECK_DIR)
+	$(MAKE) check-held-flags
+
+# Every cell keeps the base's placement status and dont_touch, and every net
+# the base's dont_touch, though the change's database is read from a DEF.
+.PHONY: check-held-flags
+check-held-flags:
+	mkdir -p $(METAL_CHECK_DIR)/held_flags
+	HELD_DATABASE=$(METAL_START_DIR)/6_final.odb HELD_OUTPUT=$(METAL_CHECK_DIR)/held_flags/base.txt \
+	    $(LAYOUT_COMMAND) scripts/held_flags.tcl > $(METAL_CHECK_DIR)/held_flags/base.log 2>&1
+	HELD_DATABASE=$(METAL_DIR)/6_final.odb HELD_OUTPUT=$(METAL_CHECK_DIR)/held_flags/change.txt \
+	    $(LAYOUT_COMMAND) scripts/held_flags.tcl > $(METAL_CHECK_DIR)/held_flags/change.log 2>&1
+	@if diff $(METAL_CHECK_DIR)/held_flags/base.txt $(METAL_CHECK_DIR)/held_flags/change.txt \
+	        > $(METAL_CHECK_DIR)/held_flags/differences.txt; then \
+	    echo "CHECK held_flags PASS 0 0"; \
+	else \
+	    head -5 $(METAL_CHECK_DIR)/held_flags/differences.txt; \
+	    echo "CHECK held_flags FAIL $$(grep -c '^[<>]' $(METAL_CHECK_DIR)/held_flags/differences.txt) 0"; \
+	    exit 1; \
+	fi
 
 # The frozen check compares the change with the base's routed DEF, which
 # metal-start-check holds to its checksum.

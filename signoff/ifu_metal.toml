@@ -36,3 +36,24 @@ reason = "the base's cells, fill and spares keep their masters and places, so th
 # ----------------------------------------------------------------------------
 # Directed tests of the change
 # ----------------------------------------------------------------------------
+
+# Release 1.4's RTL fails each test at its fault (tb/README.rst, section 10).
+[[extra_bench]]
+top      = "redirect_miss_tb"
+files    = ["tests/redirect_miss/redirect_miss_tb.sv"]
+plusargs = ["+seed=1", "+part=resteer +seed=2"]
+
+[[extra_bench]]
+top      = "itlb_owed_tb"
+files    = ["tests/itlb_owed/itlb_owed_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# Each fault puts one of release 1.4's lines back into the changed RTL, and
+# the bench with the directed tests must fail on it.
+[[fault]]
+patch = "tests/cases/faults/refill_owed_from_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/owed_ok_at_15.patch"
+fails = "bench"
