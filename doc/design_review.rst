@@ -715,3 +715,154 @@ The findings are listed below.
        clusters up to 4.8 by 2.4 um (run spare-1), so clusters are now laid
        out on legal sites and fixed before repair (run spare-2), and the
        worst distance on the routed layout is 22.3 um.
+
+8. Review of the metal-only change of release 1.5
+=================================================
+
+Two faults of the released RTL were found by reading it against the interface after
+release 1.4, and are fixed in release 1.5 on the base's routed layout by a metal-only
+change (specification, section 13). Their rows come first. The patch plan was then
+reviewed against the requirements, sections 2 and 12 to 13 of the specification, the
+interface, the changed RTL, the hand patch and the stage scripts, before the layout
+that is released. The review worked the RTL fix through the redirect, resteer, restart,
+reset and flush cases in and after the miss cycle and the owed count at 13 to 15; it
+checked the changed logic in the base and patched netlists on 4,096 random vectors
+with registers matched by name (a check, not a proof), queried the timing of both
+final databases with the flow's settings, and ran the directed tests on the routed
+netlists of the change and of the base. It ran no sign-off.
+
+The findings are listed below.
+
+.. list-table:: Findings of the review of the metal-only change
+   :header-rows: 1
+   :widths: 6 10 30 27 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R54
+     - serious
+     - Line A and line B are absent, their pages in the I-TLB. A redirect to A
+       is taken at E0, A's way-find misses in the cycle from E1 to E2, and a
+       redirect to B is taken at E2. B waits for A's refill, which returns a
+       beat error. Decode then gets ``dec_pc`` = B with ``dec_access_fault``
+       and no valid slot, fetch stops, and B's line is never requested.
+       ``refill_owed`` was set from the delayed ``refill_start``, so the drop
+       in the miss cycle was lost. A resteer whose way-find misses while its
+       block's F4 way restart takes effect reaches the same state.
+     - ``refill_owed`` is set from ``miss_start``, with the drop first
+       (``metal/next_select.sv``). On the layout, a spare AO22 takes the new
+       next state (specification, section 13.3).
+     - ``tests/redirect_miss`` (``+seed=1``, ``+part=resteer +seed=2``)
+       stops at the false fault on release 1.4's RTL and on the base's routed
+       netlist, and passes on the changed RTL and on the change's routed
+       netlist (tb/README.rst, section 10). The sign-off plants the old line
+       as a fault.
+   * - R55
+     - minor
+     - A walk is outstanding, ``itlb_req_ready`` stays 1, and 17 redirects on
+       consecutive edges each cancel the way-find whose request was just
+       taken. The owed count passes 15 and wraps to 0, later responses are
+       paired with the wrong request, and a block is fetched with another
+       page's PPN.
+     - The request port closes when the next count reaches 14
+       (``metal/icache.sv``). On the layout, one input of an AND4 is moved
+       to another input's net.
+     - ``tests/itlb_owed`` (``+seed=1``, ``+seed=2``) fetches a word of the
+       wrong frame on release 1.4's RTL and on the base's netlist, and passes
+       on the changed RTL and netlist. The sign-off plants the old line as a
+       fault.
+   * - R56
+     - serious
+     - The directed tests were neither committed, nor included in the
+       Makefile, nor listed in the change's sign-off configuration, so a
+       clean checkout failed ``make metal-checks`` and the sign-off ran only
+       the random bench, which never reaches either fault. Reverting either
+       changed line would have passed.
+     - Tests and ``directed.mk`` committed and included. The sign-off
+       configuration lists the four runs as extra benches, and two faults
+       put release 1.4's lines back and must make ``make directed-check``
+       fail.
+     - ``make directed-check`` and ``directed-release-check`` in CI, the
+       sign-off's faults check, and ``make directed-netlist-check`` in the
+       change's own checks.
+   * - R57
+     - minor
+     - Interface section 2.4 said that the request stays low once the count,
+       with every request accepted up to two cycles before, reaches 14. With
+       13 owed and one more request cancelled in FIND_COMPARE, 14 requests of
+       two or more cycles before are owed while ``owed_ok`` is still 1, so a
+       test written from that text fails on correct RTL.
+     - Section 2.4 now states the bound that the ports show: never more than
+       15 responses outstanding, and the request may stay low while 14 or
+       more are owed.
+     - ``tests/itlb_owed`` checks the pairing of every response, not a count.
+   * - R58
+     - minor
+     - The change's database was read back from its DEF, which carries no
+       dont_touch and no placement status. The handed-off database lost them
+       on 1,106 spare and tie cells, 972 nets and 8,755 locked cells, so a
+       later repair could have taken the spares.
+     - The patch writes both for every cell and net, and the change's
+       database restores them.
+     - Own check ``check-held-flags`` compares the change's database with the
+       base's, and was seen failing on a database read from the DEF alone
+       (20,694 lines differed).
+   * - R59
+     - minor
+     - The plan said M2 to M5 and the frozen list held M6 to M9, while the
+       route script was moved to M2 to M4. A build from the first script
+       changed M5 and V4.
+     - The layout is rebuilt with the changed nets on M2 to M4. The frozen
+       list holds every layer from V4 up, and the specification says so.
+     - The sign-off's frozen check on layers V4 to Pad, and the hand-off's
+       mask comparison, which must show no change above V3.
+   * - R60
+     - minor
+     - Besides the AO221 named in the plan, the AND3 ``_51521_`` and the AND2
+       ``_51522_`` now drive only the AO221's inputs, so three cells are left
+       without a load.
+     - Named in section 13.3. They stay, since removing them would change
+       base masks.
+     - The sign-off's structure and power checks.
+   * - R61
+     - minor
+     - A flush taken in the miss cycle or in the ``refill_start`` cycle is not
+       recorded by ``refill_flushed``. When the line's beats come so late
+       that its tag write follows the sweep's second pass over its set, the
+       line stays valid, and a block issued after the sweep hits instead of
+       missing, against section 2.9. No stale instruction results, since the
+       line was requested after the flush was taken.
+     - No change of the RTL in this release, since it needs base masks or a
+       spare flop and no instruction is wrong. Section 2.9 and the interface
+       (section 4.3) state the case.
+     - None. No test puts a flush in that window.
+   * - R62
+     - minor
+     - The interface had no row for a redirect, resteer or way restart in the
+       cycle of a way-find miss, while the version table said that release
+       1.5 behaves as section 4.3 states there.
+     - Row added to section 4.3.
+     - The cases at E2 of ``tests/redirect_miss``.
+   * - R63
+     - minor
+     - No test puts a core reset, a fabric reset or a flush inside the window
+       of either fault, and both tests keep the I-TLB always ready and decode
+       never stalled. No fault is expected from reading the RTL and netlist.
+     - None in this release.
+     - Not covered. Listed in the README's known weaknesses.
+   * - R64
+     - minor
+     - No run record held the rejected first patch (+24.5 ps), the rejected
+       route on M2 to M5, or the flow's figures of the change.
+     - ``runs/metal-1.rst`` holds them, with a before-and-after table and the
+       mask list.
+     - The run record.
+
+The RTL was also read for the same two patterns in every other file of
+``metal/files.f``: 43 sites were judged safe, each for a reason that the RTL or the
+interface gives, besides R54, R55 and R61. The review found that a resteer's way-find
+whose tag misses restarts in the next cycle and drops the way-find in its miss cycle,
+a second way to reach R54 without a redirect, which the same fix covers.
