@@ -138,8 +138,13 @@ metal: metal-views
 # Checks and sign-off
 # ============================================================================
 
+# The bench, mutants and coverage with the directed tests as extra benches,
+# the faults that put release 1.4's lines back, and the bench at the FTQ
+# depths, all on the RTL of release 1.5
 metal-bench-check:
-	signoff run $(METAL_SIGNOFF) --only lock,design,bench --out build/signoff/bench_metal
+	signoff run $(METAL_SIGNOFF) --only lock,design,bench,faults,mutants,coverage --out build/signoff/bench_metal
+	$(MAKE) check-bench-depths BENCH_RTL_LIST=$(METAL_RTL_LIST) BENCH_DESIGN=$(METAL_DESIGN) \
+	    CHECK_DIR=build/checks-metal-bench
 
 # The own checks of the block on the changed layout, with the change's RTL
 # and run list and utilization held to the released core; the cells with the
