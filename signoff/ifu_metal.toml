@@ -49,11 +49,16 @@ files    = ["tests/itlb_owed/itlb_owed_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 # Each fault puts one of release 1.4's lines back into the changed RTL, and
-# the bench with the directed tests must fail on it.
+# the directed tests must fail on it. The sign-off's bench check runs the
+# design's own runs only, so the tests run as an own command.
 [[fault]]
-patch = "tests/cases/faults/refill_owed_from_start.patch"
-fails = "bench"
+name    = "refill_owed_from_start"
+patch   = "tests/cases/faults/refill_owed_from_start.patch"
+command = "make directed-check"
+says    = "CHECK directed FAIL"
 
 [[fault]]
-patch = "tests/cases/faults/owed_ok_at_15.patch"
-fails = "bench"
+name    = "owed_ok_at_15"
+patch   = "tests/cases/faults/owed_ok_at_15.patch"
+command = "make directed-check"
+says    = "CHECK directed FAIL"
