@@ -56,6 +56,25 @@ ifu_eco,setup_slack_ns,0.031146
 ifu_eco,synth_cells,33576
 ifu_eco,timed_endpoints,37776
 ifu_eco,wire_length_um,478021
+ifu_metal,bench_cycles,3645
+ifu_metal,bench_idle_end_ns,4285.93
+ifu_metal,bench_idle_start_ns,3909.61
+ifu_metal,bench_instructions_per_ns,6.8027
+ifu_metal,bench_load_end_ns,3861.4
+ifu_metal,bench_load_start_ns,3108.76
+ifu_metal,cell_area_um2,7238.58
+ifu_metal,core_area_um2,41115.7
+ifu_metal,die_area_um2,42886.3
+ifu_metal,excepted_endpoints,464
+ifu_metal,exceptions,16
+ifu_metal,hold_slack_ns,0.009765
+ifu_metal,max_delays_ns,14.276
+ifu_metal,period_ns,1.176
+ifu_metal,power_mw,117.801
+ifu_metal,setup_slack_ns,0.05265
+ifu_metal,synth_cells,33986
+ifu_metal,timed_endpoints,37776
+ifu_metal,wire_length_um,479549
 ifu_spare,bench_cycles,3645
 ifu_spare,bench_idle_end_ns,4285.93
 ifu_spare,bench_idle_start_ns,3909.61
