@@ -48,6 +48,9 @@ spare-2i  finish               48.1    0        9.1    0         0    --
 spare-2k  finish               34.5    0        9.0    0         0    --
 spare-2l  finish, sign-off     55.7    0        8.4    0         0    --
 spare-2m  finish, sign-off     49.1    0        10.0   0         0    --
+metal-1a  metal patch, finish  24.5    0        10.0   0         0    --
+metal-1b  metal patch, finish  47.8    0        10.0   0         0    --
+metal-1c  metal patch, finish  48.1    0        10.0   0         0    --
 ========  ===================  ======  =======  =====  ========  ===  =========
 
 The whole sign-off runs are listed below. Slacks are the sign-off's, setup at
@@ -80,6 +83,8 @@ signoff-15   spare-2m       52.7   9.8   0           0      PASS
 release-1.4  eco-1/7        31.1   7.9   0           0      PASS, release bars
 release-1.4  grade-2        45.6   9.0   0           0      PASS, release bars
 release-1.4  spare-2m       52.7   9.8   0           0      PASS, release bars
+metal-1b     metal-1b       52.7   9.8   0           0      FAIL, record
+signoff-16   metal-1c       52.7   9.8   0           0      PASS
 ===========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -135,6 +140,9 @@ The records are the following.
   signoff-14 and signoff-15.
 - release-1.4.rst: release 1.4, the base of signoff-15
   and the grade of signoff-12, against releases 1.2 and 1.1.
+- metal-1.rst: the metal-only change on the base, its patch in one spare
+  and one rewire, the route on M2 to M4 with every other wire held, and
+  signoff-16.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both
