@@ -711,3 +711,80 @@ database. A metal-only change disconnects the inputs it uses from the tie net, w
 cells into the logic, and connects a flop's clock pin to the nearest leaf buffer's net
 of its clock. It then reruns the sign-off, the equivalence check against the changed
 RTL and the four-state check, since spare flops have no reset.
+
+
+15. The metal-only change of release 1.5
+========================================
+
+Release 1.5 changes the base of release 1.4 in the metal layers alone, to fix a false
+access fault after a redirect in the miss cycle and a wrap of the count of owed I-TLB
+responses (specification, section 13). It takes the place of the base in the core. No
+port, pin, pin order, outline, cell, spare, fill cell or clock tree cell of the base
+changes, and the abstract is the base's: the change's LEF equals release 1.4's by
+checksum (the manifest of its hand-off). The interface is version 1.2, as before; the
+block now behaves as its sections 2.2, 2.4 and 4.3 state in both cases. The 950 MHz
+grade keeps both faults. The figures below are those of run signoff-16, whose layout
+release-1.5 rebuilt and signed off again.
+
+15.1 Hand-off
+-------------
+
+``make handoff`` collects the change's files into ``build/ifu_metal/handoff``, with the
+same names as in section 2.1, from ``build/ifu_metal`` and the sign-off folder
+``build/signoff/ifu_metal``. It adds ``spares/spares.txt``, in which the one spare
+that the change uses is marked ``used``, and ``layout/masks.txt``, a layer-by-layer
+comparison of the GDS with release 1.4's. The manifest compares each built file with the
+base's and fails if the LEF differs, and the mask comparison fails if a base layer
+differs.
+
+15.2 Masks to re-make
+---------------------
+
+The masks that differ from release 1.4's are M1, V1, M2, V2, M3, V3 and M4. M1 differs
+only by the landing pads of new V1 vias. Every base layer and every mask from V4 up,
+M6 to M9 with the clock trunks and the supply mesh among them, equals release 1.4's.
+Wafers held before M1 can take the change.
+
+15.3 Timing, power and clocks
+-----------------------------
+
+The change's figures are listed below beside those of the base.
+
+============================================  ===================  ===================
+Figure                                        Base, signoff-15     Change, signoff-16
+============================================  ===================  ===================
+Worst setup slack at SS, ``func``             +52.7 ps             +52.7 ps
+Worst hold slack at FF                        +9.8 ps              +9.8 ps
+Power, workload, cells and macros             117.8 mW             117.8 mW
+Static IR drop                                1.59%                1.59%
+Placed cells, spares in, no fill, decap       49,444               49,444
+or tap
+Spares used                                   0                    1
+============================================  ===================  ===================
+
+The clock tree is the base's, cell for cell, and no flop is added, so the insertion
+delays of section 14.2 hold. Both SDC files equal the base's. The Liberty views are
+written again from the changed layout, and the I-TLB response inputs now reach
+``refill_owed`` through the spare AO22, so their arcs move, as listed below against
+the base's views. Every other arc moves by less than 1 ps.
+
+===============================================  ==============  ==============  ==============
+Arc                                              SS              TT              FF
+===============================================  ==============  ==============  ==============
+Setup of ``itlb_resp_ppn[*]``, largest rise      +34.5 ps        +12.7 ps        under 0.1 ps
+                                                 (bit 6)         (bit 12)
+Hold of ``itlb_resp_valid``, largest rise        +3.6 ps         +2.4 ps         +1.9 ps
+Hold of ``itlb_resp_fault``                      under 0.1 ps    2.9 ps lower    3.6 ps lower
+===============================================  ==============  ==============  ==============
+
+The block's own port budgets still hold at every corner (signoff-16), but a core that
+has closed its I-TLB response paths against the base's views must time them again.
+
+15.4 What the core reruns
+-------------------------
+
+The core takes the new GDS, netlist, SPEF and Liberty views in place of the base's, and
+keeps the LEF. It reruns its own timing with the new views (hold at its ports with the
+fast view among it), its equivalence check against the changed RTL (``metal/files.f``),
+and its DRC and LVS on the merged GDS, since M1 to M4 changed. Its floorplan, grid, feed
+points and scan stitching need no change.
