@@ -1156,10 +1156,22 @@ base layer differs.
 -----------
 
 The base signed off with +52.7 ps of setup at SS and +9.8 ps of hold at FF. The change
-aims at no more than 5 ps of setup less, and at least +8 ps of hold. Any repair would
-take spare buffers and rewiring alone. The new worst path runs from the I-TLB response
-through ``miss_start`` and the AO22 into ``refill_owed``; ``owed_ok`` keeps more than
-100 ps.
+aims at no more than 5 ps of setup less, and at least +8 ps of hold, and any repair
+would take spare buffers and rewiring alone. None was needed. The change keeps the
+base's worst slacks, +52.7 ps and +9.8 ps (run signoff-16). The changed registers'
+own slacks are listed below.
+
+===============  ============  ============
+Register         Setup at SS   Hold at FF
+===============  ============  ============
+``refill_owed``  +58.1 ps      +50.6 ps
+``owed_ok``      +125.1 ps     +39.5 ps
+===============  ============  ============
+
+The path to ``refill_owed`` now runs from the I-TLB response through ``miss_start``
+and the AO22, so the setup arcs of ``itlb_resp_ppn`` in the block's SS view rise by up
+to 34.5 ps. The change costs no power that the sign-off resolves (117.8 mW, as the
+base), and 18 um of signal wire.
 
 13.6 Grade and release 1.2
 --------------------------
