@@ -85,6 +85,8 @@ release-1.4  grade-2        45.6   9.0   0           0      PASS, release bars
 release-1.4  spare-2m       52.7   9.8   0           0      PASS, release bars
 metal-1b     metal-1b       52.7   9.8   0           0      FAIL, record
 signoff-16   metal-1c       52.7   9.8   0           0      PASS
+release-1.5  metal-1c       52.7   9.8   0           0      PASS, release bars
+release-1.5  grade-2        45.6   9.0   0           0      PASS, release bars
 ===========  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -143,6 +145,8 @@ The records are the following.
 - metal-1.rst: the metal-only change on the base, its patch in one spare
   and one rewire, the route on M2 to M4 with every other wire held, and
   signoff-16.
+- release-1.5.rst: release 1.5, the change of signoff-16 and the grade of
+  signoff-12, against release 1.4's base.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both
