@@ -167,18 +167,22 @@ metal-checks:
 # Every cell keeps the base's placement status and dont_touch, and every net
 # the base's dont_touch, though the change's database is read from a DEF.
 .PHONY: check-held-flags
+HELD_START_DATABASE  ?= $(METAL_START_DIR)/6_final.odb
+HELD_CHANGE_DATABASE ?= $(METAL_DIR)/6_final.odb
+HELD_CHECK_DIR       ?= $(METAL_CHECK_DIR)/held_flags
+
 check-held-flags:
-	mkdir -p $(METAL_CHECK_DIR)/held_flags
-	HELD_DATABASE=$(METAL_START_DIR)/6_final.odb HELD_OUTPUT=$(METAL_CHECK_DIR)/held_flags/base.txt \
-	    $(LAYOUT_COMMAND) scripts/held_flags.tcl > $(METAL_CHECK_DIR)/held_flags/base.log 2>&1
-	HELD_DATABASE=$(METAL_DIR)/6_final.odb HELD_OUTPUT=$(METAL_CHECK_DIR)/held_flags/change.txt \
-	    $(LAYOUT_COMMAND) scripts/held_flags.tcl > $(METAL_CHECK_DIR)/held_flags/change.log 2>&1
-	@if diff $(METAL_CHECK_DIR)/held_flags/base.txt $(METAL_CHECK_DIR)/held_flags/change.txt \
-	        > $(METAL_CHECK_DIR)/held_flags/differences.txt; then \
+	mkdir -p $(HELD_CHECK_DIR)
+	HELD_DATABASE=$(HELD_START_DATABASE) HELD_OUTPUT=$(HELD_CHECK_DIR)/base.txt \
+	    $(LAYOUT_COMMAND) scripts/held_flags.tcl > $(HELD_CHECK_DIR)/base.log 2>&1
+	HELD_DATABASE=$(HELD_CHANGE_DATABASE) HELD_OUTPUT=$(HELD_CHECK_DIR)/change.txt \
+	    $(LAYOUT_COMMAND) scripts/held_flags.tcl > $(HELD_CHECK_DIR)/change.log 2>&1
+	@if diff $(HELD_CHECK_DIR)/base.txt $(HELD_CHECK_DIR)/change.txt \
+	        > $(HELD_CHECK_DIR)/differences.txt; then \
 	    echo "CHECK held_flags PASS 0 0"; \
 	else \
-	    head -5 $(METAL_CHECK_DIR)/held_flags/differences.txt; \
-	    echo "CHECK held_flags FAIL $$(grep -c '^[<>]' $(METAL_CHECK_DIR)/held_flags/differences.txt) 0"; \
+	    head -5 $(HELD_CHECK_DIR)/differences.txt; \
+	    echo "CHECK held_flags FAIL $$(grep -c '^[<>]' $(HELD_CHECK_DIR)/differences.txt) 0"; \
 	    exit 1; \
 	fi
 

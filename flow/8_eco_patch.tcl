@@ -22,7 +22,13 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
+
+# An ECO may keep its new wires below the clock trunks' layers.
+set eco_signal_layers $signal_layers
+if {[info exists ::env(ECO_SIGNAL_LAYERS)] && $::env(ECO_SIGNAL_LAYERS) ne ""} {
+    set eco_signal_layers $::env(ECO_SIGNAL_LAYERS)
+}
+set_routing_layers -signal $eco_signal_layers -clock [join $clock_trunk_layers -]
 
 foreach corner {ss ff} {
     read_spef -corner $corner $start_dir/6_final.spef
@@ -353,11 +359,39 @@ while {[llength $unplaced]} {
     set unplaced $waiting
 }
 
+# Sites of removed cells
+# A patch may give a new cell the site of a start cell that it removes, whose
+# rows hold no pin or wire of another net. The cell is held there, and
+# repair leaves it as the patch gives it, so that it keeps fitting the site.
+set site_insts {}
+if {[info exists eco_sites]} {
+    foreach entry $eco_sites {
+        lassign $entry name removed
+        set inst [find_instance $name]
+        if {[$inst getName] in $flop_names || $removed ni $eco_removed_instances} {
+            error "patch: $name cannot take the site of $removed, which the patch does not remove"
+        }
+        lassign [dict get $start_cells $removed] master x y orient
+        if {[[$inst getMaster] getWidth] > [[[ord::get_db] findMaster $master] getWidth]} {
+            error "patch: $name is wider than the site of $removed"
+        }
+        $inst setLocation $x $y
+        $inst setOrient $orient
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        dict set first_places [$inst getName] [list $x $y]
+        lappend site_insts $inst
+    }
+}
+
 # The first places are refined: each new cell moves to the centroid of its
 # nets' pins, new cells included where they now stand, so that a chain of new
 # cells lies along the line between the start pins that it joins.
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $new_insts {
+        if {$inst in $site_insts} {
+            continue
+        }
         set centroid [pin_centroid $inst]
         if {[llength $centroid]} {
             $inst setLocation {*}$centroid
@@ -533,6 +567,10 @@ set placed_displacement [largest_displacement]
 # Only signal nets that the patch or an earlier repair changed may be
 # buffered, and only the start cells on them resized. All other start cells
 # and nets are held with dont_touch, which also bars their pins from rewiring.
+# With ECO_HOLD_START=1 every start cell is held, so that repair only adds
+# and sizes new cells.
+set hold_start_cells [expr {[info exists ::env(ECO_HOLD_START)] && $::env(ECO_HOLD_START) eq "1"}]
+
 proc hold_unchanged {changed} {
     set free_nets [dict create]
     set free_cells [dict create]
@@ -542,7 +580,10 @@ proc hold_unchanged {changed} {
         }
         dict set free_nets [$net getName] 1
         foreach iterm [$net getITerms] {
-            dict set free_cells [[$iterm getInst] getName] 1
+            set name [[$iterm getInst] getName]
+            if {!$::hold_start_cells || ![dict exists $::start_cells $name]} {
+                dict set free_cells $name 1
+            }
         }
     }
     foreach net [$::block getNets] {
@@ -577,8 +618,11 @@ proc repair_changed {changed hold_margin} {
     with_scan_free {repair_design -slew_margin $::slew_margin}
     # A start buffer that repair removed would be a removed start cell, so
     # buffer removal stays off. Pin swaps and clones only touch free cells.
-    repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
-    with_scan_free {repair_timing -hold -hold_margin $hold_margin}
+    set block_margin $::setup_margin
+    set ::setup_margin $::eco_setup_margin
+    repair_setup -skip_buffer_removal
+    set ::setup_margin $block_margin
+    with_scan_free {repair_timing -hold -hold_margin $hold_margin {*}$::eco_hold_options}
     release_unchanged
     detailed_placement
 }
@@ -589,139 +633,166 @@ patch_repair_effort
 repair_changed [changed_nets $start_pins] $hold_margin
 set repaired_timing [timing_summary]
 release_start_cells
+foreach inst $site_insts {
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 0
+}
+
+# With ECO_ROUTE=held the stage stops before routing. The changed nets lose
+# their wires, and a later stage routes them in a session that holds every
+# other wire, since this session's router also moves neighbours and trunks.
+set held_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"}]
+
+if {$held_route} {
+    set changed [changed_nets $start_pins]
+    set rerouted [dict create]
+    foreach net $changed {
+        dict set rerouted [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    set rounds             0
+    set limit_misses       -
+    set drc_count          -
+    set antenna_violations -
+    set routed_timing      "not routed in this stage\n"
+}
 
 # ============================================================================
 # Routing
 # ============================================================================
 
-# The router goes on from the wires that it finds, so every net whose pins
-# changed or moved loses its wire first.
-proc clear_changed_wires {changed} {
-    foreach net $changed {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-
-# Places of the cells that the ECO added, and the nets of those that moved
-proc new_cell_places {} {
-    set places [dict create]
-    foreach inst [$::block getInsts] {
-        if {![dict exists $::start_cells [$inst getName]]} {
-            dict set places [$inst getName] [$inst getLocation]
-        }
-    }
-    return $places
-}
-
-proc moved_cell_nets {places} {
-    set nets {}
-    dict for {name place} $places {
-        set inst [$::block findInst $name]
-        if {$inst eq "NULL" || [$inst getLocation] eq $place} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[signal_net $iterm] ne "NULL"} {
-                lappend nets [$iterm getNet]
+if {!$held_route} {
+    # The router goes on from the wires that it finds, so every net whose pins
+    # changed or moved loses its wire first.
+    proc clear_changed_wires {changed} {
+        foreach net $changed {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
         }
     }
-    return $nets
-}
 
-set rerouted [dict create]
-proc note_rerouted {changed} {
-    foreach net $changed {
-        dict set ::rerouted [$net getName] 1
+    # Places of the cells that the ECO added, and the nets of those that moved
+    proc new_cell_places {} {
+        set places [dict create]
+        foreach inst [$::block getInsts] {
+            if {![dict exists $::start_cells [$inst getName]]} {
+                dict set places [$inst getName] [$inst getLocation]
+            }
+        }
+        return $places
     }
-}
 
-set changed [changed_nets $start_pins]
-note_rerouted $changed
-clear_changed_wires $changed
-global_route -end_incremental
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-proc route {drc_file} {
-    lassign [split $::signal_layers -] bottom top
-    detailed_route -output_drc $drc_file -bottom_routing_layer $bottom -top_routing_layer $top
-    return [regexp -all -line {^violation type} [exec cat $drc_file]]
-}
-
-set drc_count [route $report_dir/8_eco_patch_drc.rpt]
-if {$drc_count > 0} {
-    set drc_count [route $report_dir/8_eco_patch_drc.rpt]
-}
-
-# The kit has no diode cell, so long new wires are mended with bridges.
-set antenna_violations [check_antennas -report_file $report_dir/8_eco_patch_antenna.rpt]
-if {$antenna_violations > 0} {
-    repair_antennas -jumper_only
-    set drc_count [route $report_dir/8_eco_patch_drc.rpt]
-}
-
-# ============================================================================
-# Routed timing
-# ============================================================================
-
-proc read_extracted {spef} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
+    proc moved_cell_nets {places} {
+        set nets {}
+        dict for {name place} $places {
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL" || [$inst getLocation] eq $place} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[signal_net $iterm] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        return $nets
     }
-}
 
-# Setup, and hold and limits with scan_en free
-proc misses {} {
-    set setup [worst_slack -max]
-    with_scan_free {
-        set hold [worst_slack -min]
-        with_output_to_variable limits {
-            report_check_types -max_slew -max_capacitance -violators
+    set rerouted [dict create]
+    proc note_rerouted {changed} {
+        foreach net $changed {
+            dict set ::rerouted [$net getName] 1
         }
     }
-    set limit_misses [llength [regexp -all -inline -line {\(VIOLATED\)$} $limits]]
-    return [list $setup $hold $limit_misses]
-}
 
-read_extracted $build_dir/7_eco.spef
-set routed_timing [timing_summary]
-lassign [misses] setup hold limit_misses
-puts "routed: setup $setup ps, hold $hold ps, $limit_misses limit misses"
-
-# A miss that the patch brought is repaired on the changed nets again, and
-# only the nets that this round changes are routed again.
-set rounds 0
-while {($setup < 0 || $hold < 0 || $limit_misses > 0) && $rounds < $eco_rounds} {
-    incr rounds
-    set round_pins [net_pins]
-    remove_fillers
-    set round_places [new_cell_places]
-    global_route -start_incremental
-    lock_start_cells
-    repair_changed [changed_nets $start_pins] 0
-    release_start_cells
-    set changed [lsort -unique [concat [changed_nets $round_pins] [moved_cell_nets $round_places]]]
+    set changed [changed_nets $start_pins]
     note_rerouted $changed
     clear_changed_wires $changed
     global_route -end_incremental
+
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
 
-    set drc_count [route $report_dir/8_eco_patch_drc.rpt]
-    read_extracted $build_dir/7_eco.spef
-    lassign [misses] setup hold limit_misses
-    puts "round $rounds: setup $setup ps, hold $hold ps, $limit_misses limit misses"
-}
+    proc route {drc_file} {
+        lassign [split $::eco_signal_layers -] bottom top
+        detailed_route -output_drc $drc_file -bottom_routing_layer $bottom -top_routing_layer $top
+        return [regexp -all -line {^violation type} [exec cat $drc_file]]
+    }
 
-set antenna_violations [check_antennas -report_file $report_dir/8_eco_patch_antenna.rpt]
+    set drc_count [route $report_dir/8_eco_patch_drc.rpt]
+    if {$drc_count > 0} {
+        set drc_count [route $report_dir/8_eco_patch_drc.rpt]
+    }
+
+    # The kit has no diode cell, so long new wires are mended with bridges.
+    set antenna_violations [check_antennas -report_file $report_dir/8_eco_patch_antenna.rpt]
+    if {$antenna_violations > 0} {
+        repair_antennas -jumper_only
+        set drc_count [route $report_dir/8_eco_patch_drc.rpt]
+    }
+
+    # Routed timing
+    proc read_extracted {spef} {
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+        write_spef $spef
+        foreach corner {ss ff} {
+            read_spef -corner $corner $spef
+        }
+    }
+
+    # Setup, and hold and limits with scan_en free
+    proc misses {} {
+        set setup [worst_slack -max]
+        with_scan_free {
+            set hold [worst_slack -min]
+            with_output_to_variable limits {
+                report_check_types -max_slew -max_capacitance -violators
+            }
+        }
+        set limit_misses [llength [regexp -all -inline -line {\(VIOLATED\)$} $limits]]
+        return [list $setup $hold $limit_misses]
+    }
+
+    read_extracted $build_dir/7_eco.spef
+    set routed_timing [timing_summary]
+    lassign [misses] setup hold limit_misses
+    puts "routed: setup $setup ps, hold $hold ps, $limit_misses limit misses"
+
+    # A miss that the patch brought is repaired on the changed nets again, and
+    # only the nets that this round changes are routed again.
+    set rounds 0
+    while {($setup < 0 || $hold < 0 || $limit_misses > 0) && $rounds < $eco_rounds} {
+        incr rounds
+        set round_pins [net_pins]
+        remove_fillers
+        set round_places [new_cell_places]
+        global_route -start_incremental
+        lock_start_cells
+        repair_changed [changed_nets $start_pins] 0
+        release_start_cells
+        set changed [lsort -unique [concat [changed_nets $round_pins] [moved_cell_nets $round_places]]]
+        note_rerouted $changed
+        clear_changed_wires $changed
+        global_route -end_incremental
+        filler_placement $fill_cells
+        global_connect
+        check_placement -verbose
+
+        set drc_count [route $report_dir/8_eco_patch_drc.rpt]
+        read_extracted $build_dir/7_eco.spef
+        lassign [misses] setup hold limit_misses
+        puts "round $rounds: setup $setup ps, hold $hold ps, $limit_misses limit misses"
+    }
+
+    set antenna_violations [check_antennas -report_file $report_dir/8_eco_patch_antenna.rpt]
+}
 
 # ============================================================================
 # Start cells
@@ -747,6 +818,9 @@ dict for {name record} $start_cells {
 }
 if {[llength $moved]} {
     error "[llength $moved] start cells moved: [lrange $moved 0 9]"
+}
+if {$hold_start_cells && [llength $resized]} {
+    error "[llength $resized] start cells were resized, though every start cell is held: [lrange $resized 0 4]"
 }
 set added 0
 foreach inst [$block getInsts] {
@@ -785,8 +859,41 @@ puts $report "\nstart, extracted\n$start_timing"
 puts $report "placed, estimated\n$placed_timing"
 puts $report "repaired, estimated\n$repaired_timing"
 puts $report "routed, extracted\n$routed_timing"
-puts $report "after the repair rounds, extracted\n[timing_summary]"
+if {!$held_route} {
+    puts $report "after the repair rounds, extracted\n[timing_summary]"
+}
 close $report
 puts [exec cat $report_file]
 
-write_db $build_dir/7_eco.odb
+if {!$held_route} {
+    write_db $build_dir/7_eco.odb
+    return
+}
+
+# Held outputs
+# A DEF holds neither dont_touch nor the placement status that the database
+# keeps, so both are written for the database that the routing stage reads.
+set patch_dir $build_dir/patch
+file mkdir $patch_dir
+set channel [open $patch_dir/changed_nets.txt w]
+foreach name [lsort [dict keys $rerouted]] {
+    if {[$block findNet $name] ne "NULL"} {
+        puts $channel $name
+    }
+}
+close $channel
+
+set channel [open $patch_dir/flags.txt w]
+foreach inst [$block getInsts] {
+    puts $channel "cell [$inst getName] [$inst getPlacementStatus] [$inst isDoNotTouch]"
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        puts $channel "net [$net getName] 1"
+    }
+}
+close $channel
+
+write_db      $build_dir/7_patch.odb
+write_def     $build_dir/7_patch.def
+write_verilog -remove_cells [concat $fill_cells $tap_master] $build_dir/7_patch.v

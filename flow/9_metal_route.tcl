@@ -65,10 +65,21 @@ puts "metal route: $held_nets nets held as special wiring, $held_shapes shapes"
 # The change keeps M5 and above, with the clock trunks and the supply mesh
 # on M6 to M9, so its nets stay on M2 to M4. M4 is the lowest top layer that
 # the router takes, since the macros' pins stand on M4.
+# A functional ECO, whose base layers change anyway, may name other layers.
 set metal_layers M2-M4
+if {[info exists ::env(ECO_SIGNAL_LAYERS)] && $::env(ECO_SIGNAL_LAYERS) ne ""} {
+    set metal_layers $::env(ECO_SIGNAL_LAYERS)
+}
 set_routing_layers -signal $metal_layers
 global_route -verbose
 lassign [split $metal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+set drc_file $build_dir/reports/7_route_drc.rpt
+file mkdir $build_dir/reports
+detailed_route -output_drc $drc_file -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+set violations [regexp -all -line {^violation type} [exec cat $drc_file]]
+if {$violations > 0} {
+    error "route: $violations router violations remain, listed in $drc_file"
+}
+puts "route: no router violation"
 
 write_def $build_dir/7_route_scratch.def

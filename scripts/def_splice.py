@@ -64,7 +64,14 @@ def main():
     parser.add_argument("--nets", required=True, help="names of the changed nets, one a line")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--layers", help="the routing layers that the changed nets may use, such as M2-M7")
     arguments = parser.parse_args()
+    allowed = None
+    if arguments.layers:
+        bounds = re.fullmatch(r"M(\d+)-M(\d+)", arguments.layers)
+        if not bounds:
+            raise SystemExit(f"def_splice: --layers {arguments.layers} is no range such as M2-M7")
+        allowed = range(int(bounds.group(1)), int(bounds.group(2)) + 1)
 
     with open(arguments.nets) as handle:
         changed = [unescape(line.strip()) for line in handle if line.strip()]
@@ -86,6 +93,12 @@ def main():
         entry = routed_lines[first:last + 1]
         if not any("ROUTED" in line for line in entry) and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", "".join(entry))) > 1:
             raise SystemExit(f"def_splice: net {name} has pins but no wiring in the routed DEF")
+        if allowed is not None:
+            outside = [layer for layer in routed_layers(entry)
+                       if re.fullmatch(r"M\d+", layer) and int(layer[1:]) not in allowed]
+            if outside:
+                raise SystemExit(f"def_splice: net {name} is routed on {' '.join(outside)}, "
+                                 f"outside {arguments.layers}")
         replacement[patched[name][0]] = (patched[name][1], entry)
         before = routed_layers(start_lines[start[name][0]:start[name][1] + 1]) if name in start else []
         report.append(f"{name:40s} before {' '.join(before) or '-':40s} after {' '.join(routed_layers(entry)) or '-'}")

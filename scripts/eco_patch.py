@@ -7,6 +7,7 @@
 import argparse
 import gzip
 import hashlib
+import math
 import re
 import sys
 from collections import defaultdict
@@ -18,7 +19,13 @@ INVERTER = "INVx1_ASAP7_75t_R"
 SCAN_ONLY_PINS = {"SE", "SI"}
 RARE = 24
 ATTEMPTS = 6
+CORNER_FLIPS = 3
 DEEP_FLIPS = 5
+
+# Pattern budgets of the corner segment and the deep check. A wide support
+# takes fewer flips, so that every word stays within memory.
+CORNER_BUDGET = 1 << 16
+DEEP_BUDGET = 1 << 22
 
 
 class MismatchError(ValueError):
@@ -158,22 +165,39 @@ def word_of_seed(key, seed):
 # Random words miss a difference that shows only near the all-zero or all-one
 # state, such as a count at 0 with every request low. The corner segment
 # holds, over the support of the changed endpoints, every pattern of all
-# zeros or all ones with up to three variables flipped. Variables outside the
-# support keep the pattern's base.
-CORNER = {"keys": {}, "width": 0, "ones": 0, "support": []}
+# zeros or all ones with up to three variables flipped, or fewer where the
+# support is wide. Variables outside the support keep the pattern's base.
+CORNER = {"keys": {}, "width": 0, "ones": 0, "support": [], "flips": 0}
+
+
+def flips_within(count, most, budget):
+    """The most flips, up to MOST, whose patterns of both bases fit BUDGET."""
+    flips = 0
+    total = 2
+    while flips < most:
+        total += 2 * math.comb(count, flips + 1)
+        if total > budget:
+            break
+        flips += 1
+    return flips
+
+
+def flip_sets(count, flips, first=0, prefix=()):
+    """Sets of up to FLIPS indexes, each followed by its extensions."""
+    yield prefix
+    if len(prefix) == flips:
+        return
+    for index in range(first, count):
+        yield from flip_sets(count, flips, index + 1, prefix + (index,))
 
 
 def set_corners(keys):
     keys = sorted(keys)
+    flips = flips_within(len(keys), CORNER_FLIPS, CORNER_BUDGET)
     patterns = []
     for base in (0, 1):
-        patterns.append((base, ()))
-        for first in range(len(keys)):
-            patterns.append((base, (first,)))
-            for second in range(first + 1, len(keys)):
-                patterns.append((base, (first, second)))
-                for third in range(second + 1, len(keys)):
-                    patterns.append((base, (first, second, third)))
+        for flipped in flip_sets(len(keys), flips):
+            patterns.append((base, flipped))
     words = {key: 0 for key in keys}
     ones = 0
     for position, (base, flipped) in enumerate(patterns):
@@ -187,6 +211,7 @@ def set_corners(keys):
     CORNER["support"] = keys
     CORNER["width"] = len(patterns)
     CORNER["ones"] = ones
+    CORNER["flips"] = flips
 
 
 def word(key, seeds):
@@ -865,6 +890,7 @@ class Patch:
         global WIDTH, MASK
         saved = (WIDTH, MASK)
         keys = sorted(keys)
+        flips = flips_within(len(keys), flips, DEEP_BUDGET)
         from itertools import combinations
         patterns = []
         for base in (0, 1):
@@ -906,7 +932,7 @@ class Patch:
             if changed_values.get(net, 0) != value:
                 wrong_matches.append(net)
         WIDTH, MASK = saved
-        self.log(f"deep check: {len(patterns)} patterns over {len(keys)} variables, "
+        self.log(f"deep check: {len(patterns)} patterns over {len(keys)} variables with up to {flips} flipped, "
                  f"{len(keys_to_check)} endpoints, {len(wrong_ends)} differ, "
                  f"{len(wrong_matches)} of {len(self.matches)} start matches wrong")
         for key in wrong_ends:
@@ -1037,7 +1063,7 @@ def main():
     keys, roots, registers = probe.changed_support()
     set_corners(keys)
     log(f"support of the {roots} changed endpoints: {len(keys)} variables, "
-        f"{CORNER['width']} corner patterns")
+        f"{CORNER['width']} corner patterns with up to {CORNER['flips']} flipped")
 
     # Words that told a wrong patch apart join those of the next attempt.
     seeds = (arguments.seed,)

@@ -296,6 +296,9 @@ def report(arguments, maps, names, previous, changed, differences):
     lines.append("")
     lines.append(f"# Metal masks changed: {' '.join(changed_metal) or 'none'}")
     lines.append(f"# Base layers changed: {' '.join(changed_base) or 'none'}")
+    if arguments.base_may_change:
+        lines.append("# The change adds and removes cells, so base layers may differ. They are listed here")
+        lines.append("# and not judged, and every mask that differs must be made again.")
     if differences.empty_cells:
         lines.append("# Instances changed of cells that draw nothing in these files, counted as a base change:")
         lines.append(f"#     {' '.join(sorted(differences.empty_cells))}")
@@ -316,6 +319,8 @@ def main():
     parser.add_argument("--output", required=True, help="text table of the layers")
     parser.add_argument("--layer-map", action="append", default=[], metavar="FILE",
                         help="KLayout layer properties (.lyp) or technology (.lyt); the kit's own by default")
+    parser.add_argument("--base-may-change", action="store_true",
+                        help="list changed base layers without failing, for a change that adds cells")
     arguments = parser.parse_args()
 
     # A table left from an earlier run must not stand for this one.
@@ -343,6 +348,9 @@ def main():
 
     print(f"{arguments.output}: compared in {time.monotonic() - start:.1f} s, "
           f"metal masks changed: {' '.join(changed_metal) or 'none'}")
+    if changed_base and arguments.base_may_change:
+        print(f"gds_masks: base layers changed, as a change that adds cells must: {' '.join(changed_base)}")
+        return EXIT_EQUAL
     if changed_base:
         print(f"gds_masks: base layers changed: {' '.join(changed_base)}", file=sys.stderr)
         return EXIT_BASE_CHANGED

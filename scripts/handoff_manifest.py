@@ -180,6 +180,7 @@ def main():
                         help="a file handed off that must equal the previous release's")
     parser.add_argument("--file", nargs=2, action="append", default=[], metavar=("SOURCE", "HANDED"),
                         help="a file as the build names it and as handed off, for the comparison")
+    parser.add_argument("--masks", help="the mask comparison handed off, whose summary the manifest repeats")
     arguments = parser.parse_args()
     if bool(arguments.build) != bool(arguments.previous):
         raise ManifestError("--build and --previous go together")
@@ -250,6 +251,19 @@ def main():
         compared, differing = compare_previous(arguments.build, arguments.previous, arguments.file, files,
                                                arguments.equal)
         lines += compared
+    if arguments.masks:
+        mask_path = os.path.join(arguments.handoff, arguments.masks)
+        if not os.path.isfile(mask_path):
+            raise ManifestError(f"no mask comparison {mask_path}")
+        with open(mask_path) as stream:
+            summary = [line[2:].rstrip() for line in stream
+                       if line.startswith(("# Masks of", "# Metal masks changed", "# Base layers changed",
+                                           "# The change adds", "# and not judged"))]
+        if not any(line.startswith("Base layers changed") for line in summary):
+            raise ManifestError(f"{mask_path} has no line of changed base layers")
+        lines += ["", f"Masks, from {arguments.masks}:"]
+        lines += [f"    {line}" for line in summary]
+        compared += ["", f"Masks, from {arguments.masks}:"] + [f"    {line}" for line in summary]
     lines += ["", f"{'sha256':64}  {'bytes':>12}  file"]
     for name in files:
         path = os.path.join(arguments.handoff, name)

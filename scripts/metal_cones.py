@@ -57,7 +57,9 @@ def main():
     parser.add_argument("--start", required=True, help="connectivity of the start (scripts/eco_netlist.tcl)")
     parser.add_argument("--changed", required=True, help="connectivity of the changed synthesis")
     parser.add_argument("--liberty", required=True, nargs="+")
-    parser.add_argument("--patch", required=True, help="hand patch with its metal_registers list")
+    expected_group = parser.add_mutually_exclusive_group(required=True)
+    expected_group.add_argument("--patch", help="hand patch with its metal_registers list")
+    expected_group.add_argument("--registers", nargs="+", help="the registers that must change")
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -75,7 +77,7 @@ def main():
         return 0 if verdict == "PASS" else 1
 
     try:
-        expected = patch_registers(arguments.patch)
+        expected = patch_registers(arguments.patch) if arguments.patch else sorted(arguments.registers)
         library = eco_patch.read_liberty(arguments.liberty)
         start = eco_patch.Netlist(arguments.start)
         changed = eco_patch.Netlist(arguments.changed)
@@ -106,12 +108,14 @@ def main():
         log(f"    {key:50s} cone gates: base {len(start_cone)}, changed synthesis {len(changed_cone)}")
 
     registers = sorted({key.rsplit("/", 1)[0] for key in differing + only_changed})
-    log(f"registers that the patch names: {' '.join(expected)}")
+    log(f"registers that the patch names: {' '.join(expected)}" if arguments.patch
+        else f"registers that must change: {' '.join(expected)}")
     if only_changed:
         log(f"endpoints only in the change, which a metal patch cannot serve: {' '.join(only_changed[:10])}")
         return finish("FAIL")
     if registers != expected:
-        log(f"the changed registers differ from the patch's: {' '.join(registers)}")
+        log(f"the changed registers differ from the patch's: {' '.join(registers)}" if arguments.patch
+            else f"the changed registers differ from those that must change: {' '.join(registers)}")
         return finish("FAIL")
     return finish("PASS")
 
