@@ -167,13 +167,14 @@ ci: bench-check check-bench-depths eco-bench-check metal-bench-check directed-ch
     spare-bench-check grade-bench-check ci-placements \
     spare-early spare-equiv-place spare-floorplan-check grade-early grade-floorplan-check
 
-# Release 1.5: the rebuilds of release 1.1's layout and of the base with
+# Release 1.6: the rebuilds of release 1.1's layout and of the base with
 # spares side by side, each checked by the checksum of its routed DEF, then
-# side by side the metal-only change on the base (metal.mk) and the 950 MHz
-# grade (grade.mk), each to GDS and the hand-off views and each signed off
-# with its own checks. A failure of one does not stop the other. Release
-# 1.2's ECO and the base are signed off by make eco-signoff and make
-# spare-signoff.
+# side by side the metal-only change on the base (metal.mk) and the rebuild
+# of the 950 MHz grade, checked by its checksum, with its functional ECO
+# (grade_eco.mk), each to GDS and the hand-off views and each signed off with
+# its own checks. A failure of one does not stop the other. Release 1.2's
+# ECO, the base and the unpatched grade are signed off by make eco-signoff,
+# make spare-signoff and make grade-signoff.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-start-check & start=$$!; \
@@ -181,7 +182,8 @@ signoff:
 	wait $$start || status=1; wait $$base || status=1; \
 	test $$status = 0 || exit 1; \
 	$(MAKE) --no-print-directory START_READY=1 metal-signoff & metal=$$!; \
-	$(MAKE) --no-print-directory START_READY=1 grade-signoff & grade=$$!; \
+	$(MAKE) --no-print-directory grade-pins-check START_READY=1 && \
+	    $(MAKE) --no-print-directory grade-eco-signoff & grade=$$!; \
 	wait $$metal || status=1; wait $$grade || status=1; \
 	exit $$status
 
@@ -237,6 +239,12 @@ include spare.mk
 # ============================================================================
 
 include metal.mk
+
+# ============================================================================
+# Functional ECO on the 950 MHz grade
+# ============================================================================
+
+include grade_eco.mk
 
 # ============================================================================
 # Hand-off to core integration

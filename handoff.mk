@@ -5,20 +5,24 @@
 
 .PHONY: handoff handoff-one
 
-# Release 1.5 hands off two layouts, each with its sign-off: the metal-only
+# Release 1.6 hands off two layouts, each with its sign-off: the metal-only
 # change on the base, compared file by file with the base of release 1.4,
 # whose LEF it must equal, with its spare list and a comparison of its masks
-# with the base's GDS; and the 950 MHz grade, compared with the base, whose
-# LEF it must equal too.
+# with the base's GDS, where a changed base layer fails; and the functional
+# ECO on the 950 MHz grade, compared with release 1.3's grade, whose LEF it
+# must equal, with a mask comparison that lists the base layers that the
+# added and removed cells change.
 # HANDOFF_BUILD=$(BUILD_DIR) HANDOFF_SIGNOFF=build/signoff/ifu
-# HANDOFF_PREVIOUS= with make handoff-one hands off release 1.1, and
-# HANDOFF_BUILD=$(ECO_DIR) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) release 1.2.
+# HANDOFF_PREVIOUS= with make handoff-one hands off release 1.1,
+# HANDOFF_BUILD=$(ECO_DIR) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) release 1.2, and
+# HANDOFF_BUILD=$(GRADE_DIR) HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_DIR) release 1.3's grade.
 handoff:
 	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(METAL_DIR) HANDOFF_SIGNOFF=$(METAL_SIGNOFF_DIR) \
 	    HANDOFF_PREVIOUS=$(SPARE_DIR) HANDOFF_EQUAL=views/ifu.lef HANDOFF_SPARES=1 \
 	    HANDOFF_MASKS_PREVIOUS=$(SPARE_DIR)/6_final.gds
-	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(GRADE_DIR) HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_DIR) \
-	    HANDOFF_PREVIOUS=$(SPARE_DIR) HANDOFF_EQUAL=views/ifu.lef
+	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(GRADE_ECO_DIR) HANDOFF_SIGNOFF=$(GRADE_ECO_SIGNOFF_DIR) \
+	    HANDOFF_PREVIOUS=$(GRADE_DIR) HANDOFF_EQUAL=views/ifu.lef \
+	    HANDOFF_MASKS_PREVIOUS=$(GRADE_DIR)/6_final.gds HANDOFF_MASK_OPTIONS=--base-may-change
 
 HANDOFF_BUILD    ?= $(ECO_DIR)
 HANDOFF_SIGNOFF  ?= $(ECO_SIGNOFF_DIR)
@@ -29,9 +33,11 @@ HANDOFF_DIR      ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 
-# GDS of the release that a metal-only change starts from. When it is given,
-# the masks are compared layer by layer and a changed base layer fails here.
+# GDS of the release that a change starts from. When it is given, the masks
+# are compared layer by layer, and a changed base layer fails here unless
+# HANDOFF_MASK_OPTIONS allows it.
 HANDOFF_MASKS_PREVIOUS ?=
+HANDOFF_MASK_OPTIONS   ?=
 
 # Sign-off's timing files of each mode and corner that are handed off. Its
 # fanout, skew and pulse-width reports stay behind, since they can be empty.
@@ -86,7 +92,7 @@ handoff-one:
 	$(if $(HANDOFF_SPARES),mkdir -p $(HANDOFF_DIR)/spares && python3 scripts/spare_list.py $(HANDOFF_BUILD)/6_final.def \
 	    --output $(HANDOFF_DIR)/spares/spares.txt)
 	$(if $(HANDOFF_MASKS_PREVIOUS),python3 scripts/gds_masks.py --previous $(HANDOFF_MASKS_PREVIOUS) \
-	    --changed $(HANDOFF_BUILD)/6_final.gds --output $(HANDOFF_DIR)/layout/masks.txt)
+	    --changed $(HANDOFF_BUILD)/6_final.gds --output $(HANDOFF_DIR)/layout/masks.txt $(HANDOFF_MASK_OPTIONS))
 	tclsh scripts/make_grade_overlay.tcl $(RTL_LIST) $(HANDOFF_BUILD)/overlay_check > /dev/null
 	cmp $(HANDOFF_BUILD)/overlay_check/grade_overlay.sdc constraints/grade_overlay.sdc
 	cmp $(HANDOFF_BUILD)/overlay_check/clock_trunk_layers.tcl constraints/clock_trunk_layers.tcl
@@ -97,4 +103,5 @@ handoff-one:
 	    --layout def $(HANDOFF_BUILD)/6_final.def $(HANDOFF_DIR)/layout/ifu.def \
 	    --layout gds $(HANDOFF_BUILD)/6_final.gds $(HANDOFF_DIR)/layout/ifu.gds \
 	    $(if $(HANDOFF_PREVIOUS),--build $(HANDOFF_BUILD) --previous $(HANDOFF_PREVIOUS) $$files) \
-	    $(foreach name,$(HANDOFF_EQUAL),--equal $(name))
+	    $(foreach name,$(HANDOFF_EQUAL),--equal $(name)) \
+	    $(if $(HANDOFF_MASKS_PREVIOUS),--masks layout/masks.txt)

@@ -228,6 +228,11 @@ proc repair_setup {args} {
     }
 }
 
+# Functional ECO on a routed layout: the setup margin of its changed paths
+# and its hold repair's options, the block's own at 850 MHz
+set eco_setup_margin  $setup_margin
+set eco_hold_options  {}
+
 # Clock nets over this transition at SS get a larger driver in the ECO. It
 # stays under the 50 ps limit, because sign-off's extraction reads the same
 # nets up to 0.4 ps slower.
@@ -363,6 +368,10 @@ if {$grade eq "950"} {
     # tree. On a branch of their own they pass as many stages as those
     # registers, and leave the parent's net.
     set macro_clock_tap    branch
+
+    # The functional ECO's changed paths are repaired to the grade's worst
+    # slack, so that the change leaves the grade's figure
+    set eco_setup_margin   45
 } elseif {$grade ne "850"} {
     error "settings.tcl: no speed grade $grade"
 }
