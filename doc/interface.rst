@@ -373,4 +373,7 @@ Version  Release  Change
                   where more than 14 I-TLB responses would be owed (no response paired
                   with the wrong request). The 950 MHz grade of release 1.3 and the
                   layout of release 1.2 do not yet.
+1.2      1.6      no change of the interface; the 950 MHz grade of release 1.6 now behaves
+                  as sections 2.2, 2.4 and 4.3 state in the same two cases, as the 850 MHz
+                  block of release 1.5 does. The layout of release 1.2 does not.
 =======  =======  ==========================================================================

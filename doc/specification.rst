@@ -1196,3 +1196,131 @@ the flush valid. No wrong instruction results, because the line's request leaves
 the flush is taken, but a block issued after the sweep then hits on it instead of
 missing. Section 2.9 and the interface (section 4.3) now state this case, and the RTL
 is left as it is (doc/design_review.rst, section 8).
+
+14. Functional ECO on the 950 MHz grade
+=======================================
+
+14.1 Scope
+----------
+
+Release 1.6 brings the 950 MHz grade of release 1.3 (section 11) to the RTL of release
+1.5, so that the grade no longer carries the two faults of section 13.2. The RTL is
+``metal/files.f`` as released, and no new RTL is written. The grade has no spare cells,
+so the change adds cells and changes base layers. It is made as a functional ECO on the
+grade's routed database, as release 1.2 was on release 1.1's (section 10.3). The
+outline, ports, pins, pin order, the place of every cell of the grade and the clock tree
+stay, so the core's floorplan, abstract and clock budget need no change.
+
+``make grade-eco`` builds the change in ``build/ifu_950_eco``. It starts from the grade
+rebuilt by ``make GRADE=950`` and stops unless the grade's routed DEF has release 1.3's
+sha256. The 850 MHz block of release 1.5 and release 1.2's layout are not touched.
+
+14.2 Changed cones
+------------------
+
+The RTL of release 1.5 is synthesized with the grade's constraints (``IFU_GRADE=950``)
+on the grade's first-pass floorplan, as the grade itself was. The grade's routed netlist
+and this synthesis are simulated with the random words of one seed on every port and
+register output, with registers matched by name. The stage stops unless the registers
+whose next state differs are exactly ``refill_owed`` and ``owed_ok``, and stops on an
+endpoint that the changed synthesis has and the grade lacks. Endpoints that the grade
+alone has, such as the scan inputs, are left to the patch check of section 14.3. The
+fan-in cones of the two registers hold 2,862 and 42 gates in the grade, up to registers,
+macros and ports.
+
+14.3 Patch
+----------
+
+The method of release 1.2, a patch computed from the changed synthesis by matching its
+nets to the grade's with shared random words, was tried first. The support of
+``refill_owed``'s cone has 686 variables, so its corner and deep patterns were cut to
+one and two flipped variables to fit in memory, and in each of six attempts the deep
+check found start nets matched wrongly (2 to 70 of them). No patch was written, so the
+patch is written by hand in the grade's own cells and nets, found by querying its
+netlist, as the metal change's was (section 13.3). It holds only for the grade that the
+start check identifies.
+
+==================  ==============================================================
+Register            Change in the netlist
+==================  ==============================================================
+``refill_owed``     D is the AOI21 ``_61721_``, whose input B came from the AO32
+                    ``_44410_`` (not owed and not ``refill_start``, or the reset
+                    term). A new OAI21 gives B as not (owed or ``miss_start``)
+                    and the reset term, from a new AND2 of ``_13368_`` (the tag
+                    match, the latest input of ``miss_start``) with an AND3 of the
+                    other three inputs of the AND4 ``_61668_``, an inverter of the
+                    flop's QN and a NAND2 of the reset term. The AO32 is removed.
+``owed_ok``         Input B of the AND4 ``_42232_``, which carried bit 0 of the next
+                    count, is moved to the net of input A, so that the gate reads the
+                    next count at 14 and 15.
+==================  ==============================================================
+
+The patch adds five cells and removes one, adds no flop, and touches no scan pin, so the
+clock tree and the scan chains stay as they were. ``scripts/hand_patch.py`` checks it
+before any layout work: the patched netlist must match the changed synthesis at every
+endpoint under the words of two seeds, each new pin must be driven, and every start cell
+that the patch leaves without a load must be one that it removes. These checks select
+the patch, and the equivalence proof of section 14.4 judges it.
+
+The removed cell is listed by name under ``except`` in the change's sign-off
+configuration, which ``make grade-eco-except`` writes from the patch report and ``make
+grade-eco-checks`` compares with it.
+
+14.4 Placement and repair
+-------------------------
+
+On the routed grade a free site must also be free of other nets' pins and wires, and the
+rows around ``refill_owed``'s flop hold none. The legalizer moved a gate of a first patch
+25 um from its place there. The new OAI21 therefore takes the site of the AO32 that it
+replaces, which lies 3 um from the AOI21 and is no wider than the AO32, and is held there.
+Every other new cell starts at the centroid of the placed pins on its nets, and
+detailed placement puts it on the nearest free site while every start cell is locked.
+The rows' sites and orientation keep the cells' rails on the grade's rails, and the
+legalizer leaves the macros' halos and the tap columns free. The AND2 was moved 14.6 um
+from its centroid. Fill and decap cells are removed first and placed again afterwards.
+
+Repair runs on the changed nets alone, with placement estimates of the wires. Every
+other net and every start cell is held with dont_touch, so repair may buffer a changed
+net and size a new cell, and never resizes, moves or removes a start cell. The stage
+fails if a start cell has moved or changed its master. Setup repair runs without buffer
+removal and may take SLVT, as the grade's setup repair does, up to a margin of 45 ps.
+Hold repair uses the flow's 10 ps margin with ``scan_en`` free.
+
+The patched and repaired netlist is then proved equal to the changed RTL's synthesis,
+with the scan chains stitched, before any wire is drawn. The stage stops unless the
+proof ends with exit status 0, so a failed or undecided proof stops it. The sign-off
+proves the final netlist again.
+
+14.5 Routing
+------------
+
+Every net whose pins the patch or the repair changed loses its wire. These nets are
+routed in a session of their own that reads the patched DEF and holds every other net
+as special wiring, which the router never moves, as in section 13.4. The stage fails on
+any router violation. Only the changed nets' wiring is spliced into the patched DEF,
+and the splice fails on a net routed outside M1 to M7. The change's database is read
+from the spliced DEF with the placement status and dont_touch of every cell and net
+restored, which an own check compares with the patched database. The changed nets take
+the block's signal layers, M2 to M7, since every clock wire is held while they are
+routed and none can move. No clock net is a changed net, so the tree stays the grade's.
+
+14.6 Timing aim
+---------------
+
+The grade signed off with +45.6 ps of setup at SS and +9.0 ps of hold at FF
+(section 11.6). The change aims at setup at SS no more than 5 ps below +45.6 ps, and
+at least +8 ps of hold at FF, both in the sign-off with the grade overlay. In the flow's
+own timing the grade has +40.2 ps, and the path to ``refill_owed`` now starts at the
+I-TLB response and passes the tag match, so its budget from ``_13368_`` to D is the
+126 ps between the tag match's arrival (1,098 ps at SS) and the flop's required time
+(1,224 ps). A first patch that took ``miss_start`` from the AND4 kept 8 ps there, and
+the patch above keeps 42.6 ps in the flow's timing. The ``itlb_resp_*`` input arcs of
+the grade's views move, and the change's run record lists them.
+
+14.7 Views and masks
+--------------------
+
+The LEF must equal the grade's by checksum. The Liberty views and the timing SDC change
+with the new paths. Since cells are added and removed, masks of the grade from the
+front-end layers up may differ, and the hand-off's mask comparison lists every GDS
+layer that differs from the grade's.
