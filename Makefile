@@ -161,10 +161,11 @@ ci-placements:
 	$(GRADE_MAKE) place & grade=$$!; \
 	status=0; wait $$spare || status=1; wait $$grade || status=1; exit $$status
 
-# The layouts that the release holds as current: the base with spares and the
-# grade. Release 1.1's layout is rebuilt and checked by make signoff.
+# The placements of the starts of the release's two changes: the base with
+# spares and the grade. Release 1.1's layout is rebuilt and checked by make
+# signoff. The grade's bench runs on release 1.5's RTL, which its ECO carries.
 ci: bench-check check-bench-depths eco-bench-check metal-bench-check directed-check directed-release-check \
-    spare-bench-check grade-bench-check ci-placements \
+    spare-bench-check grade-eco-bench-check ci-placements \
     spare-early spare-equiv-place spare-floorplan-check grade-early grade-floorplan-check
 
 # Release 1.6: the rebuilds of release 1.1's layout and of the base with

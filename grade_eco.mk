@@ -179,10 +179,11 @@ grade-eco: grade-eco-views
 grade-eco-except:
 	python3 scripts/eco_except.py --report $(GRADE_ECO_PATCH_DIR)/patch.rpt --config $(GRADE_ECO_SIGNOFF) --write
 
-# The bench, faults, mutants and coverage with every directed test as an
-# extra bench, on release 1.5's RTL at the grade's period
+# The bench on release 1.5's RTL at the grade's period. Its faults, mutants
+# and coverage run in the ECO's sign-off, and on the same RTL at 850 MHz in
+# make metal-bench-check.
 grade-eco-bench-check:
-	signoff run $(GRADE_ECO_SIGNOFF) --only lock,design,bench,faults,mutants,coverage --out build/signoff/bench_950_eco
+	signoff run $(GRADE_ECO_SIGNOFF) --only lock,design,bench --out build/signoff/bench_950_eco
 
 # The own checks of the block on the changed layout, with release 1.5's RTL,
 # the grade's run list and workload period and utilization held to the
