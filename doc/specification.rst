@@ -1314,8 +1314,10 @@ own timing the grade has +40.2 ps, and the path to ``refill_owed`` now starts at
 I-TLB response and passes the tag match, so its budget from ``_13368_`` to D is the
 126 ps between the tag match's arrival (1,098 ps at SS) and the flop's required time
 (1,224 ps). A first patch that took ``miss_start`` from the AND4 kept 8 ps there, and
-the patch above keeps 42.6 ps in the flow's timing. The ``itlb_resp_*`` input arcs of
-the grade's views move, and the change's run record lists them.
+the patch above keeps 42.6 ps in the flow's timing. The sign-off of that layout
+(signoff-17) gives +45.2 ps of setup at SS and +9.0 ps of hold at FF, so both aims are
+met (runs/grade-eco-1.rst). The ``itlb_resp_*`` input arcs of the grade's views move by
+up to 3.9 ps (doc/integration.rst, section 16.3).
 
 14.7 Views and masks
 --------------------

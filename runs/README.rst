@@ -9,85 +9,92 @@ extraction once routed and from the placement's estimates before. DRC is the
 router's count at the end of the route, and area is that of the cells and
 macros.
 
-========  ===================  ======  =======  =====  ========  ===  =========
-Run       Stage reached        WNS     TNS      Hold   Overflow  DRC  Area um2
-========  ===================  ======  =======  =====  ========  ===  =========
-cts-1     tree, not repaired   -76.2   -1,811   -50.8  --        --   22,030
-cts-2     tree, not repaired   -72.8   -1,729   -40.4  --        --   22,025
-route-1   route                35.0    0        9.3    0         5    22,431
-route-2   finish               69.5    0        9.7    0         5    22,421
-route-3   finish, sign-off     35.7    0        9.6    0         5    22,502
-route-4   finish               12.7    0        10.1   0         5    22,517
-route-5   finish               3.8     0        9.4    0         5    22,533
-route-6   finish, sign-off     16.3    0        9.8    0         5    22,526
-route-7   finish, sign-off     43.6    0        9.0    0         0    22,585
-route-8   finish, sign-off     44.2    0        9.0    0         0    22,585
-route-9   finish, sign-off     44.9    0        9.8    0         0    22,451
-route-10  route, ECO stopped   27.8    0        10.1   0         43   22,544
-route-11  finish, sign-off     51.7    0        9.8    0         0    22,534
-route-12  finish, sign-off     62.4    0        9.0    0         0    22,593
-route-13  finish, sign-off     54.5    0        9.4    0         0    22,526
-route-14  finish, sign-off     61.4    0        9.3    0         0    22,372
-place-1   placement            -131.8  --       --     --        --   --
-place-2   placement            30.8    0        --     --        --   21,852
-size-1    finish, depth 21     62.3    0        6.0    0         0    22,704
-eco-1/1   ECO, first places    -59.2   -343     6.0    0         0    --
-eco-1/2   ECO, refined places  -3.9    -3.9     6.0    0         0    --
-eco-1/3   ECO, repair effort   23.7    0        6.0    0         0    --
-eco-1/4   ECO, corner words    23.8    0        6.0    0         0    --
-eco-1/5   ECO, whole cones     -511.7  -1,979   6.0    0         0    --
-eco-1/6   ECO, deep check      -0.1    -0.1     6.0    0         0    --
-eco-1/7   ECO, pin swaps       22.3    0        6.0    0         0    22,714
-grade-1a  placement, 950 MHz   -75.4   -18,575  --     --        --   22,586
-grade-1b  placement, 950 MHz   69.4    0        --     --        --   22,338
-grade-1   finish, sign-off     54.2    0        5.2    0         0    22,670
-grade-2   finish, sign-off     40.2    0        8.9    0         0    22,761
-spare-1c  placement, spares    -14.7   --       --     --        --   --
-spare-1h  finish, sign-off     54.1    0        9.3    0         0    22,493
-spare-2i  finish               48.1    0        9.1    0         0    --
-spare-2k  finish               34.5    0        9.0    0         0    --
-spare-2l  finish, sign-off     55.7    0        8.4    0         0    --
-spare-2m  finish, sign-off     49.1    0        10.0   0         0    --
-metal-1a  metal patch, finish  24.5    0        10.0   0         0    --
-metal-1b  metal patch, finish  47.8    0        10.0   0         0    --
-metal-1c  metal patch, finish  48.1    0        10.0   0         0    --
-========  ===================  ======  =======  =====  ========  ===  =========
+============  ===================  ======  =======  =====  ========  ===  =========
+Run           Stage reached        WNS     TNS      Hold   Overflow  DRC  Area um2
+============  ===================  ======  =======  =====  ========  ===  =========
+cts-1         tree, not repaired   -76.2   -1,811   -50.8  --        --   22,030
+cts-2         tree, not repaired   -72.8   -1,729   -40.4  --        --   22,025
+route-1       route                35.0    0        9.3    0         5    22,431
+route-2       finish               69.5    0        9.7    0         5    22,421
+route-3       finish, sign-off     35.7    0        9.6    0         5    22,502
+route-4       finish               12.7    0        10.1   0         5    22,517
+route-5       finish               3.8     0        9.4    0         5    22,533
+route-6       finish, sign-off     16.3    0        9.8    0         5    22,526
+route-7       finish, sign-off     43.6    0        9.0    0         0    22,585
+route-8       finish, sign-off     44.2    0        9.0    0         0    22,585
+route-9       finish, sign-off     44.9    0        9.8    0         0    22,451
+route-10      route, ECO stopped   27.8    0        10.1   0         43   22,544
+route-11      finish, sign-off     51.7    0        9.8    0         0    22,534
+route-12      finish, sign-off     62.4    0        9.0    0         0    22,593
+route-13      finish, sign-off     54.5    0        9.4    0         0    22,526
+route-14      finish, sign-off     61.4    0        9.3    0         0    22,372
+place-1       placement            -131.8  --       --     --        --   --
+place-2       placement            30.8    0        --     --        --   21,852
+size-1        finish, depth 21     62.3    0        6.0    0         0    22,704
+eco-1/1       ECO, first places    -59.2   -343     6.0    0         0    --
+eco-1/2       ECO, refined places  -3.9    -3.9     6.0    0         0    --
+eco-1/3       ECO, repair effort   23.7    0        6.0    0         0    --
+eco-1/4       ECO, corner words    23.8    0        6.0    0         0    --
+eco-1/5       ECO, whole cones     -511.7  -1,979   6.0    0         0    --
+eco-1/6       ECO, deep check      -0.1    -0.1     6.0    0         0    --
+eco-1/7       ECO, pin swaps       22.3    0        6.0    0         0    22,714
+grade-1a      placement, 950 MHz   -75.4   -18,575  --     --        --   22,586
+grade-1b      placement, 950 MHz   69.4    0        --     --        --   22,338
+grade-1       finish, sign-off     54.2    0        5.2    0         0    22,670
+grade-2       finish, sign-off     40.2    0        8.9    0         0    22,761
+spare-1c      placement, spares    -14.7   --       --     --        --   --
+spare-1h      finish, sign-off     54.1    0        9.3    0         0    22,493
+spare-2i      finish               48.1    0        9.1    0         0    --
+spare-2k      finish               34.5    0        9.0    0         0    --
+spare-2l      finish, sign-off     55.7    0        8.4    0         0    --
+spare-2m      finish, sign-off     49.1    0        10.0   0         0    --
+metal-1a      metal patch, finish  24.5    0        10.0   0         0    --
+metal-1b      metal patch, finish  47.8    0        10.0   0         0    --
+metal-1c      metal patch, finish  48.1    0        10.0   0         0    --
+grade-eco-1a  grade ECO, finish    7.6     0        8.9    0         0    --
+grade-eco-1b  grade ECO, finish    23.5    0        8.9    0         0    --
+grade-eco-1c  grade ECO, finish    20.8    0        8.9    0         0    --
+grade-eco-1d  grade ECO, finish    33.8    0        8.9    0         0    --
+grade-eco-1e  grade ECO, finish    40.2    0        8.9    0         0    --
+============  ===================  ======  =======  =====  ========  ===  =========
 
 The whole sign-off runs are listed below. Slacks are the sign-off's, setup at
 SS and hold at FF, in ps. DRC is the sign-off's count beyond the markers that
 stock blocks share.
 
-===========  =============  =====  ====  ==========  =====  ===================
-Run          Layout         Setup  Hold  Router DRC  DRC    Verdict
-===========  =============  =====  ====  ==========  =====  ===================
-signoff-1    route-4        23.1   10.6  5           0      FAIL, 11 checks
-signoff-2    build/ifu2     44.8   10.0  0           0      FAIL, 3 checks
-signoff-3    build/ifu3     48.2   9.4   0           0      PASS, own check open
-signoff-4    build/ifu4     48.9   9.4   0           0      PASS
-signoff-5    route-11       60.8   9.6   0           0      PASS
-signoff-6    route-12       66.4   9.3   0           0      FAIL, 1 check
-signoff-7    route-13       59.9   9.4   0           0      PASS
-signoff-8    route-14       71.5   9.9   0           0      PASS
-release-1.0  route-14       71.5   9.9   0           0      PASS, release bars
-signoff-9    size-1, 21     64.7   7.9   0           0      PASS
-release-1.1  size-1, 21     64.7   7.9   0           0      PASS, release bars
-signoff-10   eco-1/7        31.1   7.9   0           0      PASS
-release-1.2  eco-1/7        31.1   7.9   0           0      PASS, release bars
-signoff-11   grade-1        63.3   9.7   0           0      FAIL, 3 checks
-signoff-12   grade-2        45.6   9.0   0           0      PASS
-release-1.3  eco-1/7        31.1   7.9   0           0      PASS, release bars
-release-1.3  grade-2        45.6   9.0   0           0      PASS, release bars
-signoff-13   spare-1h       61.4   9.6   0           0      FAIL, record
-signoff-14   spare-2l       58.8   8.4   0           0      PASS, own check open
-signoff-15   spare-2m       52.7   9.8   0           0      PASS
-release-1.4  eco-1/7        31.1   7.9   0           0      PASS, release bars
-release-1.4  grade-2        45.6   9.0   0           0      PASS, release bars
-release-1.4  spare-2m       52.7   9.8   0           0      PASS, release bars
-metal-1b     metal-1b       52.7   9.8   0           0      FAIL, record
-signoff-16   metal-1c       52.7   9.8   0           0      PASS
-release-1.5  metal-1c       52.7   9.8   0           0      PASS, release bars
-release-1.5  grade-2        45.6   9.0   0           0      PASS, release bars
-===========  =============  =====  ====  ==========  =====  ===================
+============  =============  =====  ====  ==========  =====  ===================
+Run           Layout         Setup  Hold  Router DRC  DRC    Verdict
+============  =============  =====  ====  ==========  =====  ===================
+signoff-1     route-4        23.1   10.6  5           0      FAIL, 11 checks
+signoff-2     build/ifu2     44.8   10.0  0           0      FAIL, 3 checks
+signoff-3     build/ifu3     48.2   9.4   0           0      PASS, own check open
+signoff-4     build/ifu4     48.9   9.4   0           0      PASS
+signoff-5     route-11       60.8   9.6   0           0      PASS
+signoff-6     route-12       66.4   9.3   0           0      FAIL, 1 check
+signoff-7     route-13       59.9   9.4   0           0      PASS
+signoff-8     route-14       71.5   9.9   0           0      PASS
+release-1.0   route-14       71.5   9.9   0           0      PASS, release bars
+signoff-9     size-1, 21     64.7   7.9   0           0      PASS
+release-1.1   size-1, 21     64.7   7.9   0           0      PASS, release bars
+signoff-10    eco-1/7        31.1   7.9   0           0      PASS
+release-1.2   eco-1/7        31.1   7.9   0           0      PASS, release bars
+signoff-11    grade-1        63.3   9.7   0           0      FAIL, 3 checks
+signoff-12    grade-2        45.6   9.0   0           0      PASS
+release-1.3   eco-1/7        31.1   7.9   0           0      PASS, release bars
+release-1.3   grade-2        45.6   9.0   0           0      PASS, release bars
+signoff-13    spare-1h       61.4   9.6   0           0      FAIL, record
+signoff-14    spare-2l       58.8   8.4   0           0      PASS, own check open
+signoff-15    spare-2m       52.7   9.8   0           0      PASS
+release-1.4   eco-1/7        31.1   7.9   0           0      PASS, release bars
+release-1.4   grade-2        45.6   9.0   0           0      PASS, release bars
+release-1.4   spare-2m       52.7   9.8   0           0      PASS, release bars
+metal-1b      metal-1b       52.7   9.8   0           0      FAIL, record
+signoff-16    metal-1c       52.7   9.8   0           0      PASS
+release-1.5   metal-1c       52.7   9.8   0           0      PASS, release bars
+release-1.5   grade-2        45.6   9.0   0           0      PASS, release bars
+grade-eco-1e  grade-eco-1e   45.2   9.0   0           0      FAIL, record
+signoff-17    grade-eco-1e   45.2   9.0   0           0      PASS
+============  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
 
@@ -147,6 +154,9 @@ The records are the following.
   signoff-16.
 - release-1.5.rst: release 1.5, the change of signoff-16 and the grade of
   signoff-12, against release 1.4's base.
+- grade-eco-1.rst: the functional ECO on the grade, its hand patch after the
+  computed patch failed, the OAI21 in the removed AO32's site, the held
+  route on M2 to M7, and signoff-17.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both

@@ -37,6 +37,25 @@ ifu_950,setup_slack_ns,0.045557
 ifu_950,synth_cells,34455
 ifu_950,timed_endpoints,37776
 ifu_950,wire_length_um,488356
+ifu_950_eco,bench_cycles,3645
+ifu_950_eco,bench_idle_end_ns,3834.01
+ifu_950_eco,bench_idle_start_ns,3497.37
+ifu_950_eco,bench_instructions_per_ns,7.6046
+ifu_950_eco,bench_load_end_ns,3454.24
+ifu_950_eco,bench_load_start_ns,2780.96
+ifu_950_eco,cell_area_um2,7251.61
+ifu_950_eco,core_area_um2,41115.7
+ifu_950_eco,die_area_um2,42886.3
+ifu_950_eco,excepted_endpoints,464
+ifu_950_eco,exceptions,16
+ifu_950_eco,hold_slack_ns,0.009001
+ifu_950_eco,max_delays_ns,15.328
+ifu_950_eco,period_ns,1.052
+ifu_950_eco,power_mw,131.926
+ifu_950_eco,setup_slack_ns,0.045233
+ifu_950_eco,synth_cells,34581
+ifu_950_eco,timed_endpoints,37776
+ifu_950_eco,wire_length_um,488391
 ifu_eco,bench_cycles,3645
 ifu_eco,bench_idle_end_ns,4285.93
 ifu_eco,bench_idle_start_ns,3909.61
