@@ -866,3 +866,133 @@ The RTL was also read for the same two patterns in every other file of
 interface gives, besides R54, R55 and R61. The review found that a resteer's way-find
 whose tag misses restarts in the next cycle and drops the way-find in its miss cycle,
 a second way to reach R54 without a redirect, which the same fix covers.
+
+9. Review of the grade's functional ECO
+=======================================
+
+The plan of the grade's ECO (specification, section 14) was given with the requirements
+to a reviewer who had no part in it, to break it with concrete cases. The review read
+the plan, the stage scripts, the patch scripts, the sign-off configuration and its
+locked limits, and walked the fan-in cones of the grade's routed netlist. It ran no
+layout, proof or sign-off, so its slack figures were estimates. Rows R65 to R75 are its
+findings, and R76 and R77 were found while the change was built. Since release 1.6,
+``tests/flush_miss`` covers R61 and ``tests/fault_reset`` covers the resets and flushes
+of R63 (tb/README.rst, section 11).
+
+.. list-table:: Findings of the review of the grade's ECO
+   :header-rows: 1
+   :widths: 6 10 30 27 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R65
+     - serious
+     - The start check compared the routed DEF's sha256 with its first eight digits,
+       the only part that the run records held, so the stage stopped on the right DEF.
+     - The full sha256, taken from the rebuilt grade, whose first eight digits equal
+       those of release-1.3's record.
+     - ``make grade-eco-start-check`` passes on the rebuilt grade, and was seen failing
+       on a copy of its DEF with one byte changed.
+   * - R66
+     - serious
+     - The register names hold ``$``, and reached the shell unquoted, so the scope
+       check received ``u_next_select.refill_owed`` and failed on every run.
+     - Each name is quoted in ``grade_eco.mk``.
+     - The scope report lists both full names, and the check was seen failing with one
+       of them left out.
+   * - R67
+     - serious
+     - The support of ``refill_owed``'s cone has 686 variables in the grade. The
+       computed patch's corner patterns (up to three flips) would take about 47
+       million bits a net, some 310 GB, and its deep check (up to five flips) far
+       more, so the method of release 1.2 cannot finish.
+     - The patch script's patterns keep to a budget, which takes one and two flips
+       here and leaves release 1.2's patch as it was. It then ran and failed in six
+       attempts on wrong start matches, so the patch is written by hand and checked by
+       ``scripts/hand_patch.py`` (section 14.3).
+     - The stage's patch report. The hand patch check was seen failing on a patch that
+       moves the wrong AND4 input and on one that leaves the AO32 in place.
+   * - R68
+     - serious
+     - The new path runs from the I-TLB response through the tag match, the RVT AND4
+       of ``miss_start`` and 31 um of wire to ``refill_owed``. The plan gave it no
+       budget, and a first hand patch through that AND4 kept +7.6 ps of setup in the
+       flow's timing, with the flow's repair margin of 15 ps leaving it there.
+     - The budget is derived in section 14.6. An SLVT AND2 of drive 4 takes the tag
+       match itself, an SLVT OAI21 takes the removed AO32's site, and the ECO repairs
+       its changed paths to 45 ps with SLVT allowed.
+     - ``refill_owed`` keeps +42.6 ps in the flow's timing. The sign-off's setup at SS
+       (runs/grade-eco-1.rst).
+   * - R69
+     - minor
+     - Routing the changed nets on M2 to M5 would take a start net whose only load
+       changes off its 27.6 um of M7. Clock leaves run on M2 to M5 as well, so the
+       layer limit kept no clock away.
+     - The changed nets take M2 to M7, since every clock wire is held in the routing
+       session. The splice fails on a net routed outside M1 to M7.
+     - The wiring report lists each changed net's layers before and after. The splice
+       was seen failing with M1 to M3 allowed. The own clock tree check.
+   * - R70
+     - minor
+     - The flow's fast corner reads the overlay's late derate on every cell and one RC
+       rule for both corners, where the sign-off reads early and late derates and the
+       minimum RC at FF. Repair to 10 ps gave the grade +9.0 ps at sign-off, little
+       above the +8 ps aim.
+     - Hold is judged by the sign-off at FF with the overlay. No path of the patch
+       comes near it in the flow's timing (37.9 ps and more at the changed endpoints).
+     - The sign-off's hold at FF, and each changed endpoint's hold in the run record.
+   * - R71
+     - minor
+     - A failed proof stops the stage, but its counterexample is not fed back, and the
+       patch is proved before routing only.
+     - The hand patch is mended by hand from the counterexample. The held route
+       changes no cell, and the sign-off proves the final netlist against the changed
+       synthesis.
+     - ``make grade-eco-equiv`` and the sign-off's equivalence check.
+   * - R72
+     - minor
+     - Section 14.2 said that the scope check stops on an endpoint in one netlist
+       alone, while it stops only on one that the changed synthesis alone has.
+     - Section 14.2 states what the check does.
+     - None needed.
+   * - R73
+     - minor
+     - "No start cell is resized" was only counted. Port nets carry dont_touch from the
+       tree stage, so a changed port net could not be buffered.
+     - A resized start cell is an error when every start cell is held. The patch
+       changes no port net.
+     - The patch report (0 resized), and the sign-off's frozen check.
+   * - R74
+     - minor
+     - The held route wrote no router report and never failed on a violation. Nothing
+       keeps new cells out of the hold-buffer room before the macros' pins.
+     - The route writes its violations and fails on any. The hold-buffer room is left
+       as it is, and the new cells stand by ``refill_owed``'s flop and by the tag
+       match's gates.
+     - The route's report (no violation). The hold-buffer room is not checked, and the
+       README lists it.
+   * - R75
+     - minor
+     - The change's database is read from the spliced DEF, as the metal change's is,
+       but no own check compared its flags (R58).
+     - ``make grade-eco-checks`` compares every cell's placement status and dont_touch
+       and every net's dont_touch with the patched database.
+     - Own check ``held_flags``.
+   * - R76
+     - minor
+     - On the routed grade the legalizer found no free site within 12 rows of
+       ``refill_owed``'s flop, since a site must also be free of other nets' wires, and
+       moved a new gate 25 um.
+     - A patch may give a new cell the site of a start cell that it removes, and the
+       OAI21 takes the AO32's.
+     - The patch report's largest move (14.6 um, the AND2 near the tag match).
+   * - R77
+     - minor
+     - The locked list of open items held one row, ``*``, under which any failing item
+       could stand open without its name or figure.
+     - The project's list drops it, as the lock allows, since no item fails under it.
+       The list of open items is now ``tb/pending``, and it is empty.
+     - The lock comparison, and the release bars with nothing open.

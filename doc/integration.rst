@@ -788,3 +788,69 @@ keeps the LEF. It reruns its own timing with the new views (hold at its ports wi
 fast view among it), its equivalence check against the changed RTL (``metal/files.f``),
 and its DRC and LVS on the merged GDS, since M1 to M4 changed. Its floorplan, grid, feed
 points and scan stitching need no change.
+
+16. The functional ECO on the grade of release 1.6
+==================================================
+
+Release 1.6 changes the 950 MHz grade of release 1.3 by a functional ECO, so that it
+runs the RTL of release 1.5 and no longer carries the false access fault after a
+redirect in the miss cycle or the wrap of the count of owed I-TLB responses
+(specification, section 14). It takes the place of release 1.3's grade in the core. No
+port, pin, pin order, outline or clock tree cell of the grade changes, and every cell of
+the grade keeps its place and master, save the one gate that the patch removes. The
+abstract is the grade's: the ECO's LEF equals release 1.3's by checksum. The interface
+is version 1.2, as before, and the grade now behaves as its sections 2.2, 2.4 and 4.3
+state in both cases. The figures below are those of run signoff-17.
+
+16.1 Hand-off
+-------------
+
+``make handoff`` collects the ECO's files into ``build/ifu_950_eco/handoff``, with the
+same names as in section 2.1, from ``build/ifu_950_eco`` and the sign-off folder
+``build/signoff/ifu_950_eco``. The manifest compares each built file with release 1.3's
+grade in ``build/ifu_950`` and fails if the LEF differs. ``layout/masks.txt`` compares
+the GDS with the grade's layer by layer, and the manifest repeats its summary.
+
+16.2 Masks to re-make
+---------------------
+
+The ECO adds five cells and removes one, and the fill and decap cells are placed again
+around them, so the layout's cell instances differ from the grade's on every layer that
+a cell draws. The base layers from the wells to V0 and the threshold-voltage layers
+differ, as do M1 to M7 and V1 to V6, the changed nets' wires among them. V7, M8, V8,
+M9 and the block's pin shapes on M4, M5 and M7 equal the grade's. Every mask of the grade that differs must be made
+again, which for this ECO includes the base layers, so wafers of the grade cannot be
+held before any layer.
+
+16.3 Timing, power and clocks
+-----------------------------
+
+The ECO's figures are listed below beside those of the grade.
+
+============================================  ===================  ===================
+Figure                                        Grade, signoff-12    ECO, signoff-17
+============================================  ===================  ===================
+Worst setup slack at SS, ``func``             +45.6 ps             +45.2 ps
+Worst hold slack at FF                        +9.0 ps              +9.0 ps
+Power, workload, cells and macros             131.9 mW             131.9 mW
+Static IR drop                                1.81%                1.81%
+Placed cells, no fill, decap or tap           50,514               50,518
+============================================  ===================  ===================
+
+The clock tree is the grade's, cell for cell, and no flop is added, so the grade's
+insertion delays hold. Both SDC files equal the grade's. The Liberty views are written
+again from the changed layout. The I-TLB response inputs now reach ``refill_owed``
+through the new gates, so their setup arcs rise by up to 3.7 ps at SS and 3.2 ps at TT,
+and the setup arc of ``itlb_resp_valid`` by up to 3.9 ps at TT and FF, against the
+grade's views. No other arc moves by more than 0.3 ps, besides the fast view's minimum
+period of ``clk`` (1.7 ps).
+
+16.4 What the core reruns
+-------------------------
+
+The core takes the new GDS, netlist, SPEF and Liberty views in place of the grade's, and
+keeps the LEF. It reruns its own timing with the new views, its equivalence check
+against the changed RTL (``metal/files.f``), and its DRC and LVS on the merged GDS, since
+both the base layers and the metal layers changed. Its floorplan, grid, feed points and
+scan stitching need no change, since the scan chains and the feed points are the
+grade's.
