@@ -94,6 +94,8 @@ release-1.5   metal-1c       52.7   9.8   0           0      PASS, release bars
 release-1.5   grade-2        45.6   9.0   0           0      PASS, release bars
 grade-eco-1e  grade-eco-1e   45.2   9.0   0           0      FAIL, record
 signoff-17    grade-eco-1e   45.2   9.0   0           0      PASS
+release-1.6   metal-1c       52.7   9.8   0           0      PASS, release bars
+release-1.6   grade-eco-1e   45.2   9.0   0           0      PASS, release bars
 ============  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -157,6 +159,8 @@ The records are the following.
 - grade-eco-1.rst: the functional ECO on the grade, its hand patch after the
   computed patch failed, the OAI21 in the removed AO32's site, the held
   route on M2 to M7, and signoff-17.
+- release-1.6.rst: release 1.6, the change of signoff-16 and the grade's ECO
+  of signoff-17, against release 1.3's grade.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both
