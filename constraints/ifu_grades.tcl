@@ -47,6 +47,26 @@ proc ifu_requested_grade {} {
     return 850
 }
 
+# The layout, from IFU_BASE: the derivative with 256x256 data macros (wide)
+# takes an overlay of its own, since the overlay names the macros that it
+# derates.
+proc ifu_requested_base {} {
+    if {[info exists ::IFU_BASE]} {
+        return $::IFU_BASE
+    }
+    if {[info exists ::env(IFU_BASE)] && $::env(IFU_BASE) ne ""} {
+        return $::env(IFU_BASE)
+    }
+    return released
+}
+
+proc ifu_overlay {} {
+    if {[ifu_requested_base] eq "wide"} {
+        return grade_overlay_wide.sdc
+    }
+    return grade_overlay.sdc
+}
+
 # The period and budgets of a grade, as a dictionary
 proc ifu_grade_budgets {grade} {
     if {[info exists ::ifu_grade_table($grade)]} {

@@ -48,5 +48,5 @@ set_case_analysis 1 [get_ports scan_en]
 # Grade and ports
 # ----------------------------------------------------------------------------
 
-source $constraints_dir/grade_overlay.sdc
+source $constraints_dir/[ifu_overlay]
 source $constraints_dir/ifu_ports.sdc

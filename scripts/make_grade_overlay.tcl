@@ -6,6 +6,7 @@
 
 set file_list  [expr {$argc > 0 ? [lindex $argv 0] : "rtl/files.f"}]
 set output_dir [expr {$argc > 1 ? [lindex $argv 1] : "constraints"}]
+set overlay    [expr {$argc > 2 ? [lindex $argv 2] : "grade_overlay.sdc"}]
 
 if {![info exists env(FLOW_HOME)]} {
     error "FLOW_HOME is not set, so the kit cannot be read"
@@ -160,7 +161,7 @@ set macro_cells "\[get_lib_cells {[lmap name $typical_only {string cat */ $name}
 set early_cells [format %.2f [expr {1.0 - $variation_pct / 100.0}]]
 set early_macros [format %.2f [expr {1.0 - $typical_only_pct / 100.0}]]
 
-set sdc [list [ruled grade_overlay.sdc "Grade overlay, written by scripts/make_grade_overlay.tcl"] {}]
+set sdc [list [ruled $overlay "Grade overlay, written by scripts/make_grade_overlay.tcl"] {}]
 lappend sdc "# Transition limits"
 lappend sdc "set_max_transition $data_transition_ps \[current_design\]"
 lappend sdc "set_max_transition -clock_path $clock_transition_ps \[all_clocks\]"
@@ -203,7 +204,7 @@ lappend trunk "set clock_trunk_layers {$trunk_layers}"
 # ----------------------------------------------------------------------------
 
 file mkdir $output_dir
-foreach {name lines} [list grade_overlay.sdc $sdc clock_trunk_layers.tcl $trunk] {
+foreach {name lines} [list $overlay $sdc clock_trunk_layers.tcl $trunk] {
     set channel [open $output_dir/$name w]
     puts $channel [join $lines \n]
     close $channel
