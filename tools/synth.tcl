@@ -23,6 +23,9 @@ foreach flavour {LVT RVT SLVT} {
     }
 }
 set macro_names {fakeram_256x128 fakeram7_128x64 fakeram7_256x32}
+if {[info exists env(IFU_BASE)] && $env(IFU_BASE) eq "wide"} {
+    set macro_names {fakeram7_256x256 fakeram7_128x64 fakeram7_256x32}
+}
 foreach name $macro_names {
     lappend library_files $platform_dir/lib/NLDM/$name.lib
 }
