@@ -35,6 +35,9 @@ IFU_GRADE := $(GRADE)
 # 850 MHz base of release 1.4 (Specification, section 12), laid out anew from
 # the ECO's RTL with spare cells, in a build folder of its own with the same
 # stage scripts. The stage settings read the base from IFU_BASE.
+# wide is the derivative of release 1.7 (Specification, section 15), with its
+# data array in four 256x256 macros, laid out from release 1.5's RTL with the
+# wrapper and cache unit of wide/files.f.
 BASE := released
 ifeq ($(BASE),spare)
 ifneq ($(GRADE),850)
@@ -43,6 +46,14 @@ endif
 BUILD_DIR := build/ifu_spare
 RTL_LIST  := eco/files.f
 SIGNOFF   := signoff/ifu_spare.toml
+RELEASED_PINS := flow/released_pins.txt
+else ifeq ($(BASE),wide)
+ifneq ($(GRADE),850)
+$(error the derivative with 256x256 data macros is laid out at 850 MHz only)
+endif
+BUILD_DIR := build/ifu_wide_data
+RTL_LIST  := wide/files.f
+SIGNOFF   := signoff/ifu_wide_data.toml
 RELEASED_PINS := flow/released_pins.txt
 else ifneq ($(BASE),released)
 $(error no base $(BASE))
@@ -240,6 +251,12 @@ include spare.mk
 # ============================================================================
 
 include metal.mk
+
+# ============================================================================
+# The derivative with 256x256 data macros
+# ============================================================================
+
+include wide.mk
 
 # ============================================================================
 # Functional ECO on the 950 MHz grade

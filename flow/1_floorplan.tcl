@@ -95,21 +95,35 @@ proc place_macros {core_x core_y} {
     set data_master [[lindex [find_macros $::data_macros] 0] getMaster]
     set address_y [expr {[[[$data_master findMTerm {addr_in[0]}] getBBox] yMin] / double($::dbu)}]
 
-    set data_x [list \
-        $::fetch_band_width \
-        [expr {$::fetch_band_width + $data_width + $channel}] \
-        [expr {$::fetch_band_width + 2 * $data_width + $channel}] \
-        [expr {$::fetch_band_width + 3 * $data_width + 2 * $channel}]]
     set data_y [list $::data_south_margin [expr {$::data_south_margin + $data_height + $::data_row_gap}]]
     set facing {MY R0 MY R0}
-    foreach inst [find_macros $::data_macros] {
-        set way  [name_index $inst g_way]
-        set half [name_index $inst g_half]
-        set x [expr {$core_x + [lindex $data_x $way]}]
-        set y [expr {$core_y + [lindex $data_y $half]}]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $facing $way]
+    if {$::data_layout eq "halves"} {
+        set data_x [list \
+            $::fetch_band_width \
+            [expr {$::fetch_band_width + $data_width + $channel}] \
+            [expr {$::fetch_band_width + 2 * $data_width + $channel}] \
+            [expr {$::fetch_band_width + 3 * $data_width + 2 * $channel}]]
+        foreach inst [find_macros $::data_macros] {
+            set way  [name_index $inst g_way]
+            set half [name_index $inst g_half]
+            set x [expr {$core_x + [lindex $data_x $way]}]
+            set y [expr {$core_y + [lindex $data_y $half]}]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $facing $way]
+        }
+        set data_east [expr {$::fetch_band_width + 4 * $data_width + 2 * $channel}]
+    } else {
+        # Pairs: ways 0 and 1 face ways across the channel in the lower row,
+        # ways 2 and 3 in the upper row, so that each bit of the way mux lies
+        # in the one channel at the same height in each row.
+        set data_x [list $::fetch_band_width [expr {$::fetch_band_width + $data_width + $channel}]]
+        foreach inst [find_macros $::data_macros] {
+            set way [name_index $inst g_way]
+            set x [expr {$core_x + [lindex $data_x [expr {$way % 2}]]}]
+            set y [expr {$core_y + [lindex $data_y [expr {$way / 2}]]}]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $facing $way]
+        }
+        set data_east [expr {$::fetch_band_width + 2 * $data_width + $channel}]
     }
-    set data_east [expr {$::fetch_band_width + 4 * $data_width + 2 * $channel}]
 
     # The loop centre lies between the two rows of data address pins, which
     # sit near the top of each data macro.

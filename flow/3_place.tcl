@@ -29,7 +29,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # position registers but without the other units' registers that feed it. It
 # is held, with the root clock gates, to the middle quarter of the channel
 # between the NLP columns, under the clock pin and level with the midpoint of
-# the two rows of data address pins, so that all 14 macros stay within reach.
+# the two rows of data address pins, so that every loop macro stays within reach.
 set loop_pins {}
 foreach pattern [list $data_macros $tag_macros $nlp_macros] {
     set macros [get_cells $pattern -filter "ref_name =~ fakeram*"]
@@ -124,6 +124,38 @@ foreach inst $macros {
         set strip [list $edge $y_min [expr {$edge + $depth}] $y_max]
     }
     lappend hold_blockages [create_blockage -region $strip -max_density $hold_room_density]
+}
+
+# Channel middle
+# Where two facing macros leave room between their strips, as in the
+# derivative's data channel, the middle keeps a lower density through global
+# placement too. Without it the return stack's registers took the free room
+# there, away from the FTQ, and the predictor paths failed on global routes.
+if {$channel_density ne ""} {
+    set data_array [lmap inst $macros {
+        if {![string match $data_macros [$inst getName]]} continue
+        set inst
+    }]
+    foreach inst $data_array {
+        if {[$inst getOrient] ne "MY"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach other $data_array {
+            set other_box [$other getBBox]
+            if {[$other getOrient] ne "R0" || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
+                continue
+            }
+            set west [expr {[$box xMax] / double($dbu) + $macro_halo + $hold_room_depth}]
+            set east [expr {[$other_box xMin] / double($dbu) - $macro_halo - $hold_room_depth}]
+            if {$east <= $west || [$other_box xMin] - [$box xMax] > 2 * $data_channel_width * $dbu} {
+                continue
+            }
+            set south [expr {max([$box yMin], [$other_box yMin]) / double($dbu)}]
+            set north [expr {min([$box yMax], [$other_box yMax]) / double($dbu)}]
+            lappend hold_blockages [create_blockage -region [list $west $south $east $north] -max_density $channel_density]
+        }
+    }
 }
 
 # ============================================================================

@@ -18,6 +18,8 @@ TECH_LEF = os.path.join(LEF_DIR, "asap7_tech_1x_201209.lef")
 CELL_LEFS = [os.path.join(LEF_DIR, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
 CELL_GDS = [os.path.join(GDS_DIR, f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 MACRO_MASTERS = ["fakeram_256x128", "fakeram7_128x64", "fakeram7_256x32"]
+if os.environ.get("IFU_BASE") == "wide":
+    MACRO_MASTERS[0] = "fakeram7_256x256"
 
 # The kit ships no layout of these macros; they stay empty cells.
 BLACK_BOXES = re.compile(r"fakeram.*")

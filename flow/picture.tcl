@@ -10,7 +10,7 @@ set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-             fakeram_256x128 fakeram7_128x64 fakeram7_256x32} {
+             fakeram_256x128 fakeram7_256x256 fakeram7_128x64 fakeram7_256x32} {
     read_lef $lef_dir/$lef.lef
 }
 read_def $::env(PICTURE_DEF)

@@ -19,7 +19,8 @@ if {[info exists ::env(IFU_GRADE)] && $::env(IFU_GRADE) ne ""} {
 }
 
 # Base layout, from make's BASE: released is the layout of releases 1.0 to
-# 1.3, spare the new base with spare cells, whose settings close this file.
+# 1.3, spare the new base with spare cells, wide the derivative with 256x256
+# data macros, whose settings close this file.
 set base released
 if {[info exists ::env(IFU_BASE)] && $::env(IFU_BASE) ne ""} {
     set base $::env(IFU_BASE)
@@ -36,6 +37,9 @@ set cell_lefs         [list \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters     {fakeram_256x128 fakeram7_128x64 fakeram7_256x32}
+if {$base eq "wide"} {
+    set macro_masters {fakeram7_256x256 fakeram7_128x64 fakeram7_256x32}
+}
 
 # Slow corner only: placement is timed at SS, 0.63 V, 100 C.
 set corner_libs {}
@@ -91,6 +95,7 @@ set fetch_band_width        45.00
 set data_south_margin        6.48
 set data_row_gap             6.48
 set data_channel_width      10.80
+set data_layout             halves
 set loop_channel_width      14.04
 set tag_logic_width         10.80
 set predictor_channel       10.80
@@ -113,6 +118,10 @@ set macro_stack_gap   0.54
 # Strip before each macro's pins kept for hold buffers, and its cell density
 set hold_room_depth   4.32
 set hold_room_density 50
+
+# Density of a channel's middle between two strips through global
+# placement; empty, the middle is free.
+set channel_density   ""
 
 # Macro groups and the F0 position registers by instance query, free of the
 # hierarchy separator
@@ -382,10 +391,12 @@ if {$grade eq "950"} {
 
 # The new base (Specification, section 12) drops into the released block's
 # place at 850 MHz, so it keeps the block's outline, macros, pins, grid and
-# feed points, and carries spare cells for later metal-only changes.
-if {$base eq "spare"} {
+# feed points, and carries spare cells for later metal-only changes. The
+# derivative with 256x256 data macros (Specification, section 15) takes the
+# same outline, pins and spares.
+if {$base in {spare wide}} {
     if {$grade ne "850"} {
-        error "settings.tcl: the spare base is laid out at 850 MHz only"
+        error "settings.tcl: the base $base is laid out at 850 MHz only"
     }
     set released_core_side 202.770
     set released_pins      flow/released_pins.txt
@@ -449,4 +460,20 @@ if {$base eq "spare"} {
     set spare_decode_band  10.8
 } elseif {$base ne "released"} {
     error "settings.tcl: no base $base"
+}
+
+# The derivative's data array is four 256x256 macros in two rows of facing
+# pairs. Each pin edge carries 523 pins at 0.144 um, twice the density of a
+# 256x128 macro, so the one channel between a pair is twice the block's.
+if {$base eq "wide"} {
+    set data_layout        pairs
+    set data_channel_width 21.60
+
+    # The way mux, the beat register and the write data's buffers need about
+    # a tenth of the channel's middle.
+    set channel_density    20
+
+    # Each 256x256 macro holds a whole 32-byte block of its way, so it counts
+    # as the two 256x128 macros that it replaces.
+    set macro_power_mw     {fakeram7_256x256 8.0 fakeram7_128x64 1.5 fakeram7_256x32 1.5}
 }

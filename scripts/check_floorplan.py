@@ -56,19 +56,21 @@ def read_settings(path, base):
 
 def read_base_settings(lines, base):
     """Settings set directly in the block of one base, values over several lines included."""
-    opening = re.compile(r'^(?:\}\s*elseif|if)\s+\{\$base eq "' + re.escape(base) + r'"\}\s+\{$')
+    opening = re.compile(r'^(?:\}\s*elseif|if)\s+\{\$base (?:eq "([^"]+)"|in \{([^}]*)\})\}\s+\{$')
     settings = {}
     depth = None
     statement = None
     for line in lines:
         stripped = line.strip()
         if depth is None:
-            if opening.match(stripped):
+            match = opening.match(stripped)
+            if match and base in ([match.group(1)] if match.group(1) else match.group(2).split()):
                 depth = 0
             continue
         if depth == 0 and statement is None:
             if stripped.startswith("}"):
-                break
+                depth = None
+                continue
             if stripped.startswith("set "):
                 statement = []
         if statement is not None:
@@ -288,13 +290,13 @@ def check_utilization(report, floorplan, masters, settings, released_side=None):
                   f"{utilization:.2f}% at floorplan, core {width:.2f} x {height:.2f} um")
 
 
-def check_macros(report, layout, masters, settings):
+def check_macros(report, layout, masters, settings, expected):
     halo = setting(settings, "macro_halo", float)
     macros = macros_of(layout, masters)
     box = core_box(layout)
     faults = []
-    if len(macros) != 20:
-        faults.append(f"{len(macros)} macros, expected 20")
+    if len(macros) != expected:
+        faults.append(f"{len(macros)} macros, expected {expected}")
     boxes = {}
     for name, component in macros.items():
         if component["status"] != "FIXED":
@@ -390,7 +392,7 @@ def check_hold_room(report, layout, masters, settings, boxes):
                   f"tightest {tightest[0]:.1f} times over at {tightest[1]}")
 
 
-def check_loop_reach(report, layout, masters, settings, boxes):
+def check_loop_reach(report, layout, masters, settings, boxes, expected):
     """Distance from each loop macro address pin to the gate that selects it."""
     loop_patterns = [setting(settings, name) for name in ("data_macros", "tag_macros", "nlp_macros")]
     drivers, loads, _ = connectivity(layout, masters)
@@ -411,7 +413,7 @@ def check_loop_reach(report, layout, masters, settings, boxes):
         return None
 
     loop_macros = [name for name in boxes if any(fnmatch.fnmatchcase(name, pattern) for pattern in loop_patterns)]
-    faults = [] if len(loop_macros) == 14 else [f"{len(loop_macros)} loop macros, expected 14"]
+    faults = [] if len(loop_macros) == expected else [f"{len(loop_macros)} loop macros, expected {expected}"]
     worst = (0.0, None)
     for name in loop_macros:
         component = components[name]
@@ -792,6 +794,9 @@ def main():
                         help="require spare cells: a base without a mix or a DEF without spares fails")
     parser.add_argument("--released-core-side", type=float,
                         help="core side of the released block in um, which a grade keeps; utilization is then reported")
+    parser.add_argument("--macros", type=int, default=20, help="macros in the layout")
+    parser.add_argument("--loop-macros", type=int, default=14,
+                        help="data, tag and NLP macros whose address pins the NLP loop drives")
     arguments = parser.parse_args()
 
     report = Report()
@@ -808,9 +813,9 @@ def main():
             raise CheckError(f"masters without LEF: {sorted(unknown)[:5]}")
 
         check_utilization(report, floorplan, masters, settings, arguments.released_core_side)
-        boxes = check_macros(report, placed, masters, settings)
+        boxes = check_macros(report, placed, masters, settings, arguments.macros)
         check_hold_room(report, placed, masters, settings, boxes)
-        check_loop_reach(report, placed, masters, settings, boxes)
+        check_loop_reach(report, placed, masters, settings, boxes, arguments.loop_macros)
         check_pins(report, placed, masters, settings, boxes)
         check_scan(report, placed, masters, settings)
         check_layers(report, placed, settings)

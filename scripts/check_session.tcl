@@ -7,6 +7,9 @@ set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set library_dir   $platform_dir/lib/NLDM
 set lef_dir       $platform_dir/lef
 set macro_masters {fakeram_256x128 fakeram7_128x64 fakeram7_256x32}
+if {[info exists ::env(IFU_BASE)] && $::env(IFU_BASE) eq "wide"} {
+    set macro_masters {fakeram7_256x256 fakeram7_128x64 fakeram7_256x32}
+}
 set work_dir      $::env(CHECK_WORK_DIR)
 set sdc_file      constraints/ifu_func.sdc
 

@@ -1,0 +1,112 @@
+# ============================================================================
+# ifu_wide_data.toml
+# Sign-off configuration of the derivative with 256x256 data macros
+# ============================================================================
+
+include  = ["signoff/ifu_wide_data.limits.toml", "signoff/ifu.sources.toml", "signoff/ifu.common.toml"]
+name     = "ifu_wide_data"
+design   = "wide/design.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[vars]
+build = "build/ifu_wide_data"
+start = "build/ifu_spare"
+
+[files]
+synth = "$build/synth/ifu.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# Both SDCs take the overlay that derates the 256x256 macros.
+[[mode]]
+name = "func"
+sdc  = ["constraints/ifu_func.sdc"]
+vars = { IFU_BASE = "wide" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ifu_shift.sdc"]
+vars = { IFU_BASE = "wide" }
+
+# ----------------------------------------------------------------------------
+# Reverse-direction port budgets (Specification, section 9.1)
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "dec_ready"
+modes    = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name     = "itlb_req_ready"
+modes    = ["func"]
+input_ns = [0.000, 0.590]
+
+[[timing.port]]
+name      = "rfl_*"
+modes     = ["func"]
+output_ns = [0.000, 0.530]
+
+[[timing.port]]
+name      = "bru_*"
+modes     = ["func"]
+output_ns = [0.000, 0.470]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
+
+# ----------------------------------------------------------------------------
+# Data macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------------
+
+# Release 1.4's routed DEF, which the build of the base checks by sha256,
+# gives the outline, ports, pins and pin order that the derivative keeps.
+[frozen]
+start  = "$start/6_final.def"
+reason = "the derivative drops into the core's floorplan in place of the released block, so its outline, ports, pins and pin order are those of release 1.4's base"
+
+# ----------------------------------------------------------------------------
+# Directed tests of releases 1.5 and 1.6
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "redirect_miss_tb"
+files    = ["tests/redirect_miss/redirect_miss_tb.sv"]
+plusargs = ["+seed=1", "+part=resteer +seed=2"]
+
+[[extra_bench]]
+top      = "itlb_owed_tb"
+files    = ["tests/itlb_owed/itlb_owed_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+[[extra_bench]]
+top      = "flush_miss_tb"
+files    = ["tests/flush_miss/flush_miss_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+[[extra_bench]]
+top      = "fault_reset_tb"
+files    = ["tests/fault_reset/fault_reset_tb.sv"]
+plusargs = ["+seed=1", "+part=owed +seed=2"]
