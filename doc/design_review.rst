@@ -996,3 +996,101 @@ of R63 (tb/README.rst, section 11).
      - The project's list drops it, as the lock allows, since no item fails under it.
        The list of open items is now ``tb/pending``, and it is empty.
      - The lock comparison, and the release bars with nothing open.
+
+10. Review of the derivative with 256x256 data macros
+=====================================================
+
+The plan of the derivative (specification, section 15) was given with the requirements
+to a reviewer who had no part in it. The review read only the requirements and the
+specification, and took its figures from the kit's LEF, Liberty and track files. It ran
+no layout, and it assumed the base's data macro places from sections 6 and 15, since
+the specification does not list them. Rows R78 to R85 are its findings, and R86 and
+R87 were found at the placement trial (runs/wide-1.rst).
+
+.. list-table:: Findings of the review of the derivative
+   :header-rows: 1
+   :widths: 6 10 30 27 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R78
+     - serious
+     - A pin edge of a 256x256 macro carries 266 inputs on the 4.32 um hold strip that
+       carried 138 on a 256x128 macro, about 189 um2 either way. At the base's measured
+       0.36 um2 of hold buffers an input, the buffers need 97 um2, and the strip at 40%
+       leaves 113 um2, so the plan's five buffers an input cannot fit in the strip.
+     - The channel's middle is held to 20% through global placement as well, so an
+       edge's room reaches half the channel (9.72 um). The floorplan check counts the
+       free rows within that depth.
+     - The floorplan check on the derivative's placement (tightest edge 1.6 times over,
+       at a BTB macro), and hold at FF in the sign-off.
+   * - R79
+     - serious
+     - The requirements fix the data array at 8 x 256x128 and 20 macros, and name 14
+       loop macros. The plan changed these without saying so.
+     - Specification section 15.1 lists each changed item: the data macros, the macro
+       count, the loop macros and the data macro's drop estimate.
+     - The floorplan check with 16 macros and 10 loop macros, which fails with the
+       block's counts.
+   * - R80
+     - moderate
+     - The plan put the F2 block register between the channel and the decode band,
+       where the western column leaves only the row gap's 144 um2 of rows, and did not
+       say how the 256-bit block reaches the decode band.
+     - The F2 register stands in the channel, and the block runs west through the row
+       gap on M2 and M4 and over the western macros on M6, which the macros leave free.
+     - The placed means (F2 register at x 83 um, F3 and F4 registers and queue at x 38
+       to 43 um) and the crossing counts of runs/wide-1.rst.
+   * - R81
+     - moderate
+     - Read literally, the requirements count a 256x256 macro as 1.5 mW for the drop,
+       24 mW for the macros in all, which would understate them.
+     - Section 15.1 states that the derivative's limits count 8 mW for each, and the
+       sign-off's drop check takes the macro power from those limits.
+     - The sign-off's ``ir`` check.
+   * - R82
+     - minor
+     - The budget from the data macros to the F2 register took 20 ps of skew and no
+       derate on the unshared clock branches, though the macros and the register stand
+       below different root gates: 725 ps, not 763 ps.
+     - Section 15.7 gives 725 ps.
+     - The worst path from the data macros in runs/wide-1.rst (+596 ps on global
+       routes).
+   * - R83
+     - minor
+     - The farthest loop pin is way 2's ``ce_in``, about 120 um from the loop centre,
+       not 115 um.
+     - Sections 15.4 and 15.7 give 120 um.
+     - The floorplan check's loop reach (121.1 um from the select gate).
+   * - R84
+     - minor
+     - The macro grid's VDD straps over a 256x256 macro number seven, not eight, so a
+       strap carries 1.14 mW against 1.0 mW over a 256x128 macro, and the channel's
+       "four strap pitches" named the core's 5.4 um pitch, not the macro grid's.
+     - Section 15.5 counts the straps from the grid's DEF and scales the base's drop to
+       1.8% at most. Section 15.3 names the core's pitch.
+     - The sign-off's ``ir`` check.
+   * - R85
+     - minor
+     - Two citations pointed at sections that do not hold the figure, and one cluster
+       in the channel cannot cover its 175 um.
+     - Sections 15.3 and 15.6 cite the block's floorplan and say that the cover places
+       several clusters along the channel.
+     - The floorplan check's spare reach (worst 22.5 um).
+   * - R86
+     - serious
+     - With the channel's middle free, the return stack's registers took it, away from
+       the FTQ, and the predictor paths failed by 43.4 ps on global routes (wide-1a).
+     - The same hold of the middle to 20% (R78).
+     - Wide-1b, +80.9 ps in that class on global routes.
+   * - R87
+     - minor
+     - Wide-1b's refill input class is 70.8 ps below the base's at placement, more
+       than 5% of the period.
+     - None in the floorplan: the worst path shares the beat register's enable tree in
+       the derivative's netlist, and the pin, the beat register and the endpoint stand
+       where the base has them.
+     - The routed layout's slack in that class and the sign-off.

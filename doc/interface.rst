@@ -376,4 +376,7 @@ Version  Release  Change
 1.2      1.6      no change of the interface; the 950 MHz grade of release 1.6 now behaves
                   as sections 2.2, 2.4 and 4.3 state in the same two cases, as the 850 MHz
                   block of release 1.5 does. The layout of release 1.2 does not.
+1.2      1.7      no change of the interface; release 1.7 adds a derivative of the 850 MHz
+                  block of release 1.5 with its data array in four 256x256 macros, which
+                  behaves at the ports as release 1.5 does
 =======  =======  ==========================================================================

@@ -1326,3 +1326,196 @@ The LEF must equal the grade's by checksum. The Liberty views and the timing SDC
 with the new paths. Since cells are added and removed, masks of the grade from the
 front-end layers up may differ, and the hand-off's mask comparison lists every GDS
 layer that differs from the grade's.
+
+15. Derivative with 256x256 data macros
+=======================================
+
+15.1 Scope
+----------
+
+Release 1.7 lays out a derivative of the 850 MHz block whose 32 KB data array is four
+``fakeram7_256x256`` macros, one for each way, in place of the eight ``fakeram_256x128``
+macros. The function, ports, clocks, budgets, grade overlay and every target of this
+specification stay as they are. The derivative drops into the core's floorplan in place
+of the released block, so its ports, pins, pin order and outline are those of release
+1.4's base (section 12), which the sign-off's frozen check compares. The level is
+``ifu_wide_data``.
+
+The derivative departs from the memories of the requirements and of section 3.2, which
+it changes as listed below. Every other figure of this specification holds for it.
+
+==================================  =====================  =====================
+Item                                Block                  Derivative
+==================================  =====================  =====================
+Cache data macros                   8 x 256x128            4 x 256x256
+Macros as placed                    20                     16
+Loop macros (section 2.2)           14                     10
+Drop estimate of a data macro       4 mW                   8 mW
+==================================  =====================  =====================
+
+The requirements count every macro other than a 256x128 as 1.5 mW. The derivative's
+limits count each 256x256 macro as 8 mW, the two 256x128 macros that it replaces, and
+the sign-off's drop check takes the macro power from those limits.
+
+The RTL is release 1.5's (``metal/files.f``) file for file, with two files replaced in
+``wide/files.f``: the data array's wrapper (``wide/sram_256x256.sv``) and the cache
+unit that instantiates it (``wide/icache.sv``). ``make BASE=wide`` builds the derivative
+in ``build/ifu_wide_data`` with the stage scripts, constraints and spare cells of the
+base. Its own settings stand at the end of ``flow/settings.tcl``. The grade overlay
+names the macros that it derates, so the derivative takes an overlay of its own,
+``constraints/grade_overlay_wide.sdc``, written by the same script from its RTL list.
+
+15.2 Data array
+---------------
+
+Each row of a 256x256 macro holds one 32-byte block of its way, and two rows make a
+64-byte line. The index (``VA[12:5]``) and the way are those of section 3.2, so the
+tags, the NLP and the predictors are unchanged. The macros of the derivative are listed
+below.
+
+==================  =====  ===================  ==============  ===============================
+Use                 Count  Kit macro            Size (um)       Word
+==================  =====  ===================  ==============  ===============================
+Cache data          4      fakeram7_256x256     33.25 x 84.0    way w: entry ``VA[12:5]``
+Cache tags          2      fakeram7_128x64      16.72 x 21.6    ways 0, 1 and ways 2, 3
+NLP                 4      fakeram7_256x32      8.36 x 42.0     one a way, entry ``VA[12:5]``
+BTB                 4      fakeram7_128x64      16.72 x 21.6    one a way, entry ``VA[11:5]``
+Direction counters  2      fakeram7_256x32      8.36 x 42.0     512 rows of 16 counters
+==================  =====  ===================  ==============  ===============================
+
+The 256x256 macro has the pins, the timing and the typical-only view of the 256x128
+macro at twice the word width (clock to output 218 ps, setup and hold 50 ps), and its
+model in ``models/`` follows the same rules (section 3.2). A refill beat is written into
+the one macro of the victim way. The 256-bit way mux selects among the four macros' read
+data by the way register, as before, and has one macro for each way. In a normal access
+the data macro, the tag macro and the NLP macro of the predicted way are enabled, one
+of each.
+
+The NLP loop now drives the address and enable pins of 10 macros (4 data, 2 tag and
+4 NLP) in place of 14. Each address bit of the data array has 4 macro loads in place
+of 8, and each data enable has one.
+
+15.3 Pin edges and channels
+---------------------------
+
+Every pin of the 256x256 macro lies on one long edge on M4: 256 read data pins in the
+lower 36.8 um, 256 write data pins above them, then the 8 address pins and the write,
+enable and clock pins at the top. The pitch is 0.144 um, a pin on every third M4 track
+(0.048 um), against every sixth on the 256x128 macro. The pin edges of the two layouts
+are compared below.
+
+=========================================  ===============  ===============
+Figure                                     256x128 pair     256x256 pair
+=========================================  ===============  ===============
+Signal pins on one edge                    267              523
+Pin pitch (um)                             0.288            0.144
+M4 tracks for each pin                     6                3
+Pins facing one channel in one row         534              1,046
+Channel width (um)                         10.8             21.6
+Pins in one row per um of channel          49.4             48.4
+Vertical tracks in the channel, M5 / M7    225 / 168        450 / 337
+=========================================  ===============  ===============
+
+The macros face each other in pairs, as in the base, because the pins on one edge are
+then reached from a channel shared by two macros, and each bit's pins of the two ways
+stand at the same height. The channel is twice the base's, 21.6 um (four pitches of
+the core's M5 straps, 5.4 um), so that its pins per um of width are those of the base's
+channels.
+
+A bit of the way mux joins the two ways of the lower row with the two of the upper row,
+whose pins lie 90.5 um above in the same channel. The partial mux of one row and the
+refill write data of the other cross the gap between the rows: about 512 nets, with some
+20 of address, enable and clock, against about 760 M5 and M7 tracks that the straps
+leave in the channel (70%). M3, whose 600 tracks serve the cells' pins first, takes the
+rest. The base's channels carry fewer such nets, since each row held one half of every
+way. The global routes of the placement trial (runs/wide-1.rst) cross the gap in the
+channel with 724 nets, on 372 of 540 M3 tracks, 233 of 405 on M5 and 181 of 304 on M7,
+against 358 nets in the base's two channels, and leave no overflow.
+
+Between the 1.08 um halos, each pin edge keeps a strip of 4.32 um for hold buffers, as
+in the block (section 6), at the density of section 12.3 through global placement. A
+pin edge of the derivative carries 266 macro inputs (wd_in, addr_in, we_in, ce_in)
+against 138 on a 256x128 macro, so the strip alone would give each input half the
+room. The middle 10.8 um of the channel is therefore held to a density of 20% through
+global placement too, and an edge's hold room reaches half the channel (9.72 um). The
+floorplan check counts the free row area within that depth of each pin edge and needs
+room for five hold buffers (``BUFx2``) at every input. The middle holds the partial way
+muxes and the F2 block register, about 130 um2 (256 partial muxes and final gates, 256
+scan flops), under a tenth of its 1,800 um2 of rows. A first placement with the middle
+free let the return stack's 592 registers take it, away from the FTQ, and the predictor
+paths failed on global routes (runs/wide-1.rst).
+
+15.4 Floorplan
+--------------
+
+The floorplan is that of section 6 with the data array of two rows of facing pairs:
+ways 0 and 1 in the lower row and ways 2 and 3 in the upper row, each row's western macro
+placed MY with its pins east and its eastern macro R0 with its pins west. The decode
+band keeps its 45 um in the west. The way mux and the F2 block register stand in the
+channel, and the F2 block runs west to the F3 and F4 registers and the queue in the
+decode band through the gap between the western macros (M2 and M4) and over them on
+M6, since the macros block M1 to M4 only. The beat register stays in the east band
+with the refill logic, as in the block. The NLP, tag, BTB and counter columns keep
+their order east of the array and move 0.38 um west, since the array is that much
+narrower. The data macros' places, in um from the die's lower left corner, are listed
+below.
+
+=====================  ===========  ======  ======
+Macro                  Orientation  x       y
+=====================  ===========  ======  ======
+way 0 (lower, west)    MY           47.16   8.64
+way 1 (lower, east)    R0           102.01  8.64
+way 2 (upper, west)    MY           47.16   99.12
+way 3 (upper, east)    R0           102.01  99.12
+=====================  ===========  ======  ======
+
+The loop centre stays between the NLP columns, level with the midpoint of the two rows
+of data address pins (150.64, 133.32 um). The farthest pin of the loop, way 2's
+``ce_in``, lies 120 um (Manhattan) from it, against 136 um in the base, since the
+array's pins now stand in one channel nearer the middle. Macro area is 15,446 um2
+against 15,510 um2, and synthesis gives a little less cell area, so the utilization at
+the floorplan on the frozen core (202.77 um) is 51.58% against the base's 51.98%.
+
+15.5 Power grid and drop
+------------------------
+
+The grid is that of section 7, and the macro grid takes the 256x256 macros with the
+others. For the drop, each 256x256 macro counts as 8 mW, as the two 256x128 macros that
+it replaces, so the macros total 50 mW as in the base, over the same area of the array.
+The macro grid's M5 straps, at a pitch of 4.32 um for each net, number seven for VDD
+and eight for VSS over a 256x256 macro, against four and four over a 256x128 macro, so
+a VDD strap carries 1.14 mW against 1.0 mW. The base's drop of 1.59% (signoff-15),
+scaled by that ratio, gives 1.8% at most, under the 2% limit, and the sign-off measures
+it.
+
+15.6 Spare cells
+----------------
+
+The spares follow section 12.3 with the same mix, share, cover and tie-off: about 2%
+of the logic cells, each logic cell within 25 um of a complete cluster, and every spare
+fixed from the last global placement on. The 21.6 um channel has room for clusters
+between its hold-buffer strips, where the base's 10.8 um channels had none. Along the
+channel's 175 um, a cluster covers about 40 um, so the cover places several there.
+
+15.7 Budgets and size
+---------------------
+
+The budgets at SS with the grade overlay are those of section 9.1, since the macros'
+timing is unchanged. The two paths that the data array sets are derived below.
+
+==============  =================================================================  ========
+Path            Derivation                                                         Logic
+==============  =================================================================  ========
+NLP loop        as section 9.1, to 10 macro pins with the farthest at 120 um       710 ps
+Data to F2      1,176 - 35 uncertainty - 251 macro clock to output (218 x 1.15)    725 ps
+                - 30 setup - 25 skew - 38 derate on unshared clock branches
+                = 797 ps, divided by 1.10
+==============  =================================================================  ========
+
+The macros' clock and the F2 register's stand below different root gates, so the skew
+is the tree's bound and the unshared branches carry the derate of the loop. The data
+path holds two levels of the way mux and about 90 um of wire between the rows, so it
+keeps a wide margin. The logic is that of the
+block at FTQ depth 21 with four macros fewer, so synthesis gives about 33,800 cells and
+the routed layout about 49,500 placed cells with its spares, as the base (signoff-15:
+49,444).
