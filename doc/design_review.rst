@@ -1004,8 +1004,9 @@ The plan of the derivative (specification, section 15) was given with the requir
 to a reviewer who had no part in it. The review read only the requirements and the
 specification, and took its figures from the kit's LEF, Liberty and track files. It ran
 no layout, and it assumed the base's data macro places from sections 6 and 15, since
-the specification does not list them. Rows R78 to R85 are its findings, and R86 and
-R87 were found at the placement trial (runs/wide-1.rst).
+the specification does not list them. Rows R78 to R85 are its findings, R86 and R87
+were found at the placement trial (runs/wide-1.rst), and R88 in the first layout
+(runs/wide-2.rst).
 
 .. list-table:: Findings of the review of the derivative
    :header-rows: 1
@@ -1063,7 +1064,7 @@ R87 were found at the placement trial (runs/wide-1.rst).
      - minor
      - The farthest loop pin is way 2's ``ce_in``, about 120 um from the loop centre,
        not 115 um.
-     - Sections 15.4 and 15.7 give 120 um.
+     - Sections 15.4 and 15.7 give 121 um, with the wider row gap of R88.
      - The floorplan check's loop reach (121.1 um from the select gate).
    * - R84
      - minor
@@ -1094,3 +1095,13 @@ R87 were found at the placement trial (runs/wide-1.rst).
        the derivative's netlist, and the pin, the beat register and the endpoint stand
        where the base has them.
      - The routed layout's slack in that class and the sign-off.
+   * - R88
+     - serious
+     - On the block's 6.48 um gap between the data rows, the first layout's incremental
+       route after hold repair left 1,488 gcells of overflow where the gap runs on
+       through the western NLP column, setup fell from +31.5 to -13.3 ps, and the
+       sign-off failed on one net of 23.9 fF between cells 19.4 um apart (109 ps of
+       slew against 100 ps).
+     - The gap is 8.64 um in the derivative (section 15.4).
+     - Wide-2c: 290 gcells of overflow, +67.1 ps routed with no slew miss, and the
+       sign-off's electrical check.

@@ -1457,21 +1457,24 @@ decode band through the gap between the western macros (M2 and M4) and over them
 M6, since the macros block M1 to M4 only. The beat register stays in the east band
 with the refill logic, as in the block. The NLP, tag, BTB and counter columns keep
 their order east of the array and move 0.38 um west, since the array is that much
-narrower. The data macros' places, in um from the die's lower left corner, are listed
-below.
+narrower. The gap between the data rows is 8.64 um, against 6.48 um in the block, and
+the western NLP pair and the predictor stacks below it rise with the upper row. On the
+block's gap, the routes of the first layout detoured where the gap runs on through the
+western NLP column, and the layout missed the slew limit on one net (runs/wide-2.rst).
+The data macros' places, in um from the die's lower left corner, are listed below.
 
 =====================  ===========  ======  ======
 Macro                  Orientation  x       y
 =====================  ===========  ======  ======
 way 0 (lower, west)    MY           47.16   8.64
 way 1 (lower, east)    R0           102.01  8.64
-way 2 (upper, west)    MY           47.16   99.12
-way 3 (upper, east)    R0           102.01  99.12
+way 2 (upper, west)    MY           47.16   101.28
+way 3 (upper, east)    R0           102.01  101.28
 =====================  ===========  ======  ======
 
 The loop centre stays between the NLP columns, level with the midpoint of the two rows
-of data address pins (150.64, 133.32 um). The farthest pin of the loop, way 2's
-``ce_in``, lies 120 um (Manhattan) from it, against 136 um in the base, since the
+of data address pins (150.64, 134.40 um). The farthest pin of the loop, way 2's
+``ce_in``, lies 121 um (Manhattan) from it, against 136 um in the base, since the
 array's pins now stand in one channel nearer the middle. Macro area is 15,446 um2
 against 15,510 um2, and synthesis gives a little less cell area, so the utilization at
 the floorplan on the frozen core (202.77 um) is 51.58% against the base's 51.98%.
@@ -1506,7 +1509,7 @@ timing is unchanged. The two paths that the data array sets are derived below.
 ==============  =================================================================  ========
 Path            Derivation                                                         Logic
 ==============  =================================================================  ========
-NLP loop        as section 9.1, to 10 macro pins with the farthest at 120 um       710 ps
+NLP loop        as section 9.1, to 10 macro pins with the farthest at 121 um       710 ps
 Data to F2      1,176 - 35 uncertainty - 251 macro clock to output (218 x 1.15)    725 ps
                 - 30 setup - 25 skew - 38 derate on unshared clock branches
                 = 797 ps, divided by 1.10

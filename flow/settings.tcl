@@ -473,6 +473,12 @@ if {$base eq "wide"} {
     # a tenth of the channel's middle.
     set channel_density    20
 
+    # On the block's 6.48 um gap between the data rows, the routes detoured
+    # where the gap meets the western NLP column, setup fell by 45 ps after
+    # hold repair, and a net there missed the slew limit at sign-off. The
+    # gap takes a third more horizontal tracks at 8.64 um.
+    set data_row_gap       8.64
+
     # Each 256x256 macro holds a whole 32-byte block of its way, so it counts
     # as the two 256x128 macros that it replaces.
     set macro_power_mw     {fakeram7_256x256 8.0 fakeram7_128x64 1.5 fakeram7_256x32 1.5}
