@@ -166,27 +166,33 @@ eco-bench-check:
 floorplan-check: place $(BUILD_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
 
-# The placements of the base with spares and of the grade side by side
+# The placements of the base with spares, the grade and the derivative side
+# by side
 ci-placements:
 	$(SPARE_MAKE) place & spare=$$!; \
 	$(GRADE_MAKE) place & grade=$$!; \
-	status=0; wait $$spare || status=1; wait $$grade || status=1; exit $$status
+	$(WIDE_MAKE) place & wide=$$!; \
+	status=0; wait $$spare || status=1; wait $$grade || status=1; wait $$wide || status=1; exit $$status
 
-# The placements of the starts of the release's two changes: the base with
-# spares and the grade. Release 1.1's layout is rebuilt and checked by make
-# signoff. The grade's bench runs on release 1.5's RTL, which its ECO carries.
+# The placements of the starts of the release's two changes, the base with
+# spares and the grade, and of the derivative, with the derivative's RTL
+# checks. Release 1.1's layout is rebuilt and checked by make signoff. The
+# grade's bench runs on release 1.5's RTL, which its ECO carries.
 ci: bench-check check-bench-depths eco-bench-check metal-bench-check directed-check directed-release-check \
-    spare-bench-check grade-eco-bench-check ci-placements \
-    spare-early spare-equiv-place spare-floorplan-check grade-early grade-floorplan-check
+    spare-bench-check grade-eco-bench-check wide-files-check wide-files-faults wide-bench-check wide-directed-check \
+    ci-placements spare-early spare-equiv-place spare-floorplan-check grade-early grade-floorplan-check \
+    wide-early wide-equiv-place wide-floorplan-check
 
-# Release 1.6: the rebuilds of release 1.1's layout and of the base with
+# Release 1.7: the rebuilds of release 1.1's layout and of the base with
 # spares side by side, each checked by the checksum of its routed DEF, then
-# side by side the metal-only change on the base (metal.mk) and the rebuild
-# of the 950 MHz grade, checked by its checksum, with its functional ECO
-# (grade_eco.mk), each to GDS and the hand-off views and each signed off with
-# its own checks. A failure of one does not stop the other. Release 1.2's
-# ECO, the base and the unpatched grade are signed off by make eco-signoff,
-# make spare-signoff and make grade-signoff.
+# side by side the metal-only change on the base (metal.mk), the rebuild of
+# the 950 MHz grade, checked by its checksum, with its functional ECO
+# (grade_eco.mk), and the derivative with 256x256 data macros (wide.mk), each
+# to GDS and the hand-off views and each signed off with its own checks. The
+# three sign-off runs share the two slots, so the third waits for the first
+# to end. A failure of one does not stop the others. Release 1.2's ECO, the
+# base and the unpatched grade are signed off by make eco-signoff, make
+# spare-signoff and make grade-signoff.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-start-check & start=$$!; \
@@ -196,7 +202,8 @@ signoff:
 	$(MAKE) --no-print-directory START_READY=1 metal-signoff & metal=$$!; \
 	$(MAKE) --no-print-directory grade-pins-check START_READY=1 && \
 	    $(MAKE) --no-print-directory grade-eco-signoff & grade=$$!; \
-	wait $$metal || status=1; wait $$grade || status=1; \
+	$(MAKE) --no-print-directory START_READY=1 wide-signoff & wide=$$!; \
+	wait $$metal || status=1; wait $$grade || status=1; wait $$wide || status=1; \
 	exit $$status
 
 # The sign-off of release 1.1, the ECO's start, with its own checks. A failure

@@ -5,13 +5,15 @@
 
 .PHONY: handoff handoff-one
 
-# Release 1.6 hands off two layouts, each with its sign-off: the metal-only
+# Release 1.7 hands off three layouts, each with its sign-off: the metal-only
 # change on the base, compared file by file with the base of release 1.4,
 # whose LEF it must equal, with its spare list and a comparison of its masks
-# with the base's GDS, where a changed base layer fails; and the functional
-# ECO on the 950 MHz grade, compared with release 1.3's grade, whose LEF it
-# must equal, with a mask comparison that lists the base layers that the
-# added and removed cells change.
+# with the base's GDS, where a changed base layer fails; the functional ECO on
+# the 950 MHz grade, compared with release 1.3's grade, whose LEF it must
+# equal, with a mask comparison that lists the base layers that the added and
+# removed cells change; and the derivative with 256x256 data macros, compared
+# with the metal-only change of release 1.5, whose LEF it must equal, with its
+# spare list and its own overlay.
 # HANDOFF_BUILD=$(BUILD_DIR) HANDOFF_SIGNOFF=build/signoff/ifu
 # HANDOFF_PREVIOUS= with make handoff-one hands off release 1.1,
 # HANDOFF_BUILD=$(ECO_DIR) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) release 1.2, and
@@ -23,6 +25,9 @@ handoff:
 	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(GRADE_ECO_DIR) HANDOFF_SIGNOFF=$(GRADE_ECO_SIGNOFF_DIR) \
 	    HANDOFF_PREVIOUS=$(GRADE_DIR) HANDOFF_EQUAL=views/ifu.lef \
 	    HANDOFF_MASKS_PREVIOUS=$(GRADE_DIR)/6_final.gds HANDOFF_MASK_OPTIONS=--base-may-change
+	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(WIDE_DIR) HANDOFF_SIGNOFF=$(WIDE_SIGNOFF_DIR) \
+	    HANDOFF_PREVIOUS=$(METAL_DIR) HANDOFF_EQUAL=views/ifu.lef HANDOFF_SPARES=1 \
+	    HANDOFF_OVERLAY=grade_overlay_wide.sdc HANDOFF_RTL_LIST=$(WIDE_RTL_LIST)
 
 HANDOFF_BUILD    ?= $(ECO_DIR)
 HANDOFF_SIGNOFF  ?= $(ECO_SIGNOFF_DIR)
@@ -30,6 +35,10 @@ HANDOFF_PREVIOUS ?= $(BUILD_DIR)
 HANDOFF_EQUAL    ?=
 HANDOFF_SPARES   ?=
 HANDOFF_DIR      ?= $(HANDOFF_BUILD)/handoff
+# The overlay of the layout's macros, and the RTL list that it is written from
+HANDOFF_OVERLAY  ?= grade_overlay.sdc
+HANDOFF_RTL_LIST ?= $(RTL_LIST)
+
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 
@@ -57,21 +66,27 @@ handoff_files = \
     $(HANDOFF_BUILD)/views/ifu_func.sdc        views/ifu_func.sdc \
     $(HANDOFF_BUILD)/views/ifu_shift.sdc       views/ifu_shift.sdc \
     scripts/make_grade_overlay.tcl             overlay/make_grade_overlay.tcl \
-    constraints/grade_overlay.sdc              overlay/grade_overlay.sdc \
+    constraints/$(HANDOFF_OVERLAY)             overlay/grade_overlay.sdc \
     constraints/clock_trunk_layers.tcl         overlay/clock_trunk_layers.tcl \
     $(HANDOFF_BUILD)/reports/scan_chains.txt   scan/scan_chains.txt \
+    $(HANDOFF_BUILD)/reports/macros.txt        layout/macros.txt \
     $(HANDOFF_BUILD)/2_pdn.sources.toml        power/ifu.sources.toml \
     $(HANDOFF_BUILD)/2_pdn.VDD.vsrc            power/ifu.VDD.vsrc \
     $(HANDOFF_BUILD)/2_pdn.VSS.vsrc            power/ifu.VSS.vsrc
 
 # The routed netlist without fill, tap and decap cells comes from the finish
 # stage, and the one with every cell and the supply connections is written here,
-# as is the spare list of a base with spares.
+# as is the spare list of a base with spares. The macro list, for the core's
+# memory test, is written from the routed DEF, and from the previous release's
+# too, so that the two compare.
 # The overlay is generated again from the installed kit and must equal the
 # committed one. Nothing in the folder is committed.
 handoff-one:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_BUILD)/overlay_check
 	mkdir -p $(HANDOFF_DIR)/netlist $(LOG_DIR)
+	python3 scripts/macro_list.py $(HANDOFF_BUILD)/6_final.def --output $(HANDOFF_BUILD)/reports/macros.txt
+	$(if $(HANDOFF_PREVIOUS),python3 scripts/macro_list.py $(HANDOFF_PREVIOUS)/6_final.def \
+	    --output $(HANDOFF_PREVIOUS)/reports/macros.txt)
 	@take() { \
 	    test -s "$$1" || { echo "handoff: $$1 is missing or empty"; exit 1; }; \
 	    mkdir -p "$$(dirname "$(HANDOFF_DIR)/$$2")"; \
@@ -93,8 +108,8 @@ handoff-one:
 	    --output $(HANDOFF_DIR)/spares/spares.txt)
 	$(if $(HANDOFF_MASKS_PREVIOUS),python3 scripts/gds_masks.py --previous $(HANDOFF_MASKS_PREVIOUS) \
 	    --changed $(HANDOFF_BUILD)/6_final.gds --output $(HANDOFF_DIR)/layout/masks.txt $(HANDOFF_MASK_OPTIONS))
-	tclsh scripts/make_grade_overlay.tcl $(RTL_LIST) $(HANDOFF_BUILD)/overlay_check > /dev/null
-	cmp $(HANDOFF_BUILD)/overlay_check/grade_overlay.sdc constraints/grade_overlay.sdc
+	tclsh scripts/make_grade_overlay.tcl $(HANDOFF_RTL_LIST) $(HANDOFF_BUILD)/overlay_check $(HANDOFF_OVERLAY) > /dev/null
+	cmp $(HANDOFF_BUILD)/overlay_check/$(HANDOFF_OVERLAY) constraints/$(HANDOFF_OVERLAY)
 	cmp $(HANDOFF_BUILD)/overlay_check/clock_trunk_layers.tcl constraints/clock_trunk_layers.tcl
 	set -- $(handoff_files); \
 	files=; \
