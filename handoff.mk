@@ -12,8 +12,10 @@
 # the 950 MHz grade, compared with release 1.3's grade, whose LEF it must
 # equal, with a mask comparison that lists the base layers that the added and
 # removed cells change; and the derivative with 256x256 data macros, compared
-# with the metal-only change of release 1.5, whose LEF it must equal, with its
-# spare list and its own overlay.
+# with the metal-only change of release 1.5, with its spare list and its own
+# overlay. The derivative's LEF cannot equal release 1.5's, since its supply
+# pins draw the block's grid, which follows the macros; wide-lef-check holds
+# every other part of it to release 1.5's (tb/pending).
 # HANDOFF_BUILD=$(BUILD_DIR) HANDOFF_SIGNOFF=build/signoff/ifu
 # HANDOFF_PREVIOUS= with make handoff-one hands off release 1.1,
 # HANDOFF_BUILD=$(ECO_DIR) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) release 1.2, and
@@ -26,8 +28,9 @@ handoff:
 	    HANDOFF_PREVIOUS=$(GRADE_DIR) HANDOFF_EQUAL=views/ifu.lef \
 	    HANDOFF_MASKS_PREVIOUS=$(GRADE_DIR)/6_final.gds HANDOFF_MASK_OPTIONS=--base-may-change
 	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(WIDE_DIR) HANDOFF_SIGNOFF=$(WIDE_SIGNOFF_DIR) \
-	    HANDOFF_PREVIOUS=$(METAL_DIR) HANDOFF_EQUAL=views/ifu.lef HANDOFF_SPARES=1 \
+	    HANDOFF_PREVIOUS=$(METAL_DIR) HANDOFF_SPARES=1 \
 	    HANDOFF_OVERLAY=grade_overlay_wide.sdc HANDOFF_RTL_LIST=$(WIDE_RTL_LIST)
+	$(MAKE) --no-print-directory wide-lef-check
 
 HANDOFF_BUILD    ?= $(ECO_DIR)
 HANDOFF_SIGNOFF  ?= $(ECO_SIGNOFF_DIR)

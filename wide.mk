@@ -3,7 +3,7 @@
 # Layout, sign-off and own checks of the derivative
 # ============================================================================
 
-.PHONY: wide wide-place wide-files-check wide-files-faults wide-bench-check wide-directed-check wide-early wide-equiv-place \
+.PHONY: wide wide-place wide-files-check wide-files-faults wide-lef-check wide-lef-faults wide-bench-check wide-directed-check wide-early wide-equiv-place \
         wide-floorplan-check wide-checks wide-signoff
 
 WIDE_DIR         := build/ifu_wide_data
@@ -141,6 +141,7 @@ wide-checks:
 	$(WIDE_MAKE) check-spares CHECK_DIR=$(WIDE_CHECK_DIR)
 	$(MAKE) directed-netlist-check DIRECTED_NETLIST=$(WIDE_DIR)/6_final.v CHECK_DIR=$(WIDE_CHECK_DIR) \
 	    DIRECTED_DIR=build/directed_wide
+	$(MAKE) wide-lef-check
 
 # The frozen check compares the derivative with the base's routed DEF, which
 # metal-start-check rebuilds and holds to its checksum.
@@ -151,3 +152,38 @@ wide-signoff: metal-start-check
 	    $(SIGNOFF_ARGS) || touch $(WIDE_SIGNOFF_DIR).failed
 	$(MAKE) wide-checks
 	test ! -e $(WIDE_SIGNOFF_DIR).failed
+
+# ============================================================================
+# Abstract against release 1.5's block
+# ============================================================================
+
+# The derivative's LEF differs from release 1.5's in the supply pins' shapes
+# below M8, the block's own grid, which follows the macros. Everything else
+# that the core reads must be equal.
+WIDE_LEF_RELEASED := $(METAL_DIR)/views/ifu.lef
+WIDE_LEF_OPTIONS  := --supply-layers M8 M9 via8
+WIDE_LEF_FAULT_DIR := build/wide_lef_faults
+
+wide-lef-check:
+	python3 scripts/lef_compare.py --released $(WIDE_LEF_RELEASED) --lef $(WIDE_DIR)/views/ifu.lef $(WIDE_LEF_OPTIONS)
+
+# Each copy of the released LEF below is made bad in one way and must fail.
+wide-lef-faults:
+	rm -rf $(WIDE_LEF_FAULT_DIR)
+	mkdir -p $(WIDE_LEF_FAULT_DIR)
+	@status=0; \
+	dir=$(WIDE_LEF_FAULT_DIR); \
+	sed '0,/RECT  134.496 207.006 134.52 207.09/s//RECT  134.592 207.006 134.616 207.09/' $(WIDE_LEF_RELEASED) > $$dir/pin_moved.lef; \
+	sed 's/SIZE 207.09 BY 207.09/SIZE 207.09 BY 207.18/' $(WIDE_LEF_RELEASED) > $$dir/size.lef; \
+	awk '/^  PIN VSS/ {inside = 1} inside && /LAYER M9/ {layer = 1} layer && /RECT/ && !done {sub(/RECT  /, "RECT  1"); done = 1} {print}' \
+	    $(WIDE_LEF_RELEASED) > $$dir/supply_m9.lef; \
+	for name in pin_moved size supply_m9 missing; do \
+	    if cmp -s $$dir/$$name.lef $(WIDE_LEF_RELEASED); then echo "$$name: the copy was not changed"; status=1; continue; fi; \
+	    if python3 scripts/lef_compare.py --released $(WIDE_LEF_RELEASED) --lef $$dir/$$name.lef $(WIDE_LEF_OPTIONS) \
+	        > $$dir/$$name.log 2>&1; then \
+	        echo "$$name: passed a bad input"; status=1; \
+	    else \
+	        echo "$$name: $$(grep -m1 '^FAIL\|^not run' $$dir/$$name.log)"; \
+	    fi; \
+	done; \
+	exit $$status
