@@ -854,3 +854,97 @@ against the changed RTL (``metal/files.f``), and its DRC and LVS on the merged G
 both the base layers and the metal layers changed. Its floorplan, grid, feed points and
 scan stitching need no change, since the scan chains and the feed points are the
 grade's.
+
+17. The derivative with 256x256 data macros of release 1.7
+==========================================================
+
+Release 1.7 adds a derivative of the 850 MHz block whose 32 KB data array is four
+``fakeram7_256x256`` macros, one for each way, in place of the eight
+``fakeram_256x128`` macros (specification, section 15). It runs the RTL of release 1.5
+with the data array's wrapper and the cache unit replaced (``wide/files.f``), and
+behaves at the ports as release 1.5 does, so the interface stays at version 1.2. It may
+take the place of release 1.5's block in the core: its ports, pins, pin order and
+outline are those of release 1.4's base, which the sign-off's frozen check compares,
+and the core keeps the blockages, the supply mesh and the feed points of section 3. The
+figures below are those of run signoff-18.
+
+17.1 Hand-off
+-------------
+
+``make handoff`` collects the derivative's files into ``build/ifu_wide_data/handoff``,
+with the same names as in section 2.1, from ``build/ifu_wide_data`` and the sign-off
+folder ``build/signoff/ifu_wide_data``, and adds the spare list (section 14.3) and
+``layout/macros.txt``, the macros' instances, masters, places and orientations. Its
+manifest compares each built file with release 1.5's block in ``build/ifu_metal``.
+``overlay/grade_overlay.sdc`` is the derivative's own overlay, which derates the
+256x256 macros as typical-only views, written by the same script from its RTL list.
+
+The abstract is that of release 1.5's block for everything that the core's floorplan
+and routing read: the size, the obstructions, the 909 signal pins and the supply pins'
+shapes on M8, M9 and their vias are equal (``make wide-lef-check``). The LEF does not
+equal release 1.5's by checksum, because its VDD and VSS pins also carry the block's
+own grid on M1 to M7, whose rails and macro straps follow the new macros. That target
+is open in tb/pending.
+
+17.2 Macros for the memory test
+-------------------------------
+
+The core's memory test must cover the macros listed below, 16 in place of 20. The
+tags, the NLP, the BTB and the counters are unchanged. Each data macro holds one way,
+with one 32-byte block in each of its 256 words.
+
+==================  =====  ==================================================
+Master              Count  Instances
+==================  =====  ==================================================
+fakeram7_256x256    4      ``u_icache.g_way[0..3].u_data.u_macro``
+fakeram7_128x64     6      ``u_icache.g_tag[0..1].u_tag.u_macro``,
+                           ``u_btb.g_way[0..3].u_way.u_macro``
+fakeram7_256x32     6      ``u_next_line_predictor.g_way[0..3].u_way.u_macro``,
+                           ``u_direction_counters.g_bank[0..1].u_bank.u_macro``
+==================  =====  ==================================================
+
+17.3 Timing, power and clocks
+-----------------------------
+
+The derivative's figures are listed below beside those of release 1.5's block, whose
+layout is release 1.4's base with eight nets changed.
+
+============================================  ===================  ===================
+Figure                                        Release 1.5 block,   Derivative,
+                                              signoff-16           signoff-18
+============================================  ===================  ===================
+Worst setup slack at SS, ``func``             +52.7 ps             +70.4 ps
+Worst hold slack at FF                        +9.8 ps              +10.0 ps
+Power, workload, cells and macros             117.8 mW             108.1 mW
+Static IR drop                                1.59%                1.49%
+Idle over full-load power, cells              11.18%               10.73%
+SLVT share of cells                           3.19%                2.16%
+Placed cells, spares in, no fill, decap       49,444               46,766
+or tap
+Insertion delay of ``clk``, SS / TT / FF      323.3 / 238.6 /      285.8 / 210.5 /
+                                              205.5 ps             182.3 ps
+============================================  ===================  ===================
+
+The drop counts each 256x256 macro as 8 mW, the two 256x128 macros that it replaces,
+so the macros total 50 mW as before, and the core's share of the limit in section 9
+grows by 0.10 points. The tree is the derivative's own, so a core that balances its
+tree against the block must take these insertion delays, and time hold at its ports
+again with the derivative's fast view.
+
+Every timing arc of the Liberty views moves, since the paths behind each port are
+placed anew. At SS the output arcs move from -186 ps (``dec_page_fault``) to +159 ps
+(``dec_pred_target``), and the setup arcs of the inputs from -142 ps
+(``itlb_req_ready``) to +127 ps (``bru_update_target``). Both SDC files differ from
+release 1.5's, since the reference register of the mean clock arrival differs. The
+block's own port budgets hold at every corner (signoff-18).
+
+17.4 What the core reruns
+-------------------------
+
+The core takes the derivative's GDS, netlist, SPEF, Liberty views and LEF in place of
+release 1.5's block. Its floorplan, feed points and pin connections need no change. It
+reruns its timing with the new views at every corner, its equivalence check against
+``wide/files.f``, its DRC and LVS on the merged GDS, its grid analysis with the new
+supply shapes below M8, its memory test for the 16 macros of section 17.2 and its scan
+stitching, since the chains hold the same flops in another order
+(``scan/scan_chains.txt``).

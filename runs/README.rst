@@ -56,6 +56,11 @@ grade-eco-1b  grade ECO, finish    23.5    0        8.9    0         0    --
 grade-eco-1c  grade ECO, finish    20.8    0        8.9    0         0    --
 grade-eco-1d  grade ECO, finish    33.8    0        8.9    0         0    --
 grade-eco-1e  grade ECO, finish    40.2    0        8.9    0         0    --
+wide-1a       placement, 256x256   70.1    0        --     0         --   22,288
+wide-1b       placement, 256x256   86.2    0        --     0         --   22,366
+wide-2a       finish, sign-off     15.8    0        9.5    0         0    --
+wide-2b       finish               24.3    0        9.7    0         0    --
+wide-2c       finish, sign-off     67.1    0        9.7    0         0    22,641
 ============  ===================  ======  =======  =====  ========  ===  =========
 
 The whole sign-off runs are listed below. Slacks are the sign-off's, setup at
@@ -96,6 +101,8 @@ grade-eco-1e  grade-eco-1e   45.2   9.0   0           0      FAIL, record
 signoff-17    grade-eco-1e   45.2   9.0   0           0      PASS
 release-1.6   metal-1c       52.7   9.8   0           0      PASS, release bars
 release-1.6   grade-eco-1e   45.2   9.0   0           0      PASS, release bars
+wide-a        wide-2a        --     --    0           0      FAIL, 2 checks
+signoff-18    wide-2c        70.4   10.0  0           0      PASS
 ============  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -193,3 +200,7 @@ following.
   the outline goal, every own check passes, insertion delay 296 ps.
 - release-1.0.rst: release 1.0, the layout of signoff-8 rebuilt with the
   hand-off; SIGNOFF PASS, the hand-off and the release bars pass.
+- wide-1.rst: the derivative with 256x256 data macros at placement and on global
+  routes against the base; the channel's middle is held to 20%.
+- wide-2.rst: the derivative's layouts; the gap between the data rows is 8.64 um,
+  and signoff-18 passes.

@@ -113,3 +113,22 @@ ifu_spare,setup_slack_ns,0.05265
 ifu_spare,synth_cells,33662
 ifu_spare,timed_endpoints,37776
 ifu_spare,wire_length_um,479531
+ifu_wide_data,bench_cycles,3645
+ifu_wide_data,bench_idle_end_ns,4285.93
+ifu_wide_data,bench_idle_start_ns,3909.61
+ifu_wide_data,bench_instructions_per_ns,6.8027
+ifu_wide_data,bench_load_end_ns,3861.4
+ifu_wide_data,bench_load_start_ns,3108.76
+ifu_wide_data,cell_area_um2,7195.62
+ifu_wide_data,core_area_um2,41115.7
+ifu_wide_data,die_area_um2,42886.3
+ifu_wide_data,excepted_endpoints,464
+ifu_wide_data,exceptions,16
+ifu_wide_data,hold_slack_ns,0.010007
+ifu_wide_data,max_delays_ns,14.276
+ifu_wide_data,period_ns,1.176
+ifu_wide_data,power_mw,108.098
+ifu_wide_data,setup_slack_ns,0.070429
+ifu_wide_data,synth_cells,32649
+ifu_wide_data,timed_endpoints,37696
+ifu_wide_data,wire_length_um,485650
