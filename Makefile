@@ -77,6 +77,7 @@ SHELL       := /bin/bash
 include tools/tools.mk
 
 .PHONY: all seed synth floorplan pdn place equiv equiv-place early bench-check eco-bench-check floorplan-check ci ci-placements \
+        ci-placed-checks \
         signoff signoff-start overlay clean FORCE
 
 all: place
@@ -180,8 +181,20 @@ ci-placements:
 # grade's bench runs on release 1.5's RTL, which its ECO carries.
 ci: bench-check check-bench-depths eco-bench-check metal-bench-check directed-check directed-release-check \
     spare-bench-check grade-eco-bench-check wide-files-check wide-files-faults wide-bench-check wide-directed-check \
-    ci-placements spare-early spare-equiv-place spare-floorplan-check grade-early grade-floorplan-check \
-    wide-early wide-equiv-place wide-floorplan-check
+    ci-placements ci-placed-checks spare-floorplan-check grade-floorplan-check wide-floorplan-check
+
+# The early sign-off runs and the equivalence proofs of the three placements
+# side by side, each in a make of its own
+ci-placed-checks:
+	status=0; pids=; \
+	for target in spare-early grade-early wide-early spare-equiv-place wide-equiv-place; do \
+	    $(MAKE) --no-print-directory $$target > build/ci_$$target.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for target in spare-early grade-early wide-early spare-equiv-place wide-equiv-place; do \
+	    echo "== $$target"; cat build/ci_$$target.log; \
+	done; \
+	exit $$status
 
 # Release 1.7: the rebuilds of release 1.1's layout and of the base with
 # spares side by side, each checked by the checksum of its routed DEF, then
