@@ -1005,7 +1005,7 @@ to a reviewer who had no part in it. The review read only the requirements and t
 specification, and took its figures from the kit's LEF, Liberty and track files. It ran
 no layout, and it assumed the base's data macro places from sections 6 and 15, since
 the specification does not list them. Rows R78 to R85 are its findings, R86 and R87
-were found at the placement trial (runs/wide-1.rst), and R88 in the first layout
+were found at the placement trial (runs/wide-1.rst), and R88 and R89 in the layouts
 (runs/wide-2.rst).
 
 .. list-table:: Findings of the review of the derivative
@@ -1105,3 +1105,15 @@ were found at the placement trial (runs/wide-1.rst), and R88 in the first layout
      - The gap is 8.64 um in the derivative (section 15.4).
      - Wide-2c: 290 gcells of overflow, +67.1 ps routed with no slew miss, and the
        sign-off's electrical check.
+   * - R89
+     - serious
+     - The plan took the derivative's LEF to equal release 1.5's by checksum. The
+       abstract's VDD and VSS pins carry the block's whole grid, and its rails and
+       macro straps on M1 to M7 follow the macros, so 23 layer groups of supply shapes
+       differ, while the size, the obstructions, the 909 signal pins and the M8 and M9
+       shapes are equal.
+     - None can make the files equal with other macros. The target stays open in
+       tb/pending, and an own check holds every other part of the LEF to release
+       1.5's (specification, section 15.1).
+     - ``make wide-lef-check``, seen failing on a moved pin, a changed size, a changed
+       M9 shape and a missing file.

@@ -1365,6 +1365,12 @@ base. Its own settings stand at the end of ``flow/settings.tcl``. The grade over
 names the macros that it derates, so the derivative takes an overlay of its own,
 ``constraints/grade_overlay_wide.sdc``, written by the same script from its RTL list.
 
+The derivative's abstract keeps the block's size, obstructions, signal pins and supply
+shapes on M8 and M9. Its supply pins also carry the block's own grid on M1 to M7, whose
+rails and macro straps follow the macros, so its LEF cannot equal release 1.5's by
+checksum. That target stays open in tb/pending, and an own check holds every other part
+of the LEF to release 1.5's.
+
 15.2 Data array
 ---------------
 
