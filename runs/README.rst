@@ -103,6 +103,9 @@ release-1.6   metal-1c       52.7   9.8   0           0      PASS, release bars
 release-1.6   grade-eco-1e   45.2   9.0   0           0      PASS, release bars
 wide-a        wide-2a        --     --    0           0      FAIL, 2 checks
 signoff-18    wide-2c        70.4   10.0  0           0      PASS
+release-1.7   metal-1c       52.7   9.8   0           0      PASS, release bars
+release-1.7   grade-eco-1e   45.2   9.0   0           0      PASS, release bars
+release-1.7   wide-2c        70.4   10.0  0           0      PASS, release bars
 ============  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -168,6 +171,8 @@ The records are the following.
   route on M2 to M7, and signoff-17.
 - release-1.6.rst: release 1.6, the change of signoff-16 and the grade's ECO
   of signoff-17, against release 1.3's grade.
+- release-1.7.rst: release 1.7, the change, the grade's ECO and the
+  derivative of signoff-18, against release 1.5's block.
 
 The five router violations of routes 1 to 6 are M4 spacings at the first
 read pin of a macro stacked on another without a gap (BTB ways 1 and 3, both
