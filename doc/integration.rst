@@ -58,6 +58,8 @@ File                                   Content                                  
                                        cells
 ``netlist/ifu_physical.v``             routed netlist with every cell and the         ``make handoff``
                                        supply connections
+``layout/macros.txt``                  macros with master, place and orientation,     ``make handoff``
+                                       from release 1.7 on
 ``views/ifu.lef``                      abstract (section 3)                           views stage, SS
 ``views/ifu_SS.lib``                   timing model at SS, 0.63 V, 100 C              views stage
 ``views/ifu_TT.lib``                   timing model at TT, 0.70 V, 25 C               views stage
