@@ -1,6 +1,6 @@
-==================================================
+===================================================
 signoff-2: gapped macro stacks, first routed record
-==================================================
+===================================================
 
 1. Run
 ======

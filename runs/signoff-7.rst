@@ -3,9 +3,9 @@
 .. Record of the sign-off with held port nets and the clock slew ECO
 .. ===========================================================================
 
-=================================================
+==================================================
 signoff-7: held port nets, clock slew ECO, release
-=================================================
+==================================================
 
 1. Run
 ======
