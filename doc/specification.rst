@@ -1528,3 +1528,19 @@ keeps a wide margin. The logic is that of the
 block at FTQ depth 21 with four macros fewer, so synthesis gives about 33,800 cells and
 the routed layout about 49,500 placed cells with its spares, as the base (signoff-15:
 49,444).
+
+15.8 Verification
+-----------------
+
+The derivative's sign-off carries the two faults of section 13.2 on its own RTL list.
+Each fault puts release 1.4's line back into the file that ``wide/files.f`` names, and
+the eight directed runs on the derivative's RTL must then fail. The flag
+``refill_owed`` is set from ``refill_start`` again in the next-set select, which is
+release 1.5's file and takes the block's patch. The I-TLB request closes at 15 owed
+responses again in the derivative's own cache unit (``wide/icache.sv``), since the
+block's patch of its cache unit changes a file that the derivative does not read.
+
+In run faults-wide-1 the faults check caught both faults. The refill fault failed three
+of the eight runs and the count fault four, and the unpatched copy passed all eight.
+The check was also seen failing on a patch that only rewords a comment, on the block's
+patch of its own cache unit, and on a fault whose expected line was wrong.

@@ -110,3 +110,22 @@ plusargs = ["+seed=1", "+seed=2"]
 top      = "fault_reset_tb"
 files    = ["tests/fault_reset/fault_reset_tb.sv"]
 plusargs = ["+seed=1", "+part=owed +seed=2"]
+
+# ----------------------------------------------------------------------------
+# Faults of release 1.4
+# ----------------------------------------------------------------------------
+
+# Each fault puts one of release 1.4's lines back into a file of wide/files.f,
+# and the directed tests on the derivative's RTL must fail on it. The
+# next-set select is release 1.5's file, so its patch is the block's.
+[[fault]]
+name    = "refill_owed_from_start"
+patch   = "tests/cases/faults/refill_owed_from_start.patch"
+command = "make wide-directed-check"
+says    = "CHECK directed FAIL"
+
+[[fault]]
+name    = "owed_ok_at_15"
+patch   = "tests/cases/faults/wide_owed_ok_at_15.patch"
+command = "make wide-directed-check"
+says    = "CHECK directed FAIL"
