@@ -138,7 +138,8 @@ no other change of ports, pins, pin order, outline, placement or clock
 tree. The same_edge part, which fails on release 1.1's RTL with ``FTQ
 identifier 15 where 10 follows`` (tb/README.rst, section 9.2), passes on the
 changed RTL and in the sign-off's gate simulation of the final netlist, so
-finding R26 leaves the README's known weaknesses. The mutant check passes
+finding R26 leaves the weak points of *Hairstreak IFU: release history*.
+The mutant check passes
 with one survivor, the equivalent one of release 1.1 (tb/README.rst,
 section 8).
 
@@ -147,7 +148,8 @@ rebuilt from ``rtl/`` and found equal to release 1.1's by sha256, in this
 run and in signoff-10. The sign-off of release 1.1 itself
 (``make signoff-start``) was not run at this commit.
 
-What stays open is listed in the README's known weaknesses: setup at SS has
+What stays open is listed in the weak points of *Hairstreak IFU: release
+history*, section 11: setup at SS has
 31.1 ps, half of release 1.1's, hold at FF 7.9 ps, the clock slew 4.5 ps to
 its limit, the ECO's patch rests on simulation with the equivalence proof
 behind it, the views are pessimistic on output paths by the block's clock
