@@ -123,3 +123,80 @@ handoff-one:
 	    $(if $(HANDOFF_PREVIOUS),--build $(HANDOFF_BUILD) --previous $(HANDOFF_PREVIOUS) $$files) \
 	    $(foreach name,$(HANDOFF_EQUAL),--equal $(name)) \
 	    $(if $(HANDOFF_MASKS_PREVIOUS),--masks layout/masks.txt)
+
+# ============================================================================
+# Abstract of the tall derivative against release 1.5's block
+# ============================================================================
+
+.PHONY: tall-lef-check tall-lef-faults
+
+# The tall derivative keeps every port on its released edge and in its
+# released order, on a new outline with new pin places and a new grid.
+TALL_DIR           ?= build/ifu_tall
+TALL_LEF           := $(TALL_DIR)/views/ifu.lef
+TALL_LEF_RELEASED  := $(METAL_DIR)/views/ifu.lef
+TALL_LEF_OPTIONS   := --supply-layers M8 M9
+TALL_LEF_FAULT_DIR := build/tall_lef_faults
+
+tall-lef-check:
+	python3 scripts/lef_new_outline.py --released $(TALL_LEF_RELEASED) --lef $(TALL_LEF) $(TALL_LEF_OPTIONS)
+
+# Each copy of the tall LEF is made bad in one way, at pins that it finds in
+# the copy, and must fail with its own fault line. The tall LEF must pass
+# first, so that only the change can fail a copy.
+tall-lef-faults:
+	rm -rf $(TALL_LEF_FAULT_DIR)/cases
+	mkdir -p $(TALL_LEF_FAULT_DIR)/cases
+	@test -r $(TALL_LEF) || { echo "not run: $(TALL_LEF) cannot be read"; exit 1; }; \
+	status=0; \
+	dir=$(TALL_LEF_FAULT_DIR)/cases; \
+	good=$(TALL_LEF); \
+	run_check() { \
+	    python3 scripts/lef_new_outline.py --released $(TALL_LEF_RELEASED) --lef "$$1" $(TALL_LEF_OPTIONS); \
+	}; \
+	expect_failure() { \
+	    name=$$1; fault=$$2; lef=$$3; \
+	    if test "$$lef" = $$dir/$$name.lef && cmp -s $$lef $$good; then \
+	        echo "$$name: the copy was not changed"; status=1; \
+	    elif run_check $$lef > $$dir/$$name.log 2>&1; then \
+	        echo "$$name: passed a bad input"; status=1; \
+	    elif ! grep -q '^CHECK lef_new_outline FAIL ' $$dir/$$name.log; then \
+	        echo "$$name: stopped without a result, see $$dir/$$name.log"; status=1; \
+	    elif ! grep -qE -- "$$fault" $$dir/$$name.log; then \
+	        echo "$$name: failed without a line $$fault, see $$dir/$$name.log"; status=1; \
+	    else \
+	        echo "$$name: $$(grep -m1 -E -- "$$fault" $$dir/$$name.log)"; \
+	        echo "$$name: $$(tail -1 $$dir/$$name.log)"; \
+	    fi; \
+	}; \
+	if run_check $$good > $$dir/good.log 2>&1; then \
+	    echo "good: $$(tail -1 $$dir/good.log)"; \
+	else \
+	    echo "good: fails before any change, see $$dir/good.log"; status=1; \
+	fi; \
+	width=$$(awk '$$1 == "SIZE" {print $$2; exit}' $$good); \
+	awk -v width=$$width '/^  (PIN|END)/ {signal = 0} $$1 == "USE" {signal = ($$2 == "SIGNAL")} \
+	    signal && !done && $$1 == "RECT" && $$2 == 0 { \
+	        sub(/RECT.*/, sprintf("RECT  %.3f %s %s %s ;", width - $$4, $$3, width, $$5)); done = 1} {print}' \
+	    $$good > $$dir/other_edge.lef; \
+	awk 'FNR == 1 {pass++} /^  PIN / {pin = $$2} /^  (PIN|END)/ {signal = 0} $$1 == "USE" {signal = ($$2 == "SIGNAL")} \
+	    pass == 1 && signal && $$1 == "RECT" && $$2 == 0 { \
+	        if (first == "" || $$3 + 0 < low[first]) {second = first; first = pin} \
+	        else if (second == "" || $$3 + 0 < low[second]) second = pin; \
+	        low[pin] = $$3 + 0; rect[pin] = $$0} \
+	    pass == 2 && signal && $$1 == "RECT" && pin == first {$$0 = rect[second]} \
+	    pass == 2 && signal && $$1 == "RECT" && pin == second {$$0 = rect[first]} \
+	    pass == 2 {print}' $$good $$good > $$dir/swapped.lef; \
+	awk '/^  (PIN|END)/ {signal = 0} $$1 == "USE" {signal = ($$2 == "SIGNAL")} \
+	    signal && !done && $$1 == "LAYER" {sub(/LAYER [^ ]+/, "LAYER " ($$2 == "M4" ? "M5" : "M4")); done = 1} {print}' \
+	    $$good > $$dir/layer.lef; \
+	sed '0,/DIRECTION INPUT ;/s//DIRECTION OUTPUT ;/' $$good > $$dir/direction.lef; \
+	sed "s/^  SIZE .* ;$$/$$(grep -m1 '^  SIZE ' $(TALL_LEF_RELEASED))/" $$good > $$dir/released_size.lef; \
+	expect_failure other_edge '^FAIL pin [^ ]+ is on the east edge, released on the west edge$$' $$dir/other_edge.lef; \
+	expect_failure swapped '^FAIL west edge: pin [^ ]+ now comes before pin [^ ]+$$' $$dir/swapped.lef; \
+	expect_failure layer '^FAIL pin [^ ]+ has M[0-9]+ .*, released M[0-9]+ ' $$dir/layer.lef; \
+	expect_failure direction '^FAIL pin [^ ]+ direction OUTPUT, released INPUT$$' $$dir/direction.lef; \
+	expect_failure released_size '^FAIL size [^ ]+ BY [^ ]+ equals the released size$$' $$dir/released_size.lef; \
+	expect_failure released '^FAIL size [^ ]+ BY [^ ]+ equals the released size$$' $(TALL_LEF_RELEASED); \
+	expect_failure missing '^not run: ' $$dir/absent.lef; \
+	exit $$status
