@@ -77,7 +77,7 @@ SHELL       := /bin/bash
 include tools/tools.mk
 
 .PHONY: all seed synth floorplan pdn place equiv equiv-place early bench-check eco-bench-check floorplan-check ci ci-placements \
-        ci-placed-checks \
+        ci-placed-checks ci-floorplan-checks \
         signoff signoff-start overlay clean FORCE
 
 all: place
@@ -153,7 +153,7 @@ equiv-place: place $(BUILD_DIR)/3_place.v
 	$(call stage,equiv-place,$(BUILD_DIR)/3_place.v $(SYNTH_DIR)/reference_scan.v $(EQUIVALENCE_JOB),$(STAMP_DIR)/equiv-place,$(call equivalence,$(BUILD_DIR)/3_place.v,$(BUILD_DIR)/equiv-place,stitched))
 
 early: place $(BUILD_DIR)/3_place.def
-	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def --out build/signoff/early
+	signoff run $(SIGNOFF) -j $(THREADS) --early $(BUILD_DIR)/3_place.def --out build/signoff/early
 
 bench-check:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/bench
@@ -167,34 +167,50 @@ eco-bench-check:
 floorplan-check: place $(BUILD_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
 
-# The placements of the base with spares, the grade and the derivative side
-# by side
-ci-placements:
-	$(SPARE_MAKE) place & spare=$$!; \
-	$(GRADE_MAKE) place & grade=$$!; \
-	$(WIDE_MAKE) place & wide=$$!; \
-	status=0; wait $$spare || status=1; wait $$grade || status=1; wait $$wide || status=1; exit $$status
+# ============================================================================
+# Test command
+# ============================================================================
 
-# The placements of the starts of the release's two changes, the base with
-# spares and the grade, and of the derivative, with the derivative's RTL
-# checks. Release 1.1's layout is rebuilt and checked by make signoff. The
-# grade's bench runs on release 1.5's RTL, which its ECO carries.
+# Its layout jobs run two at a time with half of the cores each, so that
+# their threads never outnumber the machine's cores.
+CI_CORES   := $(shell nproc)
+CI_JOBS    := $(if $(filter 1,$(CI_CORES)),1,2)
+CI_THREADS := $(shell expr $(CI_CORES) / $(CI_JOBS))
+
+# The layouts under development are placed. The base with spares and the
+# grade, which make signoff rebuilds byte for byte as the starts of the
+# release's two changes, are only synthesized.
+CI_LAYOUTS  := wide
+CI_NETLISTS := spare grade
+
+# $(call side_by_side,TARGETS): each target in a make of its own with
+# CI_THREADS threads, CI_JOBS at a time, then the logs in order
+define side_by_side
+status=0; \
+printf '%s\n' $(1) | xargs -P $(CI_JOBS) -I TARGET \
+    sh -c '$(MAKE) --no-print-directory THREADS=$(CI_THREADS) TARGET > build/ci_TARGET.log 2>&1' || status=1; \
+for target in $(1); do echo "== $$target"; cat build/ci_$$target.log; done; \
+exit $$status
+endef
+
+# The RTL checks of every layout, then the placements and syntheses, then
+# the early sign-off runs and placed equivalence proofs, then the floorplan
+# checks. Release 1.1's layout, the base and the grade are placed and checked
+# by make signoff. The grade's bench runs on release 1.5's RTL, which its ECO
+# carries.
 ci: bench-check check-bench-depths eco-bench-check metal-bench-check directed-check directed-release-check \
     spare-bench-check grade-eco-bench-check wide-files-check wide-files-faults wide-bench-check wide-directed-check \
-    ci-placements ci-placed-checks spare-floorplan-check grade-floorplan-check wide-floorplan-check
+    ci-placements ci-placed-checks ci-floorplan-checks
 
-# The early sign-off runs and the equivalence proofs of the three placements
-# side by side, each in a make of its own
+ci-placements:
+	$(call side_by_side,$(addsuffix -place,$(CI_LAYOUTS)) $(addsuffix -synth,$(CI_NETLISTS)))
+
+# The proofs take longest, so they start first.
 ci-placed-checks:
-	status=0; pids=; \
-	for target in spare-early grade-early wide-early spare-equiv-place wide-equiv-place; do \
-	    $(MAKE) --no-print-directory $$target > build/ci_$$target.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for target in spare-early grade-early wide-early spare-equiv-place wide-equiv-place; do \
-	    echo "== $$target"; cat build/ci_$$target.log; \
-	done; \
-	exit $$status
+	$(call side_by_side,$(addsuffix -equiv-place,$(CI_LAYOUTS)) $(addsuffix -early,$(CI_LAYOUTS) $(CI_NETLISTS)))
+
+ci-floorplan-checks:
+	$(call side_by_side,$(addsuffix -floorplan-check,$(CI_LAYOUTS)))
 
 # Release 1.7: the rebuilds of release 1.1's layout and of the base with
 # spares side by side, each checked by the checksum of its routed DEF, then

@@ -3,8 +3,8 @@
 # Layout, sign-off and own checks of the 950 MHz grade
 # ============================================================================
 
-.PHONY: grade grade-place grade-early grade-bench-check grade-pins grade-pins-check grade-floorplan-check \
-        grade-checks grade-signoff
+.PHONY: grade grade-place grade-synth grade-early grade-bench-check grade-pins grade-pins-check \
+        grade-floorplan-check grade-checks grade-signoff
 
 GRADE_NAME        := 950
 GRADE_PERIOD_NS   := 1.052
@@ -24,6 +24,9 @@ GRADE_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GRAD
 # ============================================================================
 # Layout
 # ============================================================================
+
+grade-synth:
+	$(GRADE_MAKE) synth
 
 grade-place:
 	$(GRADE_MAKE) place
@@ -46,9 +49,10 @@ grade-pins-check: eco-start-check
 grade-bench-check:
 	signoff run $(GRADE_SIGNOFF) --only lock,design,bench --out build/signoff/bench_$(GRADE_NAME)
 
-grade-early: grade-place
-	$(GRADE_MAKE) $(GRADE_DIR)/3_place.def
-	signoff run $(GRADE_SIGNOFF) --early $(GRADE_DIR)/3_place.def --out build/signoff/early_$(GRADE_NAME)
+# The grade is placed only by make signoff, so its constraints are held on
+# the synthesized netlist, where no taps are judged.
+grade-early: grade-synth
+	signoff run $(GRADE_SIGNOFF) -j $(THREADS) --early $(GRADE_DIR)/synth/ifu.v --out build/signoff/early_$(GRADE_NAME)
 
 grade-floorplan-check: grade-place
 	$(GRADE_MAKE) $(GRADE_DIR)/3_place.def

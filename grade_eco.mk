@@ -55,7 +55,9 @@ GRADE_ECO_START_FILES := 1_floorplan.odb 2_pdn.sources.toml 2_pdn.VDD.vsrc 2_pdn
 # ============================================================================
 
 # The ECO is made on release 1.3's grade alone, which its routed DEF
-# identifies. With START_READY=1 the grade is taken as built.
+# identifies. With START_READY=1 the grade is taken as built. A rebuilt grade
+# also has its placement held to the floorplan targets here, because the test
+# command does not place it.
 grade-eco-start-check:
 	$(if $(filter 1,$(START_READY)),,$(GRADE_MAKE) views)
 	@test -f $(GRADE_ECO_START_DIR)/6_final.def \
@@ -66,6 +68,7 @@ grade-eco-start-check:
 	    exit 1; \
 	fi; \
 	echo "grade-eco-start-check: $(GRADE_ECO_START_DIR)/6_final.def is release 1.3's routed DEF"
+	$(if $(filter 1,$(START_READY)),,$(MAKE) --no-print-directory grade-floorplan-check)
 
 grade-eco-start-files:
 	@mkdir -p $(GRADE_ECO_DIR)

@@ -43,7 +43,9 @@ METAL_START_FILES := 1_floorplan.odb 2_pdn.sources.toml 2_pdn.VDD.vsrc 2_pdn.VSS
 # ============================================================================
 
 # The change is made on release 1.4's base alone, which its routed DEF
-# identifies. With START_READY=1 the base is taken as built.
+# identifies. With START_READY=1 the base is taken as built. A rebuilt base
+# also has its placement held to the floorplan targets here, because the test
+# command does not place it.
 metal-start-check:
 	$(if $(filter 1,$(START_READY)),,$(SPARE_MAKE) views)
 	@test -f $(METAL_START_DIR)/6_final.def || { echo "metal-start-check: $(METAL_START_DIR)/6_final.def is missing"; exit 1; }
@@ -53,6 +55,7 @@ metal-start-check:
 	    exit 1; \
 	fi; \
 	echo "metal-start-check: $(METAL_START_DIR)/6_final.def is release 1.4's routed DEF"
+	$(if $(filter 1,$(START_READY)),,$(MAKE) --no-print-directory spare-floorplan-check)
 
 metal-start-files:
 	@mkdir -p $(METAL_DIR)/reports

@@ -3,8 +3,8 @@
 # Layout, sign-off and own checks of the base with spares
 # ============================================================================
 
-.PHONY: spare spare-place spare-early spare-bench-check spare-equiv-place spare-floorplan-check spare-checks \
-        spare-signoff
+.PHONY: spare spare-place spare-synth spare-early spare-bench-check spare-equiv-place spare-floorplan-check \
+        spare-checks spare-signoff
 
 SPARE_DIR         := build/ifu_spare
 SPARE_SIGNOFF     := signoff/ifu_spare.toml
@@ -19,6 +19,9 @@ SPARE_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BASE
 # Layout
 # ============================================================================
 
+spare-synth:
+	$(SPARE_MAKE) synth
+
 spare-place:
 	$(SPARE_MAKE) place
 
@@ -32,9 +35,10 @@ spare:
 spare-bench-check:
 	signoff run $(SPARE_SIGNOFF) --only lock,design,bench --out build/signoff/bench_spare
 
-spare-early: spare-place
-	$(SPARE_MAKE) $(SPARE_DIR)/3_place.def
-	signoff run $(SPARE_SIGNOFF) --early $(SPARE_DIR)/3_place.def --out build/signoff/early_spare
+# The base is placed only by make signoff, so its constraints are held on the
+# synthesized netlist, where no taps are judged.
+spare-early: spare-synth
+	signoff run $(SPARE_SIGNOFF) -j $(THREADS) --early $(SPARE_DIR)/synth/ifu.v --out build/signoff/early_spare
 
 spare-equiv-place: spare-place
 	$(SPARE_MAKE) equiv-place

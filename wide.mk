@@ -117,7 +117,7 @@ wide-directed-check:
 
 wide-early: wide-place
 	$(WIDE_MAKE) $(WIDE_DIR)/3_place.def
-	signoff run $(WIDE_SIGNOFF) --early $(WIDE_DIR)/3_place.def --out build/signoff/early_wide
+	signoff run $(WIDE_SIGNOFF) -j $(THREADS) --early $(WIDE_DIR)/3_place.def --out build/signoff/early_wide
 
 wide-equiv-place: wide-place
 	$(WIDE_MAKE) equiv-place
