@@ -205,7 +205,6 @@ ci: bench-check check-bench-depths eco-bench-check metal-bench-check directed-ch
 ci-placements:
 	$(call side_by_side,$(addsuffix -place,$(CI_LAYOUTS)) $(addsuffix -synth,$(CI_NETLISTS)))
 
-# The proofs take longest, so they start first.
 ci-placed-checks:
 	$(call side_by_side,$(addsuffix -equiv-place,$(CI_LAYOUTS)) $(addsuffix -early,$(CI_LAYOUTS) $(CI_NETLISTS)))
 
