@@ -59,23 +59,24 @@ Target                      Result
                             FTQ depths 12 and 24 and the bench at the grade's
                             period; the bench of the base; the derivative's list
                             check and its bad inputs, bench, bench depths and
-                            directed tests on its RTL; the base's, the grade's and
-                            the derivative's placements side by side, early
-                            sign-off and floorplan check of each (the base's and
-                            the derivative's with their spares), equivalence of
-                            the base's and the derivative's placements
+                            directed tests on its RTL; the derivative's placement
+                            with early sign-off, floorplan check and placed
+                            equivalence, and the early sign-off of the base's and
+                            the grade's synthesized netlists. Its layout jobs run
+                            two at a time with half of the machine's cores each
 ``make place``              synthesis, floorplan, power grid, scan, placement
 ``make route``              clock tree and routing
 ``make finish``             GDS, DEF, netlist and the hand-off views
 ``make signoff``            the whole rebuild from a clean checkout: release 1.1's
                             layout and the base with spares side by side, each held
-                            to its DEF checksum, then side by side the metal change
-                            (metal.mk), the grade, held to its DEF checksum, with
-                            its ECO (grade_eco.mk), and the derivative (wide.mk),
-                            each with its sign-off and own checks. The three
-                            sign-off runs share two slots, since three at once run
-                            the machine out of memory, so the third waits for the
-                            first to end (88.5 minutes in release-1.7)
+                            to its DEF checksum and the base to its floorplan
+                            check, then side by side the metal change (metal.mk),
+                            the grade, held to its DEF checksum and floorplan
+                            check, with its ECO (grade_eco.mk), and the derivative
+                            (wide.mk), each with its sign-off and own checks. The
+                            three sign-off runs share two slots, since three at
+                            once run the machine out of memory, so the third waits
+                            for the first to end (88.5 minutes in release-1.7)
 ``make signoff-start``      the sign-off and own checks of release 1.1, the start
 ``make metal``              the metal change alone on the built base, in
                             ``build/ifu_metal``: start check, synthesis of
@@ -598,10 +599,11 @@ The weak points of the 950 MHz grade are listed below.
 The weak points of the flow, of the margins that every layout shares, and of the
 earlier layouts that the build still makes are listed below.
 
-- ``make ci`` places the base, the grade and the derivative side by side with 8 threads
-  each, which is more than a CI machine with fewer cores runs at once. With the three
-  early sign-off runs and both proofs side by side it took 20.0 minutes on this machine
-  alone, and 26.8 minutes with them one after another beside a sign-off run.
+- ``make ci`` places only the derivative. The base and the grade meet their early
+  sign-off there on the synthesized netlist, where no taps are judged, and their
+  placements are checked by ``make signoff`` alone. With two jobs of 7 threads on 15
+  cores the test command took 20.6 minutes on commit a5424c5, with other work on the
+  machine (a load of 2.2 before it started).
 - ``make signoff`` runs at most two sign-off runs at a time, since three at once run the
   machine out of memory, so the third waits for the first to end (section 2).
 - Hold at FF has 9.8 ps of margin in the base and in the change, 7.9 ps in release
