@@ -379,4 +379,7 @@ Version  Release  Change
 1.2      1.7      no change of the interface; release 1.7 adds a derivative of the 850 MHz
                   block of release 1.5 with its data array in four 256x256 macros, which
                   behaves at the ports as release 1.5 does
+1.2      1.8      no change of the interface; release 1.8 adds a derivative of the 850 MHz
+                  block of release 1.5 on a tall outline, with the same ports on the same
+                  edges in the same order, which behaves at the ports as release 1.5 does
 =======  =======  ==========================================================================

@@ -1544,3 +1544,218 @@ In run faults-wide-1 the faults check caught both faults. The refill fault faile
 of the eight runs and the count fault four, and the unpatched copy passed all eight.
 The check was also seen failing on a patch that only rewords a comment, on the block's
 patch of its own cache unit, and on a fault whose expected line was wrong.
+
+16. Derivative on a tall outline
+================================
+
+16.1 Scope
+----------
+
+Release 1.8 lays out the 850 MHz block anew for a core variant whose floorplan gives
+the fetch unit a slot of the same area but one and a half times as tall as it is wide.
+The RTL is release 1.5's (``metal/files.f``), and the function, clocks, budgets, grade
+overlay and every target of this specification stay as they are. Every port keeps the
+edge that it has in release 1.4's base and its order along that edge, which the
+sign-off's frozen check compares. The places of the pins, the outline, the grid and the
+tree are new. The level is ``ifu_tall``, and ``make BASE=tall`` builds it in
+``build/ifu_tall`` with the stage scripts, constraints and spare cells of the base.
+
+The outline's own targets are listed below.
+
+==================================  ===============================  ====================
+Item                                Target                           Block
+==================================  ===============================  ====================
+Die height over width               1.5 within 2% (1.47 to 1.53)     1.0
+Die area                            at most 43,700 um2               42,886 um2
+Utilization at the floorplan        52% within 1 point               51.98%
+Pins                                released edge and order          placed by the flow
+==================================  ===============================  ====================
+
+16.2 Outline
+------------
+
+The core area is the cell, tap and macro area divided by 0.52, as in section 6. With
+die height over width *a* and the margin *m* of 2.16 um on every side, the core's height
+is *a* times its width plus 2 *m* (*a* - 1), and the width follows from the quadratic
+for the core area. The width is snapped to the site (0.054 um) and the height to the
+row (0.27 um). The first synthesis gives 5,502 um2 of cells and 259 um2 of taps, so
+the core is 164.43 x 248.94 um, the die 168.75 x 253.26 um, the ratio 1.501 and the die
+area 42,738 um2, and utilization at the floorplan is 51.96%.
+
+The core is 38.3 um narrower and 46.2 um taller than the block's. The data array of
+section 6 (two rows of four 256x128 macros, 88.48 x 174.48 um) keeps its shape, since
+its channels follow from the macros' pin counts. With a decode band of nearly the block's
+row area the east band is 41.4 um wide, against 69.3 um in the block, which holds the NLP
+columns and the tags but not the predictor stacks beside them. The BTB and counter
+macros therefore leave the east band for a row of their own along the south edge.
+
+16.3 Pins
+---------
+
+Every pin keeps its released layer and shape: M4 on the west and east edges, M5 on the
+south and north edges, and ``clk`` on M7. A pin moves along its edge in proportion to
+the edge's length, so each group stays in front of the logic that it faces, and lands
+on the first track of its layer that lies at least two tracks (0.096 um) past its
+neighbour, the released minimum pitch. ``clk`` moves to the loop centre's x, as in
+section 8. The order along each edge is therefore the released order. The edges are
+compared below.
+
+==============  =====  =============  ===========================  ===========================
+Edge            Pins   Length (um)    Released span (um)           Tall span (um)
+==============  =====  =============  ===========================  ===========================
+West (dec)      348    253.26         30.4 to 101.7                37.2 to 124.3
+East (rfl,      354    253.26         48.5 to 173.2                59.3 to 211.8
+itlb)
+South (bru)     111    168.75         135.7 to 190.3               110.5 to 155.1
+North (ahb,     96     168.75         3.0 to 197.0                 2.4 to 160.5
+scan, clocks)
+==============  =====  =============  ===========================  ===========================
+
+The west and east edges gain 22% in length, so their pins spread. On the south and north
+edges the proportional pitch of a packed group falls to 0.078 um, under two tracks, so
+those groups keep 0.096 um and grow by up to 2 um. On the east edge the refill beat
+pins lie at 59 to 103 um, and the I-TLB pins at 135 to 138 um and 169 to 212 um, among
+the refill request pins.
+
+16.4 Floorplan
+--------------
+
+The regions follow the data flow as in section 6, with the predictors moved, as listed
+below.
+
+================  ============================================  ==========================================
+Region            Place                                         Contents
+================  ============================================  ==========================================
+Fetch output      west band, 34.56 um wide (94% of the          way mux tail, predecode, queue, decode
+                  block's row area)                             register
+Data array        two rows of four data macros hanging from     partial way muxes in the shared channels
+                  the north edge, 6.48 um below it
+Loop centre       east of the array, at the midpoint of the     F0 select, position registers, NLP macros,
+                  two rows of data address pins                 root clock gates
+Tag and refill    east band, tags below the NLP columns         tag macros, I-TLB request and verify,
+                                                                refill registers
+Predictor         south row, under the branch unit's pins       BTB and counter macros, FTQ, return stack,
+                                                                F3 check, branch-unit registers
+Control           north-west, above the decode band             AHB slave, synchronisers, counters, scan
+================  ============================================  ==========================================
+
+The array hangs from the north edge, so that the predictor row sits on the south edge
+under the ``bru_`` pins, which the linear move puts at 110 to 155 um, over the BTB and
+counter pairs, as in the block. The NLP columns stand as in section 6: the western pair
+level with the upper data row, the eastern pair meeting at the loop centre's height,
+the 14.04 um loop channel between them. The tags hang from the eastern NLP column, 0.54
+um below it, with their pins west to a 10.8 um strip beside the array's east edge, as in
+the block, and the first I-TLB pins east of them. The BTB stacks face a 10.8 um channel
+in line with that strip, and the counter pair, which stood on the BTB stacks in the
+block, faces a channel of its own west of them, back to back with the western stack,
+since the row has about 66 um of height under the array against 86.8 um for the
+block's stacks. Every macro is placed R0 or MY. The places from the first floorplan, in um from
+the die's lower left corner, are listed below.
+
+=========================  ============  ==============================  ==============
+Macro                      Orientation   x                               y
+=========================  ============  ==============================  ==============
+Data ways 0 to 3, lower    MY R0 MY R0   36.72, 64.24, 80.96, 108.48     70.18
+Data ways 0 to 3, upper    MY R0 MY R0   36.72, 64.24, 80.96, 108.48     160.66
+NLP ways 0, 1              MY            125.20                          160.66, 202.66
+NLP ways 2, 3              R0            147.60                          151.78, 193.78
+Tags 0, 1                  R0            136.00                          107.52, 129.65
+BTB ways 0, 1              MY            108.48                          3.26, 25.39
+BTB ways 2, 3              R0            136.00                          3.26, 25.39
+Counters 0, 1              MY, R0        80.96, 100.12                   3.26
+=========================  ============  ==============================  ==============
+
+The loop centre lies at (140.58, 193.76) um. The farthest loop pin, way 0's upper
+``ce_in``, lies about 137 um (Manhattan) from it, against 136 um in the block, and the
+tags' address pins lie 44 to 66 um below it, against 2 to 20 um. The F3 check sits in
+the rows between the predictor row (top at 47.0 um) and the lower data row (70.2 um),
+about 135 um from the loop centre, against about 80 um in the block.
+
+One alternative keeps the array on the south edge as in the block and puts the
+predictor row on the north edge. Its loop centre lies 62 um lower, nearer the F3 check,
+but the BTB writes then cross the whole height from the ``bru_`` pins, and the FTQ
+stretches between the F3 check in the north and the branch unit's registers in the
+south. The placement trial measures both (section 16.8).
+
+16.5 Channels and hold room
+---------------------------
+
+Every channel is that of section 6 for the same macros: 1.08 um halos and a 4.32 um
+strip in front of each pin edge for hold buffers, held to 40% in global placement as in
+section 12.3. The channels are listed below.
+
+==================  =======  ==========================  ================
+Channel             Width    Pins facing it              Length (um)
+==================  =======  ==========================  ================
+Data (4)            10.8 um  534 (two 256x128 edges)     84.0 each row
+Loop                14.04    300 (four NLP edges)        about 92
+Tag strip           10.8     276 (two tag edges)         43.7
+BTB                 10.8     552 (four BTB edges)        43.7
+Counter             10.8     150 (two counter edges)     42.0
+==================  =======  ==========================  ================
+
+The counter channel carries the fewest pins for its length, but its width comes from
+the two halos and the two hold strips, since each counter macro has 42 inputs. The
+floorplan check holds five ``BUFx2`` hold buffers of room at every macro input.
+
+16.6 Power grid and drop
+------------------------
+
+The grid is that of section 7 over the new outline, with the same strap widths and
+pitches, the macro grid, and feed points on the 50 um bump lattice of section 7 laid from
+the core's lower left corner, which gives 35 bump positions for each net on the taller core.
+The committed ``signoff/ifu_tall.sources.toml`` is the grid stage's file, and
+``make tall-sources-check`` holds the two equal. The cells draw the block's power over
+the block's area, the macros count 50 mW as in section 7, and no point of the rows lies
+farther from a feed point than in the block, since the lattice is the same. The drop is
+therefore estimated at the base's 1.59% (signoff-15), under the 2% limit, and the
+sign-off measures it.
+
+16.7 Clock
+----------
+
+``clk`` enters on the north edge above the loop centre, 59.5 um above it against 75 um
+in the block, and the trunk on M6 and M7 runs down to the root gates at the loop centre,
+as in section 8. The farthest sink, in the south-west corner, lies about 330 um
+(Manhattan) from the root gates against about 279 um in the block, so the tree may need
+one buffer stage more. The base's insertion delay was 323.3 ps at SS (signoff-15),
+against the 325 ps that the reserve of section 9.2 allows. If the tall layout's tree
+exceeds that, the upper levels are built to a 41 ps slew, as in the 950 MHz grade
+(section 11), which saved one level there.
+
+16.8 Budgets and trial
+----------------------
+
+The budgets at SS with the grade overlay are those of section 9.1. The worst slack of
+each path class on the base's global routes (runs/wide-1.rst) and the estimate for the
+tall floorplan, at about 0.3 ps of buffered wire for each um that the class gains, are
+listed below. The placement trial (runs/tall-1.rst) measures each class at placement and
+on global routes, and a class more than 59 ps (5% of the period) below the base's with
+its cause in the floorplan changes the floorplan before routing.
+
+======================  ===========  ==============================================  ==========
+Class                   Base (ps)    Change in the tall floorplan                    Estimate
+======================  ===========  ==============================================  ==========
+NLP loop                +399.6       farthest pin 137 um against 136 um              +399
+Data and tag address    +315.9       tag pins 44 um farther from the loop centre     +303
+Refill write            +580.9       beat pins 40 um south of the lower row's        +569
+                                     write pins
+Redirect input          +75.6        registered at the pins, as in the block         +75
+Refill input            +187.2       as in the block                                 +187
+I-TLB input             +39.2        38 um less to the queue in the decode band      +50
+Decode ready            +339.2       as in the block                                 +339
+Decode output           +235.8       as in the block                                 +236
+I-TLB output            +191.7       pins beside the loop centre's height            +192
+AHB registers           +341.0       as in the block                                 +341
+FTQ                     +82.5        with the F3 check and branch registers in the   +80
+                                     south row
+Predictors              +124.7       counter data 27 um from the BTB channel         +117
+F2 to F4 check          +69.1        decode band 10 um narrower                      +69
+Next select             +43.5        F3 check 55 um farther from the loop centre     +27
+From the data macros    +577.3       as in the block                                 +577
+======================  ===========  ==============================================  ==========
+
+The next-select class is the closest: its worst paths run from the F3 check's resteer
+to the position registers at the loop centre. The logic is the block's at FTQ depth 21,
+so synthesis gives about 33,800 cells and the routed layout about 49,500 placed cells
+with its spares, as the base (signoff-15: 49,444).
