@@ -106,6 +106,7 @@ reason = "scan flops are swapped and chains stitched after the floorplan"
 # Generated files
 # ----------------------------------------------------------------------------
 
+# Each configuration names its committed feed points in [vars].
 [[rebuilt]]
-committed = "signoff/ifu.sources.toml"
+committed = "$sources"
 built     = "$build/2_pdn.sources.toml"

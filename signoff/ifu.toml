@@ -12,7 +12,8 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [vars]
-build = "build/ifu"
+build   = "build/ifu"
+sources = "signoff/ifu.sources.toml"
 
 [files]
 synth = "$build/synth/ifu.v"

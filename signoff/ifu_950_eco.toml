@@ -13,8 +13,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [vars]
-build = "build/ifu_950_eco"
-start = "build/ifu_950"
+build   = "build/ifu_950_eco"
+start   = "build/ifu_950"
+sources = "signoff/ifu.sources.toml"
 
 [files]
 synth = "$build/synth/ifu.v"

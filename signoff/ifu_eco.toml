@@ -13,8 +13,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [vars]
-build = "build/ifu_eco"
-start = "build/ifu"
+build   = "build/ifu_eco"
+start   = "build/ifu"
+sources = "signoff/ifu.sources.toml"
 
 [files]
 synth = "$build/synth/ifu.v"

@@ -13,8 +13,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [vars]
-build = "build/ifu_wide_data"
-start = "build/ifu_spare"
+build   = "build/ifu_wide_data"
+start   = "build/ifu_spare"
+sources = "signoff/ifu.sources.toml"
 
 [files]
 synth = "$build/synth/ifu.v"
