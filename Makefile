@@ -37,7 +37,9 @@ IFU_GRADE := $(GRADE)
 # stage scripts. The stage settings read the base from IFU_BASE.
 # wide is the derivative of release 1.7 (Specification, section 15), with its
 # data array in four 256x256 macros, laid out from release 1.5's RTL with the
-# wrapper and cache unit of wide/files.f.
+# wrapper and cache unit of wide/files.f. tall is the derivative of release
+# 1.8 (Specification, section 16), laid out from release 1.5's RTL on an
+# outline one and a half times as tall as it is wide.
 BASE := released
 ifeq ($(BASE),spare)
 ifneq ($(GRADE),850)
@@ -54,6 +56,14 @@ endif
 BUILD_DIR := build/ifu_wide_data
 RTL_LIST  := wide/files.f
 SIGNOFF   := signoff/ifu_wide_data.toml
+RELEASED_PINS := flow/released_pins.txt
+else ifeq ($(BASE),tall)
+ifneq ($(GRADE),850)
+$(error the derivative on a tall outline is laid out at 850 MHz only)
+endif
+BUILD_DIR := build/ifu_tall
+RTL_LIST  := metal/files.f
+SIGNOFF   := signoff/ifu_tall.toml
 RELEASED_PINS := flow/released_pins.txt
 else ifneq ($(BASE),released)
 $(error no base $(BASE))
@@ -180,7 +190,7 @@ CI_THREADS := $(shell expr $(CI_CORES) / $(CI_JOBS))
 # The layouts under development are placed. The base with spares and the
 # grade, which make signoff rebuilds byte for byte as the starts of the
 # release's two changes, are only synthesized.
-CI_LAYOUTS  := wide
+CI_LAYOUTS  := wide tall
 CI_NETLISTS := spare grade
 
 # $(call side_by_side,TARGETS): each target in a make of its own with
@@ -211,16 +221,19 @@ ci-placed-checks:
 ci-floorplan-checks:
 	$(call side_by_side,$(addsuffix -floorplan-check,$(CI_LAYOUTS)))
 
-# Release 1.7: the rebuilds of release 1.1's layout and of the base with
+# Release 1.8: the rebuilds of release 1.1's layout and of the base with
 # spares side by side, each checked by the checksum of its routed DEF, then
 # side by side the metal-only change on the base (metal.mk), the rebuild of
 # the 950 MHz grade, checked by its checksum, with its functional ECO
-# (grade_eco.mk), and the derivative with 256x256 data macros (wide.mk), each
-# to GDS and the hand-off views and each signed off with its own checks. The
-# three sign-off runs share the two slots, so the third waits for the first
-# to end. A failure of one does not stop the others. Release 1.2's ECO, the
-# base and the unpatched grade are signed off by make eco-signoff, make
-# spare-signoff and make grade-signoff.
+# (grade_eco.mk), the derivative with 256x256 data macros (wide.mk) and the
+# derivative on a tall outline (tall.mk), each to GDS and the hand-off views
+# and each signed off with its own checks. The four sign-off runs share the
+# two slots. A failure of one does not stop the others. Release 1.1's
+# layout, release 1.2's ECO, the base and the unpatched grade are superseded:
+# they are rebuilt byte for byte and not signed off again (make
+# signoff-start, eco-signoff, spare-signoff and grade-signoff sign them off).
+# A release run passes SIGNOFF_ARGS=--release, so that each layout of the
+# release is signed off once, with the release bars.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-start-check & start=$$!; \
@@ -231,7 +244,8 @@ signoff:
 	$(MAKE) --no-print-directory grade-pins-check START_READY=1 && \
 	    $(MAKE) --no-print-directory grade-eco-signoff & grade=$$!; \
 	$(MAKE) --no-print-directory START_READY=1 wide-signoff & wide=$$!; \
-	wait $$metal || status=1; wait $$grade || status=1; wait $$wide || status=1; \
+	$(MAKE) --no-print-directory START_READY=1 tall-signoff & tall=$$!; \
+	wait $$metal || status=1; wait $$grade || status=1; wait $$wide || status=1; wait $$tall || status=1; \
 	exit $$status
 
 # The sign-off of release 1.1, the ECO's start, with its own checks. A failure
@@ -292,6 +306,12 @@ include metal.mk
 # ============================================================================
 
 include wide.mk
+
+# ============================================================================
+# The derivative on a tall outline
+# ============================================================================
+
+include tall.mk
 
 # ============================================================================
 # Functional ECO on the 950 MHz grade

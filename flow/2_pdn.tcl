@@ -92,22 +92,28 @@ set core_xmax [expr {[$core_box xMax] / double($dbu)}]
 set core_ymax [expr {[$core_box yMax] / double($dbu)}]
 set bump_step [expr {$bump_pitch / 2}]
 set half_pad  [expr {$bump_pad_size / 2}]
+set shift_x   0.0
+set shift_y   0.0
+if {$bump_centred} {
+    set shift_x [expr {(fmod($core_xmax - $core_xmin, $bump_step) - $bump_step) / 2}]
+    set shift_y [expr {(fmod($core_ymax - $core_ymin, $bump_step) - $bump_step) / 2}]
+}
 
 set sources [open $build_dir/2_pdn.sources.toml w]
 set report  [open $report_dir/2_pdn.rpt w]
 set rule "# [string repeat = 76]"
-puts $sources "$rule\n# ifu.sources.toml\n# Grid feed points, written by flow/2_pdn.tcl\n$rule\n"
+puts $sources "$rule\n# $sources_name\n# Grid feed points, written by flow/2_pdn.tcl\n$rule\n"
 puts $sources "\[power\]"
 foreach net {VDD VSS} parity {0 1} {
     set points {}
     set straps [strap_boxes $net M9]
-    for {set column 0} {$core_xmin + ($column + 0.5) * $bump_step < $core_xmax} {incr column} {
-        for {set row 0} {$core_ymin + ($row + 0.5) * $bump_step < $core_ymax} {incr row} {
+    for {set column 0} {$core_xmin + $shift_x + ($column + 0.5) * $bump_step < $core_xmax} {incr column} {
+        for {set row 0} {$core_ymin + $shift_y + ($row + 0.5) * $bump_step < $core_ymax} {incr row} {
             if {($column + $row) % 2 != $parity} {
                 continue
             }
-            set bump_x [expr {$core_xmin + ($column + 0.5) * $bump_step}]
-            set bump_y [expr {$core_ymin + ($row + 0.5) * $bump_step}]
+            set bump_x [expr {$core_xmin + $shift_x + ($column + 0.5) * $bump_step}]
+            set bump_y [expr {$core_ymin + $shift_y + ($row + 0.5) * $bump_step}]
             foreach strap $straps {
                 lassign [lmap value $strap {expr {$value / double($dbu)}}] xmin ymin xmax ymax
                 set x [expr {($xmin + $xmax) / 2}]

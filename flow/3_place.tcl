@@ -174,8 +174,9 @@ puts "scan chains stitched: $chains"
 
 # The scan ports follow their chains along the north edge, within the
 # constraints that the floorplan stored; every other pin stays. A grade in the
-# released block's place keeps the released scan ports too.
-if {$released_pins eq ""} {
+# released block's place keeps the released scan ports too, as does a layout
+# that keeps the released order.
+if {$released_pins eq "" && $scaled_pins eq ""} {
     foreach bterm [$block getBTerms] {
         if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
             foreach bpin [$bterm getBPins] {

@@ -20,7 +20,8 @@ if {[info exists ::env(IFU_GRADE)] && $::env(IFU_GRADE) ne ""} {
 
 # Base layout, from make's BASE: released is the layout of releases 1.0 to
 # 1.3, spare the new base with spare cells, wide the derivative with 256x256
-# data macros, whose settings close this file.
+# data macros, tall the derivative on a tall outline, whose settings close
+# this file.
 set base released
 if {[info exists ::env(IFU_BASE)] && $::env(IFU_BASE) ne ""} {
     set base $::env(IFU_BASE)
@@ -90,6 +91,13 @@ set row_height        0.270
 set core_utilization  0.52
 set core_margin       2.16
 
+# Height over width of the die; empty keeps the core square.
+set die_aspect        ""
+
+# Macro layout: square as in the block, or tall with the predictors in a
+# row of their own under the data array
+set macro_layout      square
+
 # Regions along the data flow, in um from the core's lower left corner
 set fetch_band_width        45.00
 set data_south_margin        6.48
@@ -106,6 +114,10 @@ set predictor_south_margin   1.08
 # the utilization and the pins are placed.
 set released_core_side ""
 set released_pins      ""
+
+# A layout on a new outline takes each released pin's edge, order and layer
+# from this file, and spreads the pins along the new edges; empty, it does not.
+set scaled_pins        ""
 
 # Rows are cut this far from every macro edge; facing backs abut.
 set macro_halo        1.08
@@ -163,6 +175,12 @@ set cut_pitch_m8_m9   0.114
 set bump_pitch        50.0
 set bump_pad_size     16.0
 set supply_voltage    0.63
+
+# Name of the feed points' file in the sign-off configuration
+set sources_name      ifu.sources.toml
+
+# Feed points from the core's lower left corner, or centred on the core
+set bump_centred      0
 
 # Macro power for the early drop estimate, as the specification counts it
 set macro_power_mw    {fakeram_256x128 4.0 fakeram7_128x64 1.5 fakeram7_256x32 1.5}
@@ -393,8 +411,9 @@ if {$grade eq "950"} {
 # place at 850 MHz, so it keeps the block's outline, macros, pins, grid and
 # feed points, and carries spare cells for later metal-only changes. The
 # derivative with 256x256 data macros (Specification, section 15) takes the
-# same outline, pins and spares.
-if {$base in {spare wide}} {
+# same outline, pins and spares, and the derivative on a tall outline
+# (Specification, section 16) the same spares.
+if {$base in {spare wide tall}} {
     if {$grade ne "850"} {
         error "settings.tcl: the base $base is laid out at 850 MHz only"
     }
@@ -482,4 +501,39 @@ if {$base eq "wide"} {
     # Each 256x256 macro holds a whole 32-byte block of its way, so it counts
     # as the two 256x128 macros that it replaces.
     set macro_power_mw     {fakeram7_256x256 8.0 fakeram7_128x64 1.5 fakeram7_256x32 1.5}
+}
+
+# The derivative on a tall outline (Specification, section 16) keeps the
+# block's macros, utilization and pin edges on a die one and a half times as
+# tall as it is wide. The predictors leave the east band for a row of their
+# own under the data array, since the band is 38 um narrower.
+if {$base eq "tall"} {
+    set released_core_side ""
+    set released_pins      ""
+    set scaled_pins        flow/released_pins.txt
+    set die_aspect         1.5
+    set macro_layout       tall
+
+    # Same row area as the block's 45 um band on the taller core
+    set fetch_band_width   34.56
+
+    # The predictors stand on the south edge, under the branch unit's pins,
+    # and the array hangs from the north edge.
+    set predictor_side        south
+    set predictor_edge_margin 1.08
+    set data_north_margin     6.48
+    set counter_channel       10.80
+
+    # Feed points of the new outline, laid centred on the core: from the
+    # corner, the top and east edges kept up to 46 um from a point of one
+    # net, against 28 um in the block.
+    set sources_name       ifu_tall.sources.toml
+    set bump_centred       1
+
+    # The farthest sink lies about 50 um farther from the root gates than in
+    # the block, whose tree was 1.7 ps inside the reserve, so the tree takes
+    # the 950 MHz grade's upper slew and macro branches, which saved a level
+    # there.
+    set tree_slew          41
+    set macro_clock_tap    branch
 }

@@ -1,0 +1,75 @@
+# ============================================================================
+# ifu_tall.toml
+# Sign-off configuration of the derivative on a tall outline
+# ============================================================================
+
+include  = ["signoff/ifu_tall.limits.toml", "signoff/ifu_tall.sources.toml", "signoff/ifu.common.toml", "signoff/ifu.modes.toml"]
+name     = "ifu_tall"
+design   = "metal/design.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[vars]
+build   = "build/ifu_tall"
+start   = "build/ifu_spare"
+sources = "signoff/ifu_tall.sources.toml"
+
+[files]
+synth = "$build/synth/ifu.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------------
+
+# Release 1.4's routed DEF, which the build of the base checks by sha256,
+# gives the ports and their order along each edge that the derivative keeps.
+[frozen]
+start  = "$start/6_final.def"
+reason = "the derivative takes the block's place in a core variant with a taller slot, so each port keeps its edge and its order along it, as in release 1.4's base"
+
+# ----------------------------------------------------------------------------
+# Directed tests of releases 1.5 and 1.6
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "redirect_miss_tb"
+files    = ["tests/redirect_miss/redirect_miss_tb.sv"]
+plusargs = ["+seed=1", "+part=resteer +seed=2"]
+
+[[extra_bench]]
+top      = "itlb_owed_tb"
+files    = ["tests/itlb_owed/itlb_owed_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+[[extra_bench]]
+top      = "flush_miss_tb"
+files    = ["tests/flush_miss/flush_miss_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+[[extra_bench]]
+top      = "fault_reset_tb"
+files    = ["tests/fault_reset/fault_reset_tb.sv"]
+plusargs = ["+seed=1", "+part=owed +seed=2"]
+
+# ----------------------------------------------------------------------------
+# Faults of release 1.4
+# ----------------------------------------------------------------------------
+
+# Each fault puts one of release 1.4's lines back into release 1.5's RTL, and
+# the directed tests must fail on it.
+[[fault]]
+name    = "refill_owed_from_start"
+patch   = "tests/cases/faults/refill_owed_from_start.patch"
+command = "make directed-check"
+says    = "CHECK directed FAIL"
+
+[[fault]]
+name    = "owed_ok_at_15"
+patch   = "tests/cases/faults/owed_ok_at_15.patch"
+command = "make directed-check"
+says    = "CHECK directed FAIL"
