@@ -268,7 +268,7 @@ def macros_of(layout, masters):
             if masters[component["master"]]["class"] == "BLOCK"}
 
 
-def check_utilization(report, floorplan, masters, settings, released_side=None):
+def check_utilization(report, floorplan, masters, settings, released_side=None, square=True):
     target = 100 * setting(settings, "core_utilization", float)
     box = core_box(floorplan)
     core = (box[2] - box[0]) * (box[3] - box[1])
@@ -284,7 +284,7 @@ def check_utilization(report, floorplan, masters, settings, released_side=None):
     elif abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target:.0f}%")
     width, height = box[2] - box[0], box[3] - box[1]
-    if abs(width / height - 1) > 0.05:
+    if square and abs(width / height - 1) > 0.05:
         faults.append(f"core {width:.1f} x {height:.1f} um is not near square")
     report.result("utilization", faults,
                   f"{utilization:.2f}% at floorplan, core {width:.2f} x {height:.2f} um")
@@ -432,6 +432,87 @@ def check_loop_reach(report, layout, masters, settings, boxes, expected):
                 faults.append(f"{name}/{pin} is {distance:.1f} um from its select gate {gate}")
     report.result("loop reach", faults,
                   f"farthest address pin {worst[0]:.1f} um from its select gate ({worst[1]})")
+
+
+def check_outline(report, layout, aspect, die_area_max):
+    """Height over width of the die within 2% of the target, and its area."""
+    x0, y0, x1, y1 = layout["die"]
+    width, height = x1 - x0, y1 - y0
+    faults = []
+    if abs(height / width - aspect) > 0.02 * aspect:
+        faults.append(f"height over width {height / width:.4f} is not within 2% of {aspect}")
+    if die_area_max is not None and width * height > die_area_max:
+        faults.append(f"die area {width * height:.1f} um2 is over {die_area_max:.0f} um2")
+    report.result("outline", faults,
+                  f"die {width:.3f} x {height:.3f} um, height over width {height / width:.4f}, {width * height:.1f} um2")
+
+
+def released_edges(path):
+    """Each released pin's edge and layer, and the names along each edge in order."""
+    pins = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise CheckError(f"{path} line {number} not read: {line.strip()}")
+            pins.append((fields[0], fields[1], *[int(value) for value in fields[2:]]))
+    if not pins:
+        raise CheckError(f"{path} holds no pins")
+    width = max(pin[4] for pin in pins)
+    height = max(pin[5] for pin in pins)
+    edges, layers, order = {}, {}, {"west": [], "east": [], "south": [], "north": []}
+    for name, layer, x_low, y_low, x_high, y_high in pins:
+        if x_low == 0:
+            edge, along = "west", y_low + y_high
+        elif x_high == width:
+            edge, along = "east", y_low + y_high
+        elif y_low == 0:
+            edge, along = "south", x_low + x_high
+        elif y_high == height:
+            edge, along = "north", x_low + x_high
+        else:
+            raise CheckError(f"{path}: {name} does not touch the released outline")
+        edges[name] = edge
+        layers[name] = layer
+        order[edge].append((along, name))
+    return edges, layers, {edge: [name for _along, name in sorted(names)] for edge, names in order.items()}
+
+
+def check_pin_order(report, layout, path):
+    """Each port on its released edge and layer, in the released order along the edge."""
+    edges, layers, order = released_edges(path)
+    x0, y0, x1, y1 = layout["die"]
+    faults = []
+    placed = {"west": [], "east": [], "south": [], "north": []}
+    for name, pin in layout["pins"].items():
+        if pin["x"] is None:
+            faults.append(f"{name} is not placed")
+            continue
+        if name not in edges:
+            faults.append(f"{name} is not a released port")
+            continue
+        distances = {"west": pin["x"] - x0, "east": x1 - pin["x"], "south": pin["y"] - y0, "north": y1 - pin["y"]}
+        edge = min(distances, key=distances.get)
+        if edge != edges[name]:
+            faults.append(f"{name} is on the {edge} edge, released on the {edges[name]} edge")
+        if pin["layer"] != layers[name]:
+            faults.append(f"{name} is on {pin['layer']}, released on {layers[name]}")
+        placed[edge].append((pin["y"] if edge in ("west", "east") else pin["x"], name))
+    for name in sorted(set(edges) - set(layout["pins"])):
+        faults.append(f"released port {name} is missing")
+    for edge, names in order.items():
+        now = [name for _along, name in sorted(placed[edge])]
+        if now != names:
+            for index, (released, present) in enumerate(zip(names, now)):
+                if released != present:
+                    faults.append(f"{edge} edge: place {index + 1} holds {present}, released {released}")
+                    break
+            else:
+                faults.append(f"{edge} edge: {len(now)} ports, released {len(names)}")
+    counts = ", ".join(f"{len(names)} {edge}" for edge, names in order.items())
+    report.result("pin order", faults, f"every port on its released edge and layer in the released order ({counts})")
 
 
 def check_pins(report, layout, masters, settings, boxes):
@@ -797,6 +878,9 @@ def main():
     parser.add_argument("--macros", type=int, default=20, help="macros in the layout")
     parser.add_argument("--loop-macros", type=int, default=14,
                         help="data, tag and NLP macros whose address pins the NLP loop drives")
+    parser.add_argument("--aspect", type=float, help="die height over width, held within 2%%")
+    parser.add_argument("--die-area-max", type=float, help="largest die area in um2")
+    parser.add_argument("--pin-order", help="released pins (name layer box) whose edge, layer and order each port keeps")
     arguments = parser.parse_args()
 
     report = Report()
@@ -812,11 +896,16 @@ def main():
         if unknown:
             raise CheckError(f"masters without LEF: {sorted(unknown)[:5]}")
 
-        check_utilization(report, floorplan, masters, settings, arguments.released_core_side)
+        check_utilization(report, floorplan, masters, settings, arguments.released_core_side,
+                          square=arguments.aspect is None)
+        if arguments.aspect is not None:
+            check_outline(report, floorplan, arguments.aspect, arguments.die_area_max)
         boxes = check_macros(report, placed, masters, settings, arguments.macros)
         check_hold_room(report, placed, masters, settings, boxes)
         check_loop_reach(report, placed, masters, settings, boxes, arguments.loop_macros)
         check_pins(report, placed, masters, settings, boxes)
+        if arguments.pin_order:
+            check_pin_order(report, placed, arguments.pin_order)
         check_scan(report, placed, masters, settings)
         check_layers(report, placed, settings)
         check_spares(report, placed, masters, settings, base, arguments.spares)
