@@ -1118,3 +1118,105 @@ were found at the placement trial (runs/wide-1.rst), and R88 and R89 in the layo
        1.5's (specification, section 15.1).
      - ``make wide-lef-check``, seen failing on a moved pin, a changed size, a changed
        M9 shape and a missing file.
+
+11. Review of the derivative on a tall outline
+==============================================
+
+The plan of the derivative (specification, section 16) was given with the requirements
+to a reviewer who had no part in it. The review read only the requirements and the
+specification, recomputed its figures, and ran no layout. Rows R90 to R98 are its
+findings, and R99 was found at the placement trial (runs/tall-1.rst).
+
+.. list-table:: Findings of the review of the tall derivative
+   :header-rows: 1
+   :widths: 6 10 30 27 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R90
+     - serious
+     - The plan held the drop to the base's 1.59% because no point of the rows would
+       lie farther from a feed point than in the block. Laid from the core's corner, the
+       lattice leaves the top and east edges of the taller core up to 46.1 um from a
+       point of one net, against 27.9 um in the block, over the upper data row and the
+       western NLP pair.
+     - The feed points are centred on the core, which leaves 34.6 um at worst, and the
+       drop is measured rather than taken from the base (section 16.6).
+     - The placement stage's early estimate on each placement and the sign-off's drop
+       check on the routed layout (runs/tall-2.rst).
+   * - R91
+     - serious
+     - The base's tree was 1.7 ps inside the 325 ps that the reserve allows, and the
+       farthest sink moves from 279 um to 330 um from the root gates, so one stage more
+       would take the tree over the 350 ps cap.
+     - The first tree takes the 950 MHz grade's 41 ps upper slew and its branch taps
+       for the macros (section 16.7), and the trial reads the tree stage of both
+       floorplans.
+     - Tree stage of tall-1a 314.2 ps and tall-1b 341.8 ps against the base's 327.1 ps
+       in the same report (runs/tall-1.rst), and the insertion check on the routed
+       layout.
+   * - R92
+     - serious
+     - The budget table took the base's figures from the placement trial of the
+       256x256 derivative without saying that its column Base is release 1.4's layout,
+       so the reviewer read them as the derivative's.
+     - Section 16.8 names release 1.4's layout as the source. The figures were
+       release 1.4's, so no estimate changed.
+     - runs/tall-1.rst reads both from the same scripts.
+   * - R93
+     - serious
+     - The trial's rule changed the floorplan only for a class more than 59 ps below
+       the base's, which would pass the I-TLB input at -19.8 ps and next select at
+       -15.5 ps on global routes.
+     - Every class must also be at or above 0 ps on global routes (section 16.8).
+     - runs/tall-1.rst: every class of tall-1a at or above +61.3 ps; tall-1b fails it
+       (FTQ -7.5 ps).
+   * - R94
+     - minor
+     - With the array hanging from the north edge, the decode pins (37 to 124 um) lie
+       39 to 55 um lower against the array than in the block, the counters lie west of
+       the ``bru_`` pins and not under them, and the north pins span 2 to 161 um while
+       the control logic is in the north-west.
+     - The statements are corrected. The pins keep the proportional move, since the
+       decode classes of the trial are within 5% of the base or above it.
+     - runs/tall-1.rst: decode ready +345.3 ps and decode output +319.1 ps on global
+       routes against +339.2 and +235.8 ps, and 170 nets across the decode edge against
+       525.
+   * - R95
+     - minor
+     - The counter channel was said to carry the fewest pins for its length, but the
+       loop channel carries 3.26 pins a um against its 3.57.
+     - Reworded (section 16.5).
+     - None needed.
+   * - R96
+     - minor
+     - The upper data row stood 6.44 um below the core edge, not 6.48 um, the tags 0.53
+       um below the NLP column, and no macro stood on the row grid.
+     - The array's north edge is snapped down to a row boundary, and the figures are
+       those of the final floorplan (section 16.4).
+     - The floorplan report of the routed layout.
+   * - R97
+     - minor
+     - The table had no class for the BTB and counter addresses, which leave the
+       position registers at the loop centre for macros 151 to 189 um away, farther
+       than any loop pin.
+     - The class (other macro inputs) is in the table and in the trial.
+     - runs/tall-1.rst: +203.9 ps on global routes against the base's +280.9 ps, with
+       its cause in the floorplan and the alternative worse elsewhere.
+   * - R98
+     - minor
+     - ``clk`` moves from its proportional place (123.1 um) to the loop centre (140.6
+       um), past the proportional place of the next scan port (139.2 um).
+     - The pins are placed in the released order with two tracks at least between
+       neighbours, so that scan port stands east of ``clk``.
+     - The floorplan check's pin order.
+   * - R99
+     - serious
+     - The placement stage's scan step placed the scan ports anew, and four
+       ``scan_in`` ports of tall-1a went to the west and east edges on M4.
+     - The placement stage keeps every pin of a layout with moved pins.
+     - The floorplan check's pin order on the placement of runs/tall-2.rst, and the
+       sign-off's frozen check.

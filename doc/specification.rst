@@ -1597,7 +1597,9 @@ south and north edges, and ``clk`` on M7. A pin moves along its edge in proporti
 the edge's length, so each group stays in front of the logic that it faces, and lands
 on the first track of its layer that lies at least two tracks (0.096 um) past its
 neighbour, the released minimum pitch. ``clk`` moves to the loop centre's x, as in
-section 8. The order along each edge is therefore the released order. The edges are
+section 8, which passes the proportional place of the next scan port (139.2 um), so that
+port stands two tracks east of ``clk``. The order along each edge is therefore the
+released order, and the floorplan check holds it. The edges are
 compared below.
 
 ==============  =====  =============  ===========================  ===========================
@@ -1639,9 +1641,11 @@ Predictor         south row, under the branch unit's pins       BTB and counter 
 Control           north-west, above the decode band             AHB slave, synchronisers, counters, scan
 ================  ============================================  ==========================================
 
-The array hangs from the north edge, so that the predictor row sits on the south edge
-under the ``bru_`` pins, which the linear move puts at 110 to 155 um, over the BTB and
-counter pairs, as in the block. The NLP columns stand as in section 6: the western pair
+The array hangs from the north edge, with its top on a row boundary, so that the
+predictor row sits on the south edge under the ``bru_`` pins, which the linear move puts
+at 110 to 155 um over the BTB pairs, with the counter pair west of them. The decode pins
+keep their proportional places at 37 to 124 um, which lie low against the array, and
+the queue and predecode gather there (runs/tall-1.rst). The NLP columns stand as in section 6: the western pair
 level with the upper data row, the eastern pair meeting at the loop centre's height,
 the 14.04 um loop channel between them. The tags hang from the eastern NLP column, 0.54
 um below it, with their pins west to a 10.8 um strip beside the array's east edge, as in
@@ -1694,22 +1698,23 @@ BTB                 10.8     552 (four BTB edges)        43.7
 Counter             10.8     150 (two counter edges)     42.0
 ==================  =======  ==========================  ================
 
-The counter channel carries the fewest pins for its length, but its width comes from
-the two halos and the two hold strips, since each counter macro has 42 inputs. The
+The counter channel's width comes from the two halos and the two hold strips, since
+each counter macro has 42 inputs, though it carries only 3.6 pins a um. The
 floorplan check holds five ``BUFx2`` hold buffers of room at every macro input.
 
 16.6 Power grid and drop
 ------------------------
 
-The grid is that of section 7 over the new outline, with the same strap widths and
-pitches, the macro grid, and feed points on the 50 um bump lattice of section 7 laid from
-the core's lower left corner, which gives 35 bump positions for each net on the taller core.
-The committed ``signoff/ifu_tall.sources.toml`` is the grid stage's file, and
-``make tall-sources-check`` holds the two equal. The cells draw the block's power over
-the block's area, the macros count 50 mW as in section 7, and no point of the rows lies
-farther from a feed point than in the block, since the lattice is the same. The drop is
-therefore estimated at the base's 1.59% (signoff-15), under the 2% limit, and the
-sign-off measures it.
+The grid is that of section 7 over the new outline, with the macro grid and feed
+points on the 50 um bump lattice of section 7, which gives 35 bump positions for each
+net on the taller core. Laid from the core's lower left corner as in the block, the
+lattice would leave the top and east edges up to 46 um from a point of one net, against
+28 um in the block, so it is centred on the core, which leaves 35 um at worst. The
+committed ``signoff/ifu_tall.sources.toml`` is the grid stage's file, and the sign-off's
+rebuilt check holds the two equal. The cells draw the block's power over the block's
+area and the macros count 50 mW as in section 7, but the distance to the feed points
+grows at the edges, so the drop is measured on each placement by the stage's early
+estimate and on the routed layout by the sign-off.
 
 16.7 Clock
 ----------
@@ -1719,19 +1724,21 @@ in the block, and the trunk on M6 and M7 runs down to the root gates at the loop
 as in section 8. The farthest sink, in the south-west corner, lies about 330 um
 (Manhattan) from the root gates against about 279 um in the block, so the tree may need
 one buffer stage more. The base's insertion delay was 323.3 ps at SS (signoff-15),
-against the 325 ps that the reserve of section 9.2 allows. If the tall layout's tree
-exceeds that, the upper levels are built to a 41 ps slew, as in the 950 MHz grade
-(section 11), which saved one level there.
+against the 325 ps that the reserve of section 9.2 allows, so one stage more would
+exceed the 350 ps cap. The tree is therefore built from the start with the 950 MHz
+grade's settings (section 11): upper levels to a 41 ps slew, which saved one level
+there, and the predictor macros' clock buffers on branches of their own.
 
 16.8 Budgets and trial
 ----------------------
 
 The budgets at SS with the grade overlay are those of section 9.1. The worst slack of
-each path class on the base's global routes (runs/wide-1.rst) and the estimate for the
-tall floorplan, at about 0.3 ps of buffered wire for each um that the class gains, are
+each path class on the global routes of release 1.4's base (runs/wide-1.rst, column
+Base) and the estimate for the tall floorplan, at about 0.3 ps of buffered wire for each um that the class gains, are
 listed below. The placement trial (runs/tall-1.rst) measures each class at placement and
 on global routes, and a class more than 59 ps (5% of the period) below the base's with
-its cause in the floorplan changes the floorplan before routing.
+its cause in the floorplan, or any class below 0 ps, changes the floorplan before
+routing.
 
 ======================  ===========  ==============================================  ==========
 Class                   Base (ps)    Change in the tall floorplan                    Estimate
@@ -1740,6 +1747,8 @@ NLP loop                +399.6       farthest pin 137 um against 136 um         
 Data and tag address    +315.9       tag pins 44 um farther from the loop centre     +303
 Refill write            +580.9       beat pins 40 um south of the lower row's        +569
                                      write pins
+Other macro inputs      +280.9       BTB and counter addresses about 60 um farther   +263
+                                     from the position registers (151 to 189 um)
 Redirect input          +75.6        registered at the pins, as in the block         +75
 Refill input            +187.2       as in the block                                 +187
 I-TLB input             +39.2        38 um less to the queue in the decode band      +50
