@@ -5,17 +5,20 @@
 
 .PHONY: handoff handoff-one
 
-# Release 1.7 hands off three layouts, each with its sign-off: the metal-only
+# Release 1.8 hands off four layouts, each with its sign-off: the metal-only
 # change on the base, compared file by file with the base of release 1.4,
 # whose LEF it must equal, with its spare list and a comparison of its masks
 # with the base's GDS, where a changed base layer fails; the functional ECO on
 # the 950 MHz grade, compared with release 1.3's grade, whose LEF it must
 # equal, with a mask comparison that lists the base layers that the added and
-# removed cells change; and the derivative with 256x256 data macros, compared
+# removed cells change; the derivative with 256x256 data macros, compared
 # with the metal-only change of release 1.5, with its spare list and its own
 # overlay. The derivative's LEF cannot equal release 1.5's, since its supply
 # pins draw the block's grid, which follows the macros; wide-lef-check holds
-# every other part of it to release 1.5's (tb/pending).
+# every other part of it to release 1.5's (tb/pending). The derivative on a
+# tall outline is compared with release 1.5's block, with its spare list, and
+# tall-lef-check holds each port of its new abstract to its released edge and
+# order.
 # HANDOFF_BUILD=$(BUILD_DIR) HANDOFF_SIGNOFF=build/signoff/ifu
 # HANDOFF_PREVIOUS= with make handoff-one hands off release 1.1,
 # HANDOFF_BUILD=$(ECO_DIR) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) release 1.2, and
@@ -31,6 +34,9 @@ handoff:
 	    HANDOFF_PREVIOUS=$(METAL_DIR) HANDOFF_SPARES=1 \
 	    HANDOFF_OVERLAY=grade_overlay_wide.sdc HANDOFF_RTL_LIST=$(WIDE_RTL_LIST)
 	$(MAKE) --no-print-directory wide-lef-check
+	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(TALL_DIR) HANDOFF_SIGNOFF=$(TALL_SIGNOFF_DIR) \
+	    HANDOFF_PREVIOUS=$(METAL_DIR) HANDOFF_SPARES=1
+	$(MAKE) --no-print-directory tall-lef-check
 
 HANDOFF_BUILD    ?= $(ECO_DIR)
 HANDOFF_SIGNOFF  ?= $(ECO_SIGNOFF_DIR)
@@ -132,7 +138,6 @@ handoff-one:
 
 # The tall derivative keeps every port on its released edge and in its
 # released order, on a new outline with new pin places and a new grid.
-TALL_DIR           ?= build/ifu_tall
 TALL_LEF           := $(TALL_DIR)/views/ifu.lef
 TALL_LEF_RELEASED  := $(METAL_DIR)/views/ifu.lef
 TALL_LEF_OPTIONS   := --supply-layers M8 M9

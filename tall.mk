@@ -84,7 +84,7 @@ tall-floorplan-faults: tall-place
 
 # The own checks of the block on the derivative's layout, with release 1.5's
 # RTL and run list, the floorplan check, the spares held to their places at
-# placement and the directed tests on its routed netlist.
+# placement, the directed tests on its routed netlist and its abstract.
 tall-checks:
 	$(TALL_MAKE) checks CHECK_DIR=$(TALL_CHECK_DIR) SIGNOFF_SPEF=$(TALL_SIGNOFF_DIR)/parasitics/SS.spef \
 	    BENCH_RTL_LIST=$(TALL_RTL_LIST) BENCH_DESIGN=$(TALL_DESIGN) XCHECK_RTL_LIST=$(TALL_RTL_LIST)
@@ -93,6 +93,7 @@ tall-checks:
 	$(MAKE) --no-print-directory tall-floorplan-check
 	$(MAKE) directed-netlist-check DIRECTED_NETLIST=$(TALL_DIR)/6_final.v CHECK_DIR=$(TALL_CHECK_DIR) \
 	    DIRECTED_DIR=build/directed_tall
+	$(MAKE) --no-print-directory tall-lef-check
 
 # The frozen check compares the derivative's ports and their order with the
 # base's routed DEF, which metal-start-check rebuilds and holds to its

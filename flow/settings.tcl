@@ -536,4 +536,15 @@ if {$base eq "tall"} {
     # there.
     set tree_slew          41
     set macro_clock_tap    branch
+
+    # The first layout's VDD drop was 2.39% at a clock leaf in the loop
+    # channel, with one M7 strap in its 14 um. At half the pitch every point of
+    # the rows lies within 5.4 um of an M7 strap (runs/tall-2.rst).
+    set strap_m7           {0.544  10.80   3.00}
+
+    # Repair works to the derivative's aims of +50 ps setup at SS and +8 ps
+    # hold at FF, with the 2 ps of hold that the last extraction took from
+    # the routed estimate.
+    set setup_margin       55
+    set hold_margin        13
 }
