@@ -88,7 +88,7 @@ include tools/tools.mk
 
 .PHONY: all seed synth floorplan pdn place equiv equiv-place early bench-check eco-bench-check floorplan-check ci ci-placements \
         ci-placed-checks ci-floorplan-checks \
-        signoff signoff-start overlay clean FORCE
+        signoff signoff-start release overlay clean FORCE
 
 all: place
 
@@ -246,6 +246,15 @@ signoff:
 	$(MAKE) --no-print-directory START_READY=1 wide-signoff & wide=$$!; \
 	$(MAKE) --no-print-directory START_READY=1 tall-signoff & tall=$$!; \
 	wait $$metal || status=1; wait $$grade || status=1; wait $$wide || status=1; wait $$tall || status=1; \
+	exit $$status
+
+# A release run: every rebuild of make signoff, each layout of the release
+# signed off once with the release bars, then the hand-off. The hand-off runs
+# after a failed sign-off too, so that each failure is seen.
+release:
+	status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # The sign-off of release 1.1, the ECO's start, with its own checks. A failure
