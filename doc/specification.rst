@@ -1578,14 +1578,14 @@ The core area is the cell, tap and macro area divided by 0.52, as in section 6. 
 die height over width *a* and the margin *m* of 2.16 um on every side, the core's height
 is *a* times its width plus 2 *m* (*a* - 1), and the width follows from the quadratic
 for the core area. The width is snapped to the site (0.054 um) and the height to the
-row (0.27 um). The first synthesis gives 5,502 um2 of cells and 259 um2 of taps, so
-the core is 164.43 x 248.94 um, the die 168.75 x 253.26 um, the ratio 1.501 and the die
-area 42,738 um2, and utilization at the floorplan is 51.96%.
+row (0.27 um). The synthesis gives 5,633 um2 of cells and 259 um2 of taps, so the
+core is 164.92 x 249.48 um, the die 169.24 x 253.80 um, the ratio 1.500 and the die area
+42,952 um2, and utilization at the floorplan is 52.02%.
 
-The core is 38.3 um narrower and 46.2 um taller than the block's. The data array of
+The core is 37.9 um narrower and 46.7 um taller than the block's. The data array of
 section 6 (two rows of four 256x128 macros, 88.48 x 174.48 um) keeps its shape, since
 its channels follow from the macros' pin counts. With a decode band of nearly the block's
-row area the east band is 41.4 um wide, against 69.3 um in the block, which holds the NLP
+row area the east band is 41.9 um wide, against 69.3 um in the block, which holds the NLP
 columns and the tags but not the predictor stacks beside them. The BTB and counter
 macros therefore leave the east band for a row of their own along the south edge.
 
@@ -1605,18 +1605,18 @@ compared below.
 ==============  =====  =============  ===========================  ===========================
 Edge            Pins   Length (um)    Released span (um)           Tall span (um)
 ==============  =====  =============  ===========================  ===========================
-West (dec)      348    253.26         30.4 to 101.7                37.2 to 124.3
-East (rfl,      354    253.26         48.5 to 173.2                59.3 to 211.8
+West (dec)      348    253.80         30.4 to 101.7                37.3 to 124.6
+East (rfl,      354    253.80         48.5 to 173.2                59.4 to 212.3
 itlb)
-South (bru)     111    168.75         135.7 to 190.3               110.5 to 155.1
-North (ahb,     96     168.75         3.0 to 197.0                 2.4 to 160.5
+South (bru)     111    169.24         135.7 to 190.3               110.8 to 155.5
+North (ahb,     96     169.24         3.0 to 197.0                 2.5 to 161.0
 scan, clocks)
 ==============  =====  =============  ===========================  ===========================
 
 The west and east edges gain 22% in length, so their pins spread. On the south and north
 edges the proportional pitch of a packed group falls to 0.078 um, under two tracks, so
 those groups keep 0.096 um and grow by up to 2 um. On the east edge the refill beat
-pins lie at 59 to 103 um, and the I-TLB pins at 135 to 138 um and 169 to 212 um, among
+pins lie at 59 to 103 um, and the I-TLB pins at 135 to 138 um and 170 to 212 um, among
 the refill request pins.
 
 16.4 Floorplan
@@ -1631,7 +1631,7 @@ Region            Place                                         Contents
 Fetch output      west band, 34.56 um wide (94% of the          way mux tail, predecode, queue, decode
                   block's row area)                             register
 Data array        two rows of four data macros hanging from     partial way muxes in the shared channels
-                  the north edge, 6.48 um below it
+                  the north edge, 6.70 um below it
 Loop centre       east of the array, at the midpoint of the     F0 select, position registers, NLP macros,
                   two rows of data address pins                 root clock gates
 Tag and refill    east band, tags below the NLP columns         tag macros, I-TLB request and verify,
@@ -1643,7 +1643,7 @@ Control           north-west, above the decode band             AHB slave, synch
 
 The array hangs from the north edge, with its top on a row boundary, so that the
 predictor row sits on the south edge under the ``bru_`` pins, which the linear move puts
-at 110 to 155 um over the BTB pairs, with the counter pair west of them. The decode pins
+at 111 to 155 um over the BTB pairs, with the counter pair west of them. The decode pins
 keep their proportional places at 37 to 124 um, which lie low against the array, and
 the queue and predecode gather there (runs/tall-1.rst). The NLP columns stand as in section 6: the western pair
 level with the upper data row, the eastern pair meeting at the loop centre's height,
@@ -1653,26 +1653,26 @@ the block, and the first I-TLB pins east of them. The BTB stacks face a 10.8 um 
 in line with that strip, and the counter pair, which stood on the BTB stacks in the
 block, faces a channel of its own west of them, back to back with the western stack,
 since the row has about 66 um of height under the array against 86.8 um for the
-block's stacks. Every macro is placed R0 or MY. The places from the first floorplan, in um from
-the die's lower left corner, are listed below.
+block's stacks. Every macro is placed R0 or MY. The places of the routed layout, in um from the
+die's lower left corner, are listed below.
 
 =========================  ============  ==============================  ==============
 Macro                      Orientation   x                               y
 =========================  ============  ==============================  ==============
-Data ways 0 to 3, lower    MY R0 MY R0   36.72, 64.24, 80.96, 108.48     70.18
-Data ways 0 to 3, upper    MY R0 MY R0   36.72, 64.24, 80.96, 108.48     160.66
-NLP ways 0, 1              MY            125.20                          160.66, 202.66
-NLP ways 2, 3              R0            147.60                          151.78, 193.78
-Tags 0, 1                  R0            136.00                          107.52, 129.65
+Data ways 0 to 3, lower    MY R0 MY R0   36.72, 64.24, 80.96, 108.48     70.46
+Data ways 0 to 3, upper    MY R0 MY R0   36.72, 64.24, 80.96, 108.48     160.94
+NLP ways 0, 1              MY            125.20                          160.94, 202.94
+NLP ways 2, 3              R0            147.60                          152.06, 194.06
+Tags 0, 1                  R0            136.00                          107.81, 129.94
 BTB ways 0, 1              MY            108.48                          3.26, 25.39
 BTB ways 2, 3              R0            136.00                          3.26, 25.39
 Counters 0, 1              MY, R0        80.96, 100.12                   3.26
 =========================  ============  ==============================  ==============
 
-The loop centre lies at (140.58, 193.76) um. The farthest loop pin, way 0's upper
+The loop centre lies at (140.58, 194.06) um. The farthest loop pin, way 0's upper
 ``ce_in``, lies about 137 um (Manhattan) from it, against 136 um in the block, and the
 tags' address pins lie 44 to 66 um below it, against 2 to 20 um. The F3 check sits in
-the rows between the predictor row (top at 47.0 um) and the lower data row (70.2 um),
+the rows between the predictor row (top at 47.0 um) and the lower data row (70.5 um),
 about 135 um from the loop centre, against about 80 um in the block.
 
 One alternative keeps the array on the south edge as in the block and puts the
@@ -1706,10 +1706,14 @@ floorplan check holds five ``BUFx2`` hold buffers of room at every macro input.
 ------------------------
 
 The grid is that of section 7 over the new outline, with the macro grid and feed
-points on the 50 um bump lattice of section 7, which gives 35 bump positions for each
-net on the taller core. Laid from the core's lower left corner as in the block, the
-lattice would leave the top and east edges up to 46 um from a point of one net, against
-28 um in the block, so it is centred on the core, which leaves 35 um at worst. The
+points on the 50 um bump lattice of section 7, and with M7 straps at 10.8 um, half the
+block's pitch. The first layout on the block's pitch dropped 2.39% of VDD at a clock
+leaf in the loop channel, whose 14 um held one M7 strap, and at half the pitch every
+point of the rows lies within 5.4 um of an M7 strap (runs/tall-2.rst). The lattice
+gives 35 bump positions for each net on the taller core. Laid from the core's lower left
+corner as in the block, it would leave the top and east edges up to 46 um from a point
+of one net, against 28 um in the block, so it is centred on the core, which leaves 35 um
+at worst. The
 committed ``signoff/ifu_tall.sources.toml`` is the grid stage's file, and the sign-off's
 rebuilt check holds the two equal. The cells draw the block's power over the block's
 area and the macros count 50 mW as in section 7, but the distance to the feed points
@@ -1719,7 +1723,7 @@ estimate and on the routed layout by the sign-off.
 16.7 Clock
 ----------
 
-``clk`` enters on the north edge above the loop centre, 59.5 um above it against 75 um
+``clk`` enters on the north edge above the loop centre, 59.7 um above it against 75 um
 in the block, and the trunk on M6 and M7 runs down to the root gates at the loop centre,
 as in section 8. The farthest sink, in the south-west corner, lies about 330 um
 (Manhattan) from the root gates against about 279 um in the block, so the tree may need
@@ -1763,6 +1767,10 @@ F2 to F4 check          +69.1        decode band 10 um narrower                 
 Next select             +43.5        F3 check 55 um farther from the loop centre     +27
 From the data macros    +577.3       as in the block                                 +577
 ======================  ===========  ==============================================  ==========
+
+Repair works to 55 ps of setup slack and 13 ps of hold slack, the aims of +50 ps at SS
+and +8 ps at FF with the few ps that the last extraction moves them, since the block's
+margins of 15 and 10 ps left the second layout at +37.6 ps and the first at +9.5 ps.
 
 The next-select class is the closest: its worst paths run from the F3 check's resteer
 to the position registers at the loop centre. The logic is the block's at FTQ depth 21,
