@@ -84,16 +84,19 @@ tall-floorplan-faults: tall-place
 
 # The own checks of the block on the derivative's layout, with release 1.5's
 # RTL and run list, the floorplan check, the spares held to their places at
-# placement, the directed tests on its routed netlist and its abstract.
+# placement, the directed tests on its routed netlist and its abstract. Each
+# runs after a failure of another, so that every result is seen.
 tall-checks:
+	status=0; \
 	$(TALL_MAKE) checks CHECK_DIR=$(TALL_CHECK_DIR) SIGNOFF_SPEF=$(TALL_SIGNOFF_DIR)/parasitics/SS.spef \
-	    BENCH_RTL_LIST=$(TALL_RTL_LIST) BENCH_DESIGN=$(TALL_DESIGN) XCHECK_RTL_LIST=$(TALL_RTL_LIST)
-	$(TALL_MAKE) check-cells CHECK_DIR=$(TALL_CHECK_DIR)
-	$(TALL_MAKE) check-spares CHECK_DIR=$(TALL_CHECK_DIR)
-	$(MAKE) --no-print-directory tall-floorplan-check
+	    BENCH_RTL_LIST=$(TALL_RTL_LIST) BENCH_DESIGN=$(TALL_DESIGN) XCHECK_RTL_LIST=$(TALL_RTL_LIST) || status=1; \
+	$(TALL_MAKE) check-cells CHECK_DIR=$(TALL_CHECK_DIR) || status=1; \
+	$(TALL_MAKE) check-spares CHECK_DIR=$(TALL_CHECK_DIR) || status=1; \
+	$(MAKE) --no-print-directory tall-floorplan-check || status=1; \
 	$(MAKE) directed-netlist-check DIRECTED_NETLIST=$(TALL_DIR)/6_final.v CHECK_DIR=$(TALL_CHECK_DIR) \
-	    DIRECTED_DIR=build/directed_tall
-	$(MAKE) --no-print-directory tall-lef-check
+	    DIRECTED_DIR=build/directed_tall || status=1; \
+	$(MAKE) --no-print-directory tall-lef-check || status=1; \
+	exit $$status
 
 # The frozen check compares the derivative's ports and their order with the
 # base's routed DEF, which metal-start-check rebuilds and holds to its
