@@ -428,6 +428,9 @@ proc place_scaled_pins {path loop_x} {
         } else {
             set along [expr {($x_low + $x_high) / 2.0 / $released_width * [$die dx]}]
         }
+        if {[dict exists $::scaled_pin_shift $edge]} {
+            set along [expr {$along + [dict get $::scaled_pin_shift $edge] * [$block getDbUnitsPerMicron]}]
+        }
         if {$name eq "clk"} {
             set along [expr {$loop_x * [$block getDbUnitsPerMicron]}]
         }

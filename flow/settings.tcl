@@ -119,6 +119,9 @@ set released_pins      ""
 # from this file, and spreads the pins along the new edges; empty, it does not.
 set scaled_pins        ""
 
+# Shift in um along an edge of the moved pins, by edge name
+set scaled_pin_shift   {}
+
 # Rows are cut this far from every macro edge; facing backs abut.
 set macro_halo        1.08
 
@@ -511,6 +514,11 @@ if {$base eq "tall"} {
     set released_core_side ""
     set released_pins      ""
     set scaled_pins        flow/released_pins.txt
+
+    # The decode pins move north by 76.7 um, so that their middle stands level
+    # with the data array's, where the way mux converges and nearer the loop
+    # centre's registers that dec_ready reaches.
+    set scaled_pin_shift   {west 76.68}
     set die_aspect         1.5
     set macro_layout       tall
 
