@@ -1125,7 +1125,8 @@ were found at the placement trial (runs/wide-1.rst), and R88 and R89 in the layo
 The plan of the derivative (specification, section 16) was given with the requirements
 to a reviewer who had no part in it. The review read only the requirements and the
 specification, recomputed its figures, and ran no layout. Rows R90 to R98 are its
-findings, and R99 was found at the placement trial (runs/tall-1.rst).
+findings, R99 was found at the placement trial (runs/tall-1.rst), and R100 in the
+routed layouts (runs/tall-2.rst).
 
 .. list-table:: Findings of the review of the tall derivative
    :header-rows: 1
@@ -1180,11 +1181,12 @@ findings, and R99 was found at the placement trial (runs/tall-1.rst).
        39 to 55 um lower against the array than in the block, the counters lie west of
        the ``bru_`` pins and not under them, and the north pins span 2 to 161 um while
        the control logic is in the north-west.
-     - The statements are corrected. The pins keep the proportional move, since the
-       decode classes of the trial are within 5% of the base or above it.
+     - The statements are corrected. The trial kept the proportional move, since its
+       decode classes were within 5% of the base or above it, but the routed layouts
+       then failed the Liberty check on ``dec_ready`` (R100), and the decode pins now
+       move north so that their middle stands level with the array's (section 16.3).
      - runs/tall-1.rst: decode ready +345.3 ps and decode output +319.1 ps on global
-       routes against +339.2 and +235.8 ps, and 170 nets across the decode edge against
-       525.
+       routes against +339.2 and +235.8 ps; runs/tall-2.rst for the moved pins.
    * - R95
      - minor
      - The counter channel was said to carry the fewest pins for its length, but the
@@ -1220,3 +1222,13 @@ findings, and R99 was found at the placement trial (runs/tall-1.rst).
      - The placement stage keeps every pin of a layout with moved pins.
      - The floorplan check's pin order on the placement of runs/tall-2.rst, and the
        sign-off's frozen check.
+   * - R100
+     - serious
+     - With the decode pins at their proportional places (37 to 124 um), the path from
+       ``dec_ready`` to ``u_next_select.saved_valid`` at the loop centre ran about 215
+       um through a deep cone and became the worst decode input only under the SDC's
+       derates, so the SS view of ``dec_ready`` was 3.03 ps (tall-2c) and 5.35 ps
+       (tall-2b) optimistic, against the 2 ps that the Liberty check allows.
+     - The decode pins move 76.7 um north along the west edge, in their order, so that
+       their middle stands level with the array's (section 16.3).
+     - The Liberty check on tall-2d: 0.57 ps (runs/tall-2.rst).

@@ -59,11 +59,12 @@ Target                      Result
                             FTQ depths 12 and 24 and the bench at the grade's
                             period; the bench of the base; the derivative's list
                             check and its bad inputs, bench, bench depths and
-                            directed tests on its RTL; the derivative's placement
-                            with early sign-off, floorplan check and placed
-                            equivalence, and the early sign-off of the base's and
-                            the grade's synthesized netlists. Its layout jobs run
-                            two at a time with half of the machine's cores each
+                            directed tests on its RTL; the placements of the two
+                            derivatives with early sign-off, floorplan check and
+                            placed equivalence, and the early sign-off of the
+                            base's and the grade's synthesized netlists. Its layout
+                            jobs run two at a time with half of the machine's cores
+                            each
 ``make place``              synthesis, floorplan, power grid, scan, placement
 ``make route``              clock tree and routing
 ``make finish``             GDS, DEF, netlist and the hand-off views
@@ -72,11 +73,15 @@ Target                      Result
                             to its DEF checksum and the base to its floorplan
                             check, then side by side the metal change (metal.mk),
                             the grade, held to its DEF checksum and floorplan
-                            check, with its ECO (grade_eco.mk), and the derivative
-                            (wide.mk), each with its sign-off and own checks. The
-                            three sign-off runs share two slots, since three at
-                            once run the machine out of memory, so the third waits
-                            for the first to end (88.5 minutes in release-1.7)
+                            check, with its ECO (grade_eco.mk), the 256x256
+                            derivative (wide.mk) and the tall derivative (tall.mk),
+                            each with its sign-off and own checks. The four
+                            sign-off runs share two slots, since three at once run
+                            the machine out of memory. Superseded layouts are
+                            rebuilt byte for byte and not signed off again
+``make release``            ``make signoff`` with ``SIGNOFF_ARGS=--release``, so that
+                            each layout of the release is signed off once with the
+                            release bars, then ``make handoff``
 ``make signoff-start``      the sign-off and own checks of release 1.1, the start
 ``make metal``              the metal change alone on the built base, in
                             ``build/ifu_metal``: start check, synthesis of
@@ -95,6 +100,15 @@ Target                      Result
 ``make wide-signoff``       the derivative's sign-off and own checks, the spares,
                             the directed tests on its netlist and its abstract
                             against release 1.5's (``wide-lef-check``) among them
+``make tall``               the tall derivative alone to GDS and views, in
+                            ``build/ifu_tall``; ``make BASE=tall place`` and the
+                            other stage targets run single stages of it
+``make tall-signoff``       the tall derivative's sign-off and own checks, its
+                            floorplan check with the outline and pin order, the
+                            directed tests on its netlist and its abstract
+                            (``tall-lef-check``) among them;
+                            ``tall-floorplan-faults`` and ``tall-lef-faults`` show
+                            the two checks failing on bad inputs
 ``make spare``              the base with spares alone to GDS and views, in
                             ``build/ifu_spare``; ``make BASE=spare place`` and the
                             other stage targets run single stages of it
@@ -119,7 +133,7 @@ Target                      Result
 ``make checks``             the project's own checks on the routed design
 ``make check-cells``        the placed cells by the step that made them
 ``make handoff``            the hand-off folders of the metal change, of the grade's
-                            ECO and of the derivative, each with a manifest that
+                            ECO and of the two derivatives, each with a manifest that
                             compares each file with its start's, and a macro list.
                             The changes' LEFs must equal their starts', and their
                             GDS files are compared layer by layer: the change's
@@ -128,8 +142,11 @@ Target                      Result
                             layers that it changes. The derivative's is compared
                             with release 1.5's block, holds its spare list and its
                             own overlay, and its abstract is held to release 1.5's
-                            by ``wide-lef-check`` (doc/integration.rst, sections 2
-                            and 15 to 17)
+                            by ``wide-lef-check``. The tall derivative's is compared
+                            with release 1.5's block and holds its spare list, and
+                            ``tall-lef-check`` holds each port of its new abstract
+                            to its released edge and order (doc/integration.rst,
+                            sections 2 and 15 to 18)
 ==========================  ======================================================
 
 ``make checks`` includes the check of the Liberty views against the routed block
@@ -476,9 +493,12 @@ The derivative's weak points are listed below.
   (runs/wide-1.rst). At placement its refill input class was 70.8 ps below the base's,
   more than 5% of the period, and no floorplan change was made for it, since the cause
   lies in the netlist (design review R87). Routed, the class keeps +73.6 ps.
-- The derivative's sign-off has no fault entries, since the fault patches of release
-  1.5's directed tests apply to ``metal/icache.sv``, which the derivative replaces; the
-  directed tests run on its RTL and routed netlist only.
+- Up to release 1.7 the derivative's sign-off had no fault entries, since the fault
+  patches of release 1.5's directed tests apply to ``metal/icache.sv``, which the
+  derivative replaces. Release 1.8 gives it the two faults of release 1.4's lines on
+  its own files, one through a patch of ``wide/icache.sv`` (specification, section
+  15.8). The refill fault's patch is shared with the block's sign-off, so a change of
+  ``metal/next_select.sv`` moves both.
 
 11.2 Faults and directed tests
 ------------------------------
@@ -660,3 +680,27 @@ below.
 - The four-state reset check on RTL did not fail on a copy with the counter rows left
   unswept (doc/design_review.rst, R4).
 - Some bench thresholds for performance-only mutants are judgement calls (tb/README.rst).
+
+11.8 Tall derivative
+--------------------
+
+The tall derivative's weak points are listed below.
+
+- Every pin of the tall derivative stands at a new place, and every arc of its Liberty
+  views moves, by up to 168 ps at SS, so the core variant must route to the new pins
+  and time every path to the block (doc/integration.rst, section 18).
+- Its drop was analysed with feed points on the bump lattice centred on its core. The
+  core variant's bumps may sit elsewhere against the block, and at the block's M7
+  pitch the first layout dropped 2.39% at the loop channel, so the core must run its
+  grid analysis with its own bumps (runs/tall-2.rst).
+- Its floorplan and closure rest on settings of its own: M7 straps at half the
+  block's pitch, repair to 55 ps of setup and 13 ps of hold, and the decode pins moved
+  76.7 um north along the west edge, a shift written as a figure in the settings.
+  Without the last, the Liberty view of ``dec_ready`` was 3 to 5 ps optimistic under the
+  derates (design review, R100).
+- Its placement moves with the grid: with the same netlist, halving the M7 pitch took
+  the sign-off's setup from +56.2 to +37.6 ps (runs/tall-2.rst).
+- At the placement trial the BTB and counter addresses were 77 ps below the base's
+  on global routes, since the predictor row stands about 150 um from the loop centre
+  (design review, R97), and the FTQ crowds the rows between the predictor row and the
+  array, where the global routes exceed the tracks in a few gcells (runs/tall-1.rst).

@@ -1578,14 +1578,14 @@ The core area is the cell, tap and macro area divided by 0.52, as in section 6. 
 die height over width *a* and the margin *m* of 2.16 um on every side, the core's height
 is *a* times its width plus 2 *m* (*a* - 1), and the width follows from the quadratic
 for the core area. The width is snapped to the site (0.054 um) and the height to the
-row (0.27 um). The synthesis gives 5,633 um2 of cells and 259 um2 of taps, so the
-core is 164.92 x 249.48 um, the die 169.24 x 253.80 um, the ratio 1.500 and the die area
-42,952 um2, and utilization at the floorplan is 52.02%.
+row (0.27 um). The synthesis gives 5,595 um2 of cells and 259 um2 of taps, so the
+core is 164.75 x 249.21 um, the die 169.07 x 253.53 um, the ratio 1.500 and the die area
+42,865 um2, and utilization at the floorplan is 52.03%.
 
-The core is 37.9 um narrower and 46.7 um taller than the block's. The data array of
+The core is 38.0 um narrower and 46.4 um taller than the block's. The data array of
 section 6 (two rows of four 256x128 macros, 88.48 x 174.48 um) keeps its shape, since
 its channels follow from the macros' pin counts. With a decode band of nearly the block's
-row area the east band is 41.9 um wide, against 69.3 um in the block, which holds the NLP
+row area the east band is 41.7 um wide, against 69.3 um in the block, which holds the NLP
 columns and the tags but not the predictor stacks beside them. The BTB and counter
 macros therefore leave the east band for a row of their own along the south edge.
 
@@ -1605,15 +1605,21 @@ compared below.
 ==============  =====  =============  ===========================  ===========================
 Edge            Pins   Length (um)    Released span (um)           Tall span (um)
 ==============  =====  =============  ===========================  ===========================
-West (dec)      348    253.80         30.4 to 101.7                37.3 to 124.6
-East (rfl,      354    253.80         48.5 to 173.2                59.4 to 212.3
+West (dec)      348    253.53         30.4 to 101.7                114.0 to 201.2
+East (rfl,      354    253.53         48.5 to 173.2                59.4 to 212.0
 itlb)
-South (bru)     111    169.24         135.7 to 190.3               110.8 to 155.5
-North (ahb,     96     169.24         3.0 to 197.0                 2.5 to 161.0
+South (bru)     111    169.07         135.7 to 190.3               110.8 to 155.3
+North (ahb,     96     169.07         3.0 to 197.0                 2.5 to 160.9
 scan, clocks)
 ==============  =====  =============  ===========================  ===========================
 
-The west and east edges gain 22% in length, so their pins spread. On the south and north
+The west and east edges gain 22% in length, so their pins spread. The decode pins then
+move 76.7 um north along the west edge, in their order, so that their middle stands
+level with the data array's, where the way mux converges. In their proportional places
+(37 to 124 um) they lay low against the array, and the path from ``dec_ready`` to the
+next-set select at the loop centre ran about 215 um through a deep cone. It became the
+worst decode input only under the derates, which left the Liberty view 3 to 5 ps
+optimistic, against the 2 ps that the view check allows (runs/tall-2.rst). On the south and north
 edges the proportional pitch of a packed group falls to 0.078 um, under two tracks, so
 those groups keep 0.096 um and grow by up to 2 um. On the east edge the refill beat
 pins lie at 59 to 103 um, and the I-TLB pins at 135 to 138 um and 170 to 212 um, among
@@ -1631,7 +1637,7 @@ Region            Place                                         Contents
 Fetch output      west band, 34.56 um wide (94% of the          way mux tail, predecode, queue, decode
                   block's row area)                             register
 Data array        two rows of four data macros hanging from     partial way muxes in the shared channels
-                  the north edge, 6.70 um below it
+                  the north edge, 6.71 um below it
 Loop centre       east of the array, at the midpoint of the     F0 select, position registers, NLP macros,
                   two rows of data address pins                 root clock gates
 Tag and refill    east band, tags below the NLP columns         tag macros, I-TLB request and verify,
@@ -1644,8 +1650,7 @@ Control           north-west, above the decode band             AHB slave, synch
 The array hangs from the north edge, with its top on a row boundary, so that the
 predictor row sits on the south edge under the ``bru_`` pins, which the linear move puts
 at 111 to 155 um over the BTB pairs, with the counter pair west of them. The decode pins
-keep their proportional places at 37 to 124 um, which lie low against the array, and
-the queue and predecode gather there (runs/tall-1.rst). The NLP columns stand as in section 6: the western pair
+face the array from 114 to 201 um (section 16.3). The NLP columns stand as in section 6: the western pair
 level with the upper data row, the eastern pair meeting at the loop centre's height,
 the 14.04 um loop channel between them. The tags hang from the eastern NLP column, 0.54
 um below it, with their pins west to a 10.8 um strip beside the array's east edge, as in
@@ -1659,20 +1664,20 @@ die's lower left corner, are listed below.
 =========================  ============  ==============================  ==============
 Macro                      Orientation   x                               y
 =========================  ============  ==============================  ==============
-Data ways 0 to 3, lower    MY R0 MY R0   36.72, 64.24, 80.96, 108.48     70.46
-Data ways 0 to 3, upper    MY R0 MY R0   36.72, 64.24, 80.96, 108.48     160.94
-NLP ways 0, 1              MY            125.20                          160.94, 202.94
-NLP ways 2, 3              R0            147.60                          152.06, 194.06
-Tags 0, 1                  R0            136.00                          107.81, 129.94
+Data ways 0 to 3, lower    MY R0 MY R0   36.72, 64.24, 80.96, 108.48     70.18
+Data ways 0 to 3, upper    MY R0 MY R0   36.72, 64.24, 80.96, 108.48     160.66
+NLP ways 0, 1              MY            125.20                          160.66, 202.66
+NLP ways 2, 3              R0            147.60                          151.82, 193.82
+Tags 0, 1                  R0            136.00                          107.52, 129.70
 BTB ways 0, 1              MY            108.48                          3.26, 25.39
 BTB ways 2, 3              R0            136.00                          3.26, 25.39
 Counters 0, 1              MY, R0        80.96, 100.12                   3.26
 =========================  ============  ==============================  ==============
 
-The loop centre lies at (140.58, 194.06) um. The farthest loop pin, way 0's upper
+The loop centre lies at (140.58, 193.79) um. The farthest loop pin, way 0's upper
 ``ce_in``, lies about 137 um (Manhattan) from it, against 136 um in the block, and the
 tags' address pins lie 44 to 66 um below it, against 2 to 20 um. The F3 check sits in
-the rows between the predictor row (top at 47.0 um) and the lower data row (70.5 um),
+the rows between the predictor row (top at 47.0 um) and the lower data row (70.2 um),
 about 135 um from the loop centre, against about 80 um in the block.
 
 One alternative keeps the array on the south edge as in the block and puts the

@@ -119,19 +119,19 @@ ifu_tall,bench_idle_start_ns,3909.61
 ifu_tall,bench_instructions_per_ns,6.8027
 ifu_tall,bench_load_end_ns,3861.4
 ifu_tall,bench_load_start_ns,3108.76
-ifu_tall,cell_area_um2,7290.48
-ifu_tall,core_area_um2,41143.2
-ifu_tall,die_area_um2,42952.1
+ifu_tall,cell_area_um2,7227
+ifu_tall,core_area_um2,41058.3
+ifu_tall,die_area_um2,42865.3
 ifu_tall,excepted_endpoints,464
 ifu_tall,exceptions,16
-ifu_tall,hold_slack_ns,0.01113
+ifu_tall,hold_slack_ns,0.011195
 ifu_tall,max_delays_ns,14.276
 ifu_tall,period_ns,1.176
-ifu_tall,power_mw,117.711
-ifu_tall,setup_slack_ns,0.082165
-ifu_tall,synth_cells,33741
+ifu_tall,power_mw,117.473
+ifu_tall,setup_slack_ns,0.081297
+ifu_tall,synth_cells,33478
 ifu_tall,timed_endpoints,37776
-ifu_tall,wire_length_um,449115
+ifu_tall,wire_length_um,455719
 ifu_wide_data,bench_cycles,3645
 ifu_wide_data,bench_idle_end_ns,4285.93
 ifu_wide_data,bench_idle_start_ns,3909.61
