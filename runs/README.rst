@@ -61,6 +61,12 @@ wide-1b       placement, 256x256   86.2    0        --     0         --   22,366
 wide-2a       finish, sign-off     15.8    0        9.5    0         0    --
 wide-2b       finish               24.3    0        9.7    0         0    --
 wide-2c       finish, sign-off     67.1    0        9.7    0         0    22,641
+tall-1a       placement, tall      63.9    0        --     1         --   22,388
+tall-1b       placement, tall      77.1    0        --     27        --   --
+tall-2a       finish, sign-off     56.3    0        9.7    0         0    22,722
+tall-2b       finish, sign-off     42.5    0        7.6    0         0    22,814
+tall-2c       finish, sign-off     81.3    0        11.3   0         0    22,800
+tall-2d       finish, sign-off     82.9    0        9.6    0         0    22,736
 ============  ===================  ======  =======  =====  ========  ===  =========
 
 The whole sign-off runs are listed below. Slacks are the sign-off's, setup at
@@ -106,6 +112,10 @@ signoff-18    wide-2c        70.4   10.0  0           0      PASS
 release-1.7   metal-1c       52.7   9.8   0           0      PASS, release bars
 release-1.7   grade-eco-1e   45.2   9.0   0           0      PASS, release bars
 release-1.7   wide-2c        70.4   10.0  0           0      PASS, release bars
+signoff-19    tall-2a        56.2   9.5   0           0      FAIL, ir and record
+tall-c        tall-2b        37.6   9.6   0           0      FAIL, record
+signoff-20    tall-2c        82.2   11.1  0           0      PASS
+signoff-21    tall-2d        81.3   11.2  0           0      PASS
 ============  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -209,3 +219,8 @@ following.
   routes against the base; the channel's middle is held to 20%.
 - wide-2.rst: the derivative's layouts; the gap between the data rows is 8.64 um,
   and signoff-18 passes.
+- tall-1.rst: the tall derivative at placement and on global routes against the base;
+  the predictor row stays on the south edge.
+- tall-2.rst: the tall derivative's layouts; M7 straps at half the pitch for the drop,
+  repair to the aims, and the decode pins moved north for the Liberty views;
+  signoff-21 passes.
