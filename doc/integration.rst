@@ -950,3 +950,99 @@ reruns its timing with the new views at every corner, its equivalence check agai
 supply shapes below M8, its memory test for the 16 macros of section 17.2 and its scan
 stitching, since the chains hold the same flops in another order
 (``scan/scan_chains.txt``).
+
+18. The derivative on a tall outline of release 1.8
+===================================================
+
+Release 1.8 adds a derivative of the 850 MHz block for a core variant whose floorplan
+gives the fetch unit a slot of the same area but one and a half times as tall as it is
+wide (specification, section 16). It runs release 1.5's RTL (``metal/files.f``) and
+behaves at the ports as release 1.5 does, so the interface stays at version 1.2. Every
+port stands on the edge that it has in release 1.5's block, in the same order along
+that edge, which the sign-off's frozen check compares with release 1.4's base. The
+outline, the pins' places, the macros' places, the grid and the tree are new. The
+figures below are those of run signoff-21.
+
+18.1 Hand-off
+-------------
+
+``make handoff`` collects the derivative's files into ``build/ifu_tall/handoff``, with
+the same names as in section 2.1, from ``build/ifu_tall`` and the sign-off folder
+``build/signoff/ifu_tall``, with the spare list (section 14.3) and
+``layout/macros.txt``. Its manifest compares each built file with release 1.5's block in
+``build/ifu_metal``. The overlay is the block's, since the macros are the block's.
+
+The abstract is new in its size and its pins' places. The die is 169.074 by 253.530 um
+(height over width 1.4995, 42,865 um2 against 42,886 um2), and ``make tall-lef-check``
+holds everything else that the core reads to release 1.5's LEF: the macro's name, class
+and statements, the 909 signal pins with their directions, uses, layers and shape
+sizes, each on its released edge in its released order, every obstruction layer over
+the new outline, and the supply pins on M8 and M9. The pins' spans along each edge are
+listed below, from the die's lower left corner.
+
+==============  =====  ===============  ====================
+Edge            Pins   Layer            Span (um)
+==============  =====  ===============  ====================
+West (dec)      348    M4               114.0 to 201.2
+East (rfl,      354    M4               59.4 to 212.0
+itlb)
+South (bru)     111    M5               110.8 to 155.3
+North (ahb,     96     M5, ``clk`` M7   2.5 to 160.9
+scan, clocks)
+==============  =====  ===============  ====================
+
+The pins stand at least 0.096 um apart, two tracks of their layer, as in release 1.5.
+``clk`` stands above the loop centre at x = 140.56 um. The core variant routes to the
+new places, and the core's pin assignment must follow the released order on each edge.
+
+18.2 Macros for the memory test
+-------------------------------
+
+The macros are the block's 20, with the same masters and instance names (section
+2.1), at new places and with the block's orientations, R0 or MY.
+``layout/macros.txt`` lists them, and the specification gives the places (section
+16.4).
+
+18.3 Timing, power and clocks
+-----------------------------
+
+The derivative's figures are listed below beside those of release 1.5's block.
+
+============================================  ===================  ===================
+Figure                                        Release 1.5 block,   Derivative,
+                                              signoff-16           signoff-21
+============================================  ===================  ===================
+Worst setup slack at SS, ``func``             +52.7 ps             +81.3 ps
+Worst hold slack at FF                        +9.8 ps              +11.2 ps
+Power, workload, cells and macros             117.8 mW             117.5 mW
+Static IR drop                                1.59%                1.13%
+Idle over full-load power, cells              11.18%               10.91%
+SLVT share of cells                           3.19%                1.97%
+Placed cells, spares in, no fill, decap       49,444               48,071
+or tap
+Insertion delay of ``clk`` at SS              323.3 ps             314.7 ps
+============================================  ===================  ===================
+
+The drop was analysed with feed points on the 50 um bump lattice centred on the
+derivative's core (``power/ifu.sources.toml``). The core variant's bumps may sit
+elsewhere against the block, so the core must run its grid analysis with its own
+bumps. The grid has M7 straps at 10.8 um, half the block's pitch, since the first layout
+dropped 2.39% at the loop channel on the block's pitch (specification, section 16.6).
+
+Every timing arc of the Liberty views moves, since the block is placed anew. At SS the
+output arcs move from -168 ps (``dec_page_fault``) to +105 ps (``dec_ftq_id[2]``), and
+the setup arcs of the inputs from -107 ps (``bru_redirect_pc[35]``) to +95 ps
+(``rfl_beat_data[117]``). Both SDC files differ from release 1.5's, since the reference
+register of the mean clock arrival differs. The block's own port budgets hold at every
+corner (signoff-21), and the Liberty check holds the views within 2 ps of the block.
+
+18.4 What the core reruns
+-------------------------
+
+The core variant takes the derivative's GDS, netlist, SPEF, Liberty views and LEF. Its
+floorplan places the block in the taller slot, and its pin assignment and routing
+follow the new pin places. It reruns its timing with the new views at every corner,
+its equivalence check against ``metal/files.f``, its DRC and LVS on the merged GDS, its
+grid analysis with its own bumps over the new outline, its memory test for the 20
+macros and its scan stitching, since the chains hold the same flops in another order
+(``scan/scan_chains.txt``).
