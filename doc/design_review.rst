@@ -853,7 +853,7 @@ The findings are listed below.
        never stalled. No fault is expected from reading the RTL and netlist.
      - None in this release.
      - Not covered. Listed among the weak points of *Hairstreak IFU: release
-       history*, section 11.
+       history*, section 12.
    * - R64
      - minor
      - No run record held the rejected first patch (+24.5 ps), the rejected
@@ -974,7 +974,7 @@ of R63 (tb/README.rst, section 11).
        as it is, and the new cells stand by ``refill_owed``'s flop and by the tag
        match's gates.
      - The route's report (no violation). The hold-buffer room is not checked, and the
-       weak points of *Hairstreak IFU: release history*, section 11, list it.
+       weak points of *Hairstreak IFU: release history*, section 12, list it.
    * - R75
      - minor
      - The change's database is read from the spliced DEF, as the metal change's is,

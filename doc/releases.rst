@@ -162,14 +162,14 @@ Python 3, Tcl, git, Verilator), and KLayout's Python module with pip. The four t
 of tools/README.rst and ``signoff`` are the machine's own, and the script stops with
 their names when one is missing.
 
-3. Release 1.7
+4. Release 1.7
 ==============
 
 Release 1.7 is commit e323012, built by run release-1.7 (runs/release-1.7.rst):
 ``make signoff``, ``make handoff`` and the sign-off command's release runs, from a clean
 checkout in an empty build folder. It adds the derivative and keeps the metal change of
 release 1.5 and the grade's ECO of release 1.6. ``make signoff-start`` was not run at
-this release (section 11.4). The test command passed on commit
+this release (section 12.4). The test command passed on commit
 27f7622, which adds to e323012 only the tools' notes and its own early sign-off runs
 side by side, in 20.0 minutes with the machine to itself, and before that change on
 commit dd64257 in 26.8 minutes beside a sign-off run. The release holds three layouts
@@ -198,7 +198,7 @@ each layout. One target is open and stands in tb/pending: the derivative's LEF c
 equal release 1.5's block LEF by checksum, because its supply pins carry the block's own
 grid on M1 to M7, whose rails and macro straps follow the new macros. Its size,
 obstructions, signal pins and the supply shapes on M8 and M9 equal release 1.5's (``make
-wide-lef-check``). The weak points that remain are listed in section 11.
+wide-lef-check``). The weak points that remain are listed in section 12.
 
 .. figure:: ../runs/release-1.7.png
    :width: 260px
@@ -206,7 +206,7 @@ wide-lef-check``). The weak points that remain are listed in section 11.
    The derivative's layout in run release-1.7: four 256x256 data macros in two rows
    of facing pairs across one channel, the other macros where the block has them.
 
-3.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 The targets of the specification and the results of the three layouts are listed below,
@@ -383,7 +383,7 @@ wide-checks``) or the bench.
      - 0 and 0
      - yes
 
-3.2 Exit criteria
+4.2 Exit criteria
 -----------------
 
 The three exit criteria of the specification are met by the three layouts of release
@@ -403,7 +403,7 @@ The idle-power ratio holds      11.18% of full       10.73% of full       10.73%
                                 load, limit 15%      load, limit 15%      load, limit 15%
 ==============================  ===================  ===================  ===================
 
-4. Release 1.6
+5. Release 1.6
 ==============
 
 Release 1.6 was built from commit 1d0ee77 by run release-1.6 (runs/release-1.6.rst). It
@@ -414,7 +414,7 @@ byte, and signed off on ``signoff/ifu_950_eco.toml``. ``make signoff`` passed in
 minutes, and the test command passed on the same commit in 31.6 minutes beside it and
 in 20.4 minutes alone. ``make signoff-start`` was not run.
 
-5. Release 1.5
+6. Release 1.5
 ==============
 
 Release 1.5 was built from commit 143361a by run release-1.5 (runs/release-1.5.rst). It
@@ -426,7 +426,7 @@ run when the machine stopped, was run again on commit 7f0b892, which differs fro
 143361a only in records and documents, and gave SIGNOFF PASS with every own check
 passing (release-1.5, section 3).
 
-6. Release 1.4
+7. Release 1.4
 ==============
 
 Release 1.4 was built from commit 8017949 by run release-1.4 (runs/release-1.4.rst),
@@ -436,28 +436,28 @@ spare cells, laid out anew from the same RTL, which ``make signoff`` rebuilds by
 byte as the metal change's start and the derivative's frozen reference (``make
 spare-signoff`` signs it off), beside release 1.2's layout and release 1.3's grade.
 
-7. Release 1.3
+8. Release 1.3
 ==============
 
 Release 1.3 was built from commit 7cdac8b by run release-1.3 (runs/release-1.3.rst),
 with release 1.2's layout as its 850 MHz block and the 950 MHz grade on the same outline
 and pins. ``make signoff`` rebuilds the grade byte for byte as the ECO's start.
 
-8. Release 1.2
+9. Release 1.2
 ==============
 
 Release 1.2 was built from commit 3157d26 by run release-1.2 (runs/release-1.2.rst), an
 ECO on release 1.1's layout, which ``make eco-signoff`` still rebuilds and signs off.
 
-9. Release 1.1
-==============
+10. Release 1.1
+===============
 
 Release 1.1 was built from commit 22ae837 by run release-1.1 (runs/release-1.1.rst), on
 the layout of signoff-9 with the fetch target queue at 21 entries. It is the frozen
 reference of release 1.2, the base and the grade: every ``make signoff`` rebuilds its
 routed DEF byte for byte.
 
-10. Release 1.0
+11. Release 1.0
 ===============
 
 Release 1.0 was built from commit a2d2a5f by run release-1.0 (runs/release-1.0.rst),
@@ -465,13 +465,13 @@ with the queue at 16 entries. A rebuild of a2d2a5f gave its routed DEF byte for 
 and a sign-off of that commit now fails its lock check, because the locked outline goal
 has since moved from 42,200 to 43,700 um2.
 
-11. Weak points
+12. Weak points
 ===============
 
 The weak points that are known are listed below. Each is written down in the record or
 document named.
 
-11.1 Derivative
+12.1 Derivative
 ---------------
 
 The derivative's weak points are listed below.
@@ -500,7 +500,7 @@ The derivative's weak points are listed below.
   15.8). The refill fault's patch is shared with the block's sign-off, so a change of
   ``metal/next_select.sv`` moves both.
 
-11.2 Faults and directed tests
+12.2 Faults and directed tests
 ------------------------------
 
 The weak points of the faults that release 1.5 fixed, and of the tests that cover them,
@@ -533,7 +533,7 @@ are listed below.
   do not count at a release, and its faults check runs them through ``make
   directed-check``. On the routed netlists they run only in the changes' own checks.
 
-11.3 Grade's ECO
+12.3 Grade's ECO
 ----------------
 
 The weak points of the functional ECO on the grade are listed below.
@@ -560,7 +560,7 @@ The weak points of the functional ECO on the grade are listed below.
   again, and no wafer of the grade can be held for it (doc/integration.rst, section
   16.2).
 
-11.4 Metal change and base with spares
+12.4 Metal change and base with spares
 --------------------------------------
 
 The weak points of the metal-only change and of the base that it starts from are listed
@@ -593,7 +593,7 @@ below.
 - The base's trunk ECO needed held buffers in a second round on one placement, and
   another placement may stray on other nets (runs/spare-2.rst).
 
-11.5 950 MHz grade
+12.5 950 MHz grade
 ------------------
 
 The weak points of the 950 MHz grade are listed below.
@@ -613,7 +613,7 @@ The weak points of the 950 MHz grade are listed below.
 - The grade's setup repair may take SLVT on any failing path. The flow bounds its
   count only through the own check (3.21% against 25%).
 
-11.6 Flow, margins and earlier layouts
+12.6 Flow, margins and earlier layouts
 --------------------------------------
 
 The weak points of the flow, of the margins that every layout shares, and of the
@@ -649,7 +649,7 @@ earlier layouts that the build still makes are listed below.
 - The frozen check's exceptions name the 43 removed cells and the new flop one by one,
   so another patch needs ``make eco-except`` and a new commit of signoff/ifu_eco.toml.
 - Release 1.0's commit a2d2a5f now fails its lock check, because the locked outline
-  goal has since moved from 42,200 to 43,700 um2 (section 10).
+  goal has since moved from 42,200 to 43,700 um2 (section 11).
 - The ECO's clock slew repair only upsizes a slow clock net's driver, and reports a net
   whose driver is already the largest clock buffer.
 - The trunk ECO acts only where the router strays. Another run may need it on other
@@ -659,7 +659,7 @@ earlier layouts that the build still makes are listed below.
   block's own sign-off (doc/integration.rst).
 - The macro figures rest on typical-only Liberty views and are estimates.
 
-11.7 Interface, bench and checks
+12.7 Interface, bench and checks
 --------------------------------
 
 The weak points of the interface's rules, the bench and the project's checks are listed
@@ -681,7 +681,7 @@ below.
   unswept (doc/design_review.rst, R4).
 - Some bench thresholds for performance-only mutants are judgement calls (tb/README.rst).
 
-11.8 Tall derivative
+12.8 Tall derivative
 --------------------
 
 The tall derivative's weak points are listed below.

@@ -91,7 +91,7 @@ Four checks have nothing to judge: no frozen start, no antenna rules in the
 kit, no hardened sub-block and no listed fault.
 
 What stays open is listed in the weak points of *Hairstreak IFU: release
-history*, section 11: hold at FF has
+history*, section 12: hold at FF has
 9.9 ps, the clock slew 5.3 ps to its limit, the views are pessimistic on
 output paths by the block's clock reconvergence credit, and the macro
 figures are estimates from typical-only views.

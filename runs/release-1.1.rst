@@ -107,7 +107,7 @@ changed outline goal of the locked limits, and the rest of its sign-off was
 not run again.
 
 What stays open is listed in the weak points of *Hairstreak IFU: release
-history*, section 11: hold at FF has
+history*, section 12: hold at FF has
 7.9 ps, the clock slew 4.5 ps to its limit, the placed count holds for this
 flow only, the views are pessimistic on output paths by the block's clock
 reconvergence credit, and the macro figures are estimates from typical-only

@@ -149,7 +149,7 @@ run and in signoff-10. The sign-off of release 1.1 itself
 (``make signoff-start``) was not run at this commit.
 
 What stays open is listed in the weak points of *Hairstreak IFU: release
-history*, section 11: setup at SS has
+history*, section 12: setup at SS has
 31.1 ps, half of release 1.1's, hold at FF 7.9 ps, the clock slew 4.5 ps to
 its limit, the ECO's patch rests on simulation with the equivalence proof
 behind it, the views are pessimistic on output paths by the block's clock
