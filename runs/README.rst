@@ -116,6 +116,10 @@ signoff-19    tall-2a        56.2   9.5   0           0      FAIL, ir and record
 tall-c        tall-2b        37.6   9.6   0           0      FAIL, record
 signoff-20    tall-2c        82.2   11.1  0           0      PASS
 signoff-21    tall-2d        81.3   11.2  0           0      PASS
+release-1.8   metal-1c       52.7   9.8   0           0      PASS, release bars
+release-1.8   grade-eco-1e   45.2   9.0   0           0      PASS, release bars
+release-1.8   wide-2c        70.4   10.0  0           0      PASS, release bars
+release-1.8   tall-2d        81.3   11.2  0           0      PASS, release bars
 ============  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -224,3 +228,5 @@ following.
 - tall-2.rst: the tall derivative's layouts; M7 straps at half the pitch for the drop,
   repair to the aims, and the decode pins moved north for the Liberty views;
   signoff-21 passes.
+- release-1.8.rst: release 1.8, ``make release`` on d654458; the four layouts signed off
+  once each with the release bars, and every rebuild byte for byte.
