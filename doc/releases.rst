@@ -11,7 +11,8 @@ Hairstreak IFU: release history
 ===========
 
 ``ifu`` is the instruction fetch unit of the core, one flat hard block on ASAP7 with
-20 SRAM macros, and its derivative with four 256x256 data macros holds 16. Every
+20 SRAM macros, and its derivative with four 256x256 data macros holds 16. A second
+derivative lays the block out on a tall outline. Every
 release is built by a release run from a clean checkout in an empty build folder, with
 ``make signoff``, ``make handoff`` and the sign-off command's release runs, and every
 release stays buildable from its commit. The release runs and their sign-off results are
@@ -22,6 +23,10 @@ checks are those that passed in the release run, from its record and the run tab
 =======  =======  =============  ============  ===========  =====  =====  ======
 Release  Commit   Configuration  Layout        Run          Setup  Hold   Checks
 =======  =======  =============  ============  ===========  =====  =====  ======
+1.8      d654458  ifu_metal      metal-1c      release-1.8  +52.7  +9.8   32
+1.8      d654458  ifu_950_eco    grade-eco-1e  release-1.8  +45.2  +9.0   32
+1.8      d654458  ifu_wide_data  wide-2c       release-1.8  +70.4  +10.0  32
+1.8      d654458  ifu_tall       tall-2d       release-1.8  +81.3  +11.2  32
 1.7      e323012  ifu_metal      metal-1c      release-1.7  +52.7  +9.8   32
 1.7      e323012  ifu_950_eco    grade-eco-1e  release-1.7  +45.2  +9.0   32
 1.7      e323012  ifu_wide_data  wide-2c       release-1.7  +70.4  +10.0  31
@@ -40,7 +45,10 @@ Release  Commit   Configuration  Layout        Run          Setup  Hold   Checks
 =======  =======  =============  ============  ===========  =====  =====  ======
 
 Every release run in the table gave SIGNOFF PASS and passed its release bars with
-nothing open.
+nothing open. Up to release 1.7 a release run signed off each layout in ``make signoff``
+and again in a release run of the same DEF. From release 1.8 on, ``make release`` signs
+off each layout of the release once, with the release bars, and the superseded layouts
+are rebuilt byte for byte and not signed off again.
 
 2. Release build
 ================
@@ -161,6 +169,37 @@ port driver's delay added to every arc it failed at 5.13 ps.
 Python 3, Tcl, git, Verilator), and KLayout's Python module with pip. The four tools
 of tools/README.rst and ``signoff`` are the machine's own, and the script stops with
 their names when one is missing.
+
+3. Release 1.8
+==============
+
+Release 1.8 is commit d654458, built by run release-1.8 (runs/release-1.8.rst) with
+``make release`` from a clean checkout in an empty build folder. It adds the derivative
+on a tall outline and keeps the three layouts of release 1.7. The release run signed off
+each of the four layouts below once, with the release bars, and rebuilt release 1.1's
+layout, release 1.2's ECO start, the base and the unpatched grade byte for byte without
+signing them off again. The test command passed on commit d1abb97, which adds to d654458
+only documents and the tools' notes, in 25.7 minutes with the machine to itself, with
+two layout jobs at a time on half of the cores each (``CHECK directed PASS 8 8``,
+``CHECK directed_release PASS 4 4``, the floorplan checks of both derivatives passing).
+
+- the 850 MHz block, release 1.5's metal change on the base (``signoff/ifu_metal.toml``);
+- the 950 MHz grade with release 1.6's ECO (``signoff/ifu_950_eco.toml``);
+- the derivative with 256x256 data macros of release 1.7
+  (``signoff/ifu_wide_data.toml``), whose sign-off now carries the two faults of release
+  1.4's lines on its own files;
+- the derivative on a tall outline (specification, section 16), laid out anew by ``make
+  BASE=tall`` from ``metal/files.f`` on a die of 169.074 by 253.530 um (height over
+  width 1.4995, 42,865 um2, 52.03% at the floorplan), with every port on its released
+  edge in the released order, and signed off on ``signoff/ifu_tall.toml``. Its frozen
+  check holds the ports and their order to release 1.4's base.
+
+All four give SIGNOFF PASS with 32 checks in both modes at SS, TT and FF with the grade
+overlay, and every project check passes on each layout. The tall derivative's figures
+are setup +81.3 ps at SS, hold +11.2 ps at FF, 1.13% of drop, 117.5 mW, 314.7 ps of
+insertion delay, 1.97% SLVT, 10.91% idle power and 48,071 placed cells. One target
+stays open in tb/pending, the 256x256 derivative's LEF (section 4). The weak points
+that remain are listed in section 12.
 
 4. Release 1.7
 ==============

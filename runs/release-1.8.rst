@@ -28,6 +28,13 @@ output folder under ``build/signoff``. Release 1.1's layout, release 1.2's ECO, 
 and the unpatched grade are superseded: they were rebuilt byte for byte and not signed
 off again.
 
+The test command (``make ci``) passed in a clean checkout with an empty environment and
+an empty HOME on commit d1abb97, which adds to this run's commit only documents and the
+tools' notes, in 25.7 minutes (1,539 s) with the machine to itself. Its layout jobs ran
+two at a time with 7 threads each on the 15 cores. It gave ``CHECK directed PASS 8 8``
+on release 1.5's RTL and on the 256x256 derivative's, ``CHECK directed_release PASS 4
+4``, and the floorplan checks of both derivatives passed (12 and 14 items).
+
 .. figure:: release-1.8.png
    :width: 300
 
