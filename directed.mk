@@ -1,12 +1,13 @@
 # ============================================================================
 # directed.mk
-# Directed tests of release 1.5 on RTL and netlists
+# Directed tests of the mended releases on RTL and netlists
 # ============================================================================
 
 # The netlist check takes the cell and macro models of checks.mk, so this
 # file is included after it.
 
-.PHONY: directed-check directed-release-check directed-netlist-check
+.PHONY: directed-check directed-release-check directed-netlist-check directed-1.8-check \
+        check-counter-reset check-counter-reset-1.8
 
 DIRECTED_DIR      := build/directed
 DIRECTED_DESIGN   := metal/design.json
@@ -16,7 +17,7 @@ DIRECTED_NETLIST  ?= build/ifu_metal/6_final.v
 # Each run names its test folder under tests/ and its plusargs, with commas
 # for spaces. The extra benches of signoff/ifu_metal.toml keep the runs of
 # DIRECTED_RUNS.
-DIRECTED_TESTS := redirect_miss itlb_owed
+DIRECTED_TESTS := redirect_miss itlb_owed itlb_rhythm
 DIRECTED_RUNS  := redirect_miss:+seed=1 redirect_miss:+part=resteer,+seed=2 \
                   itlb_owed:+seed=1 itlb_owed:+seed=2
 
@@ -26,9 +27,16 @@ DIRECTED_RUNS  := redirect_miss:+seed=1 redirect_miss:+part=resteer,+seed=2 \
 DIRECTED_GAP_RUNS := flush_miss:+seed=1 flush_miss:+seed=2 \
                      fault_reset:+seed=1 fault_reset:+part=owed,+seed=2
 
-# The line that each test gives on release 1.4's RTL, which has both faults
+# Fetch under I-TLB refusals in a fixed rhythm, in one cycle of three, and
+# with a walk on every request. Release 1.8's RTL starves in each of them.
+DIRECTED_RHYTHM_RUNS := itlb_rhythm:+part=rhythm,+seed=1 itlb_rhythm:+part=third,+seed=2 \
+                        itlb_rhythm:+part=walk,+seed=3
+
+# The line that each test gives on the RTL before its mend: release 1.4's for
+# the first two, release 1.8's for itlb_rhythm
 DIRECTED_FAULT_redirect_miss := ^BENCH FAIL: access fault on block .* returned no beat error
 DIRECTED_FAULT_itlb_owed     := ^BENCH FAIL: instruction .*, the word of frame
+DIRECTED_FAULT_itlb_rhythm   := ^BENCH FAIL: (no block|only [0-9]+ blocks) reached decode in
 
 # ============================================================================
 # Runs
@@ -80,10 +88,12 @@ endef
 # Checks
 # ============================================================================
 
-# Every test on the RTL of release 1.5, or on another list
+# Every test on the RTL of releases 1.5 to 1.8, or on another list. That RTL
+# fails the runs of DIRECTED_RHYTHM_RUNS, which need the mended list
+# (DIRECTED_RTL_LIST=fix/files.f).
 directed-check:
 	@echo "RTL: $(DIRECTED_RTL_LIST)"
-	$(call directed_runs,directed,$(RTL_SIMULATE),models/*.sv -f $(DIRECTED_RTL_LIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS))
+	$(call directed_runs,directed,$(RTL_SIMULATE),models/*.sv -f $(DIRECTED_RTL_LIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS))
 
 # The tests of release 1.5 must stop at their fault line on release 1.4's
 # RTL, which shows that they see the faults that release 1.5 mends.
@@ -95,5 +105,65 @@ directed-release-check:
 directed-netlist-check: $(CELL_MODELS)
 	@echo "netlist: $(DIRECTED_NETLIST)"
 	@test -f $(DIRECTED_NETLIST) \
-	|| { echo "not run: no netlist $(DIRECTED_NETLIST)"; echo "CHECK directed_netlist FAIL 0 $(words $(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS))"; exit 1; }
-	$(call directed_runs,directed_netlist,$(NETLIST_SIMULATE),$(CELL_MODELS) $(MACRO_MODELS) $(DIRECTED_NETLIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS))
+	|| { echo "not run: no netlist $(DIRECTED_NETLIST)"; echo "CHECK directed_netlist FAIL 0 $(words $(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS))"; exit 1; }
+	$(call directed_runs,directed_netlist,$(NETLIST_SIMULATE),$(CELL_MODELS) $(MACRO_MODELS) $(DIRECTED_NETLIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS))
+
+# The I-TLB rhythm runs must stop at their fault line on release 1.8's RTL.
+directed-1.8-check:
+	@echo "RTL: metal/files.f"
+	$(call directed_runs,directed_1.8,$(RTL_SIMULATE),models/*.sv -f metal/files.f,fault,$(DIRECTED_RHYTHM_RUNS))
+
+# ============================================================================
+# Counter reads cut off by a core reset
+# ============================================================================
+
+COUNTER_RESET_RTL   ?= fix/ahb_registers.sv
+COUNTER_RESET_FILES  = models/ICGx2_ASAP7_75t_SL.sv rtl/clock_gate.sv rtl/reset_sync.sv \
+                       tests/counter_reset/sync_cell.sv tests/counter_reset/counter_reset_tb.sv
+
+# Variants 1 and 2 take one more hclk cycle on the core_running crossing,
+# variant 2 with its input 1 ns late as well, and variant 3 one more cycle on
+# the counter_acknowledge crossing.
+COUNTER_RESET_SLOW  := counter_reset_tb.variant[1].dut.u_core_running_sync,counter_reset_tb.variant[2].dut.u_core_running_sync,counter_reset_tb.variant[3].dut.u_counter_acknowledge_sync
+COUNTER_RESET_LATE  := counter_reset_tb.variant[2].dut.u_core_running_sync
+COUNTER_RESET_FAULT := ^BENCH FAIL: counter read of .* ended OKAY .* not taken by the core side
+
+# $(call counter_reset_run,CHECK,RTL,EXPECT) runs the slave of file RTL with
+# a log in DIRECTED_DIR/CHECK. EXPECT is pass, or fault for an RTL that must
+# stop at COUNTER_RESET_FAULT.
+define counter_reset_run
+	@mkdir -p $(DIRECTED_DIR)/$(1)
+	@echo "RTL: $(2)"
+	@test -f $(2) || { echo "not run: no file $(2)"; echo "CHECK $(1) FAIL 0 0"; exit 1; }
+	@log=$(DIRECTED_DIR)/$(1)/counter_reset.log; \
+	start=$$(date +%s%N); \
+	exit_code=0; \
+	$(RTL_SIMULATE) $(filter-out tests/%,$(COUNTER_RESET_FILES)) $(2) $(filter tests/%,$(COUNTER_RESET_FILES)) \
+	    $(call simulation_tops,counter_reset_tb) '+sync_extra_cycle=$(COUNTER_RESET_SLOW)' \
+	    '+sync_late_input=$(COUNTER_RESET_LATE)' < /dev/null > $$log 2>&1 || exit_code=$$?; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN {printf "%.1f", (end - start) / 1e9}'); \
+	grep -E '^(BENCH FAIL|not run|variant|[0-9]+ reads)' $$log || true; \
+	echo "$$seconds s, log $$log"; \
+	result=$$(grep -E '^CHECK counter_reset (PASS|FAIL)' $$log | tail -1 || true); \
+	if test $(3) = pass; then \
+	    if test $$exit_code = 0 && echo "$$result" | grep -q '^CHECK counter_reset PASS'; then \
+	        echo "$$result"; \
+	    else \
+	        echo "$${result:-CHECK counter_reset FAIL 0 0}" | sed 's/ PASS / FAIL /'; exit 1; \
+	    fi; \
+	else \
+	    if grep -Eq '$(COUNTER_RESET_FAULT)' $$log; then \
+	        echo "CHECK $(1) PASS: the fault line was given"; \
+	    else \
+	        echo "CHECK $(1) FAIL: no fault line, $${result:-no result line}"; exit 1; \
+	    fi; \
+	fi
+endef
+
+# The slave of COUNTER_RESET_RTL alone, with every crossing skew above
+check-counter-reset:
+	$(call counter_reset_run,counter_reset,$(COUNTER_RESET_RTL),pass)
+
+# Release 1.8's slave must end a read that the core side did not take OKAY.
+check-counter-reset-1.8:
+	$(call counter_reset_run,counter_reset_1.8,rtl/ahb_registers.sv,fault)
