@@ -10,9 +10,9 @@
         check-counter-reset check-counter-reset-1.8
 
 DIRECTED_DIR      := build/directed
-DIRECTED_DESIGN   := metal/design.json
-DIRECTED_RTL_LIST ?= metal/files.f
-DIRECTED_NETLIST  ?= build/ifu_metal/6_final.v
+DIRECTED_DESIGN   := fix/design.json
+DIRECTED_RTL_LIST ?= fix/files.f
+DIRECTED_NETLIST  ?= build/ifu_metal_fix/6_final.v
 
 # Each run names its test folder under tests/ and its plusargs, with commas
 # for spaces. The extra benches of signoff/ifu_metal.toml keep the runs of
@@ -88,9 +88,7 @@ endef
 # Checks
 # ============================================================================
 
-# Every test on the RTL of releases 1.5 to 1.8, or on another list. That RTL
-# fails the runs of DIRECTED_RHYTHM_RUNS, which need the mended list
-# (DIRECTED_RTL_LIST=fix/files.f).
+# Every test on the RTL of release 1.9, or on another list
 directed-check:
 	@echo "RTL: $(DIRECTED_RTL_LIST)"
 	$(call directed_runs,directed,$(RTL_SIMULATE),models/*.sv -f $(DIRECTED_RTL_LIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS))

@@ -149,7 +149,29 @@ The I-TLB gives exactly one response for every accepted request, in request orde
 cycle after acceptance on a hit and later after a walk. There is no ready on the
 response. The block keeps count of responses that it still owes to flushed blocks and
 drops them when they arrive. No more than 15 responses are ever outstanding, and
-``itlb_req_valid`` may stay low while 14 or more are owed.
+``itlb_req_valid`` may stay low while 14 or more are owed. ``itlb_req_ready`` may be 0 in
+any cycle, for any number of cycles.
+
+The block asks for two kinds of translation, and treats a request that is not taken as
+listed below.
+
+=====================  ============================================================
+Request                Not taken (``itlb_req_ready`` at 0)
+=====================  ============================================================
+restart lookup         ``itlb_req_valid`` stays 1 with the same page until the
+                       request is taken. It falls without a transfer only when a
+                       redirect, resteer or way restart replaces the restart, while
+                       a flush sweep runs, or while 14 or more responses are owed.
+block check (F3)       offered in one cycle only. ``itlb_req_valid`` falls in the
+                       next cycle without a transfer, and no response is owed.
+=====================  ============================================================
+
+A restart lookup is made for the block at a redirect target or restart address, and
+its response is compared with all four tags of the block's set. The block check is
+made for every other block, and its response must come one cycle after acceptance. A
+block whose check is refused or answered late is restarted at its own address. A block
+that a restart lookup found is delivered on that lookup's translation, whether or not
+the response to its own check has come. A response that comes later is dropped as owed.
 
 2.5 Refill (``rfl_``, east edge)
 --------------------------------
@@ -305,7 +327,8 @@ are listed below.
    * - Access to FLUSH or a counter during a core reset
      - ERROR response, no effect.
    * - Counter read while the core enters reset
-     - ERROR response.
+     - ERROR response for a read that the core side has not taken, whatever the order
+       in which the reset and the request cross into ``hclk``.
 
 4.4 Resets
 ----------
@@ -350,6 +373,18 @@ baseline, so a reset of one side alone never starts a flush. The memory side, th
 and the branch unit must be reset with ``rst_n``, since owed responses, beats and
 updates are forgotten by a core reset.
 
+4.5 I-TLB that refuses or walks
+-------------------------------
+
+Fetch goes on under every I-TLB that takes each restart lookup in the end and answers
+every request that it takes, whatever the pattern of ``itlb_req_ready`` and whatever the
+walk latency, while decode and the branch unit keep taking blocks and updates. When a
+restart lookup hits, the block at the restart address reaches decode unless a redirect
+or flush comes first, because it is delivered on the lookup's translation (section
+2.4). The throughput falls as the I-TLB refuses or walks more.
+With an I-TLB that takes every request and answers one cycle later, fetch runs one block
+a cycle, as section 4.1 states.
+
 5. Versions
 ===========
 
@@ -382,4 +417,10 @@ Version  Release  Change
 1.2      1.8      no change of the interface; release 1.8 adds a derivative of the 850 MHz
                   block of release 1.5 on a tall outline, with the same ports on the same
                   edges in the same order, which behaves at the ports as release 1.5 does
+1.3      1.9      section 2.4 states what the block does with a request that the I-TLB
+                  does not take, and that a block found by a restart lookup is delivered
+                  on its translation; section 4.5 states that fetch goes on under an
+                  I-TLB that refuses or walks; a counter read that the core side has not
+                  taken ends in ERROR whatever the order of the crossings (section 4.3).
+                  Every layout of release 1.9 behaves so.
 =======  =======  ==========================================================================

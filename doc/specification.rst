@@ -133,13 +133,13 @@ of the next slot onto the return stack. A return at the exit slot pops it.
 
 F4 takes the I-TLB response of its block. The block is delivered when the response has
 arrived, is not a fault, and its page equals the valid tag of the predicted way with
-correct parity. Then the instruction queue is written, or the decode output register
-when the queue is empty. The compare result gates only the valid bits, never the
+correct parity, or when the block carries the way-find mark (section 2.5). Then the
+instruction queue is written, or the decode output register when the queue is empty. The compare result gates only the valid bits, never the
 256-bit write enables, because the response has about 550 ps to cross to the west band
 (488 ps in the 950 MHz grade, section 11).
 
-- No response yet (a walk), a request that was not accepted, or a tag mismatch: the block
-  restarts at its own address. The history, return stack and FTQ tail return to the
+- No response yet (a walk), a request that was not accepted, or a tag mismatch, for a
+  block without the mark: the block restarts at its own address. The history, return stack and FTQ tail return to the
   checkpoint taken before the block, and all younger blocks are dropped.
 - A fault: the block is delivered with dec_page_fault and no valid slot, the younger
   blocks are dropped, and fetch waits for a redirect.
@@ -163,9 +163,22 @@ c3     F1 of the restarted block, with the hit way on the way mux.
 
 Responses owed to dropped blocks are dropped first, and the way-find repeats its tag
 read and waits while no response of its own has come, or while its request has not
-been accepted. A hit in c2 without a credit keeps the position, with its way, in the
-saved position register. A page fault issues the block marked with the fault, which is
-then delivered with no valid slot. A miss starts a refill (section 2.6).
+been accepted. Its request stays at ``itlb_req_valid`` until it is taken. A hit in c2
+without a credit keeps the position, with its way, in the saved position register. A
+page fault issues the block marked with the fault, which is then delivered with no
+valid slot. A miss starts a refill (section 2.6).
+
+A block that a way-find hit issues carries the way-find mark from F1 to F4, and F4
+delivers it on the way-find's translation, whether or not the response to its own F3
+request has come. A restarted block therefore never waits on a second answer in one
+exact cycle, and fetch goes on under an I-TLB that refuses in any rhythm or walks on
+every request. The F3 request is still made, so that its response keeps its place in
+request order, and a response that comes after F4 is dropped as owed. The mark holds
+because the block's own tag read at F1 returns the tags that the way-find compared:
+no tag is written between the two reads when the block is issued at c2, since that
+cycle is not a write cycle. A hit that waits in the saved position register keeps its
+mark only while no tag write (refill tag step or sweep) comes, and a block issued
+without the mark is checked at F4 as any other.
 
 2.6 Miss and refill
 -------------------
@@ -408,7 +421,11 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and
 ``scan_en`` is 1. The enables cross into ``clk`` as levels through two-flop
 synchronisers, the flush request as a toggle with a toggled acknowledge, and counter
 reads as a toggled request and acknowledge around a held value. The core-reset state
-crosses into ``hclk`` as a level.
+crosses into ``hclk`` as a level. A counter request that arrives while the core side
+takes its baseline (in or just after a core reset) is acknowledged with a held mark,
+loaded a cycle before the acknowledge as the held value is, and the bus side ends that
+read in ERROR. The outcome therefore does not depend on which of the core-reset level
+and the acknowledge crosses first.
 
 Each reset asserts asynchronously and is released through a ``reset_sync`` of two
 stages. Registers after it reset synchronously, because no ASAP7 scan flop has an
@@ -1781,3 +1798,78 @@ The next-select class is the closest: its worst paths run from the F3 check's re
 to the position registers at the loop centre. The logic is the block's at FTQ depth 21,
 so synthesis gives about 33,800 cells and the routed layout about 49,500 placed cells
 with its spares, as the base (signoff-15: 49,444).
+
+17. Release 1.9: way-find mark and dropped counter reads
+========================================================
+
+17.1 Scope
+----------
+
+Release 1.9 brings every delivered layout to the RTL of ``fix/``: the way-find mark of
+section 2.5 and the dropped-read mark of section 4. The changed files are
+``next_select.sv``, ``address_check.sv``, ``icache.sv``, ``ahb_registers.sv`` and
+``ifu.sv``, listed with the unchanged files in ``fix/files.f``. The 256x256 derivative
+reads ``fix/wide/files.f``, with its own cache unit ``fix/wide/icache.sv``, which
+differs from ``fix/icache.sv`` in the data macros alone. Each layout takes the change
+as listed below.
+
+==============  =============================================  ==========================
+Layout          Change                                         Start
+==============  =============================================  ==========================
+ifu_metal       second metal-only change, spare cells only     release 1.5's metal change
+ifu_950_eco     second functional ECO, new cells in gaps       release 1.6's ECO
+ifu_wide_data   laid out anew from ``fix/wide/files.f``        none, settings unchanged
+ifu_tall        laid out anew from ``fix/files.f``             none, settings unchanged
+==============  =============================================  ==========================
+
+The two ECOs keep every cell of their start in place, so their outline, pins, grid,
+clock tree and abstract stay those of their start. The two derivatives keep their
+floorplan settings, so only the placement that the changed netlist gives moves.
+
+17.2 Logic
+----------
+
+The change adds six registers, all on the free ``clk``, and a few gates. The way-find
+mark is one register in F1 and one in the saved position, both reset with the core,
+and three in F2 to F4. The dropped-read mark is one register on the core side of the
+AHB slave.
+
+========================  ===================================================================
+Signal                    Next state or function
+========================  ===================================================================
+``f1_found_mark``         in RUN, the saved position's mark when that position is issued;
+                          otherwise 1 in the way-find compare cycle
+``saved_found``           in the compare cycle, 1 unless a tag is written in it; then held
+                          while the saved position waits and no tag is written
+``f2`` to ``f4_found``    the mark of the stage before
+``verify_deliver``        also 1 for a live F4 block with the mark
+``counter_dropped``       ``take_baseline`` when a new counter request arrives
+``counter_refused``       a finished counter read whose mark is set: ERROR, as when
+                          ``core_running`` has fallen
+========================  ===================================================================
+
+17.3 Timing
+-----------
+
+The mark reaches ``verify_deliver`` from a register, early in the cycle, so it must join
+the F4 result after the late I-TLB compare at the last gate and add no level to the
+path from ``itlb_resp_ppn``. The other marks are register to register and need only
+hold margin at FF. ``counter_dropped`` crosses into ``hclk`` without a synchroniser, as
+the held counter value does. It is loaded one ``clk`` cycle before the acknowledge
+toggles, and the bus side reads it only after the acknowledge has passed its two-flop
+synchroniser, so the existing bound of one core period on every path between the
+clocks keeps it stable when it is read. The sign-off lists it as a qualified crossing.
+
+17.4 Verification
+-----------------
+
+The locked bench runs unchanged on ``fix/files.f`` and ``fix/wide/files.f`` at FTQ
+depths 12, 21 and 24. Its redirect check still sees the block's own request at E5,
+because the F3 request is still made. Two directed tests cover the change.
+``tests/itlb_rhythm`` drives an I-TLB that refuses in one cycle of seven at each phase,
+one that takes one request in three, and one that walks on every request with latencies
+of 2 to 6 cycles, and requires blocks to reach decode in each. ``tests/counter_reset``
+runs the AHB slave alone, gives the ``core_running`` crossing one more ``hclk`` cycle
+than the acknowledge, and requires ERROR for every counter read that the core side did
+not take. Both must stop at their fault line on release 1.8's RTL and pass on the
+changed RTL and on each routed netlist.
