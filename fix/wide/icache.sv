@@ -225,12 +225,13 @@ module icache (
   // A way restart or fault stop drops the younger blocks one cycle later, so
   // the block that has just reached F4 behind it is not delivered. A block
   // that a way-find issued was checked by its compare, so it is delivered
-  // whether or not the answer to its own request has come.
+  // whether or not the answer to its own request has come, while its own tag
+  // read is still valid with correct parity.
   assign f4_live = f4_valid && !restart_pending && !stop_pending;
   assign tag_hit = f4_tag_good && f4_tag == itlb_resp_ppn;
   assign marked  = f4_page_mark || f4_access_mark;
 
-  assign verify_deliver    = f4_live && (marked || f4_found_mark || (f4_response && (itlb_resp_fault || tag_hit)));
+  assign verify_deliver    = f4_live && (marked || (f4_found_mark && f4_tag_good) || (f4_response && (itlb_resp_fault || tag_hit)));
   assign verify_page_fault = f4_page_mark || (f4_response && itlb_resp_fault);
   assign verify_stop       = f4_live && (marked || (f4_response && itlb_resp_fault)) && !redirect;
   assign verify_restart    = f4_live && !verify_deliver && !redirect;
