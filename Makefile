@@ -36,10 +36,10 @@ IFU_GRADE := $(GRADE)
 # the ECO's RTL with spare cells, in a build folder of its own with the same
 # stage scripts. The stage settings read the base from IFU_BASE.
 # wide is the derivative of release 1.7 (Specification, section 15), with its
-# data array in four 256x256 macros, laid out from release 1.5's RTL with the
-# wrapper and cache unit of wide/files.f. tall is the derivative of release
-# 1.8 (Specification, section 16), laid out from release 1.5's RTL on an
-# outline one and a half times as tall as it is wide.
+# data array in four 256x256 macros, and tall the derivative of release 1.8
+# (Specification, section 16) on an outline one and a half times as tall as it
+# is wide. Both are laid out from release 1.9's RTL (Specification, section
+# 17), the first with the wrapper and cache unit of fix/wide/files.f.
 BASE := released
 ifeq ($(BASE),spare)
 ifneq ($(GRADE),850)
@@ -54,7 +54,7 @@ ifneq ($(GRADE),850)
 $(error the derivative with 256x256 data macros is laid out at 850 MHz only)
 endif
 BUILD_DIR := build/ifu_wide_data
-RTL_LIST  := wide/files.f
+RTL_LIST  := fix/wide/files.f
 SIGNOFF   := signoff/ifu_wide_data.toml
 RELEASED_PINS := flow/released_pins.txt
 else ifeq ($(BASE),tall)
@@ -62,7 +62,7 @@ ifneq ($(GRADE),850)
 $(error the derivative on a tall outline is laid out at 850 MHz only)
 endif
 BUILD_DIR := build/ifu_tall
-RTL_LIST  := metal/files.f
+RTL_LIST  := fix/files.f
 SIGNOFF   := signoff/ifu_tall.toml
 RELEASED_PINS := flow/released_pins.txt
 else ifneq ($(BASE),released)

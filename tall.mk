@@ -7,8 +7,8 @@
         tall-checks tall-signoff
 
 TALL_DIR         := build/ifu_tall
-TALL_RTL_LIST    := metal/files.f
-TALL_DESIGN      := metal/design.json
+TALL_RTL_LIST    := fix/files.f
+TALL_DESIGN      := fix/design.json
 TALL_SIGNOFF     := signoff/ifu_tall.toml
 TALL_SIGNOFF_DIR := build/signoff/ifu_tall
 TALL_CHECK_DIR   := build/checks-tall
@@ -82,7 +82,7 @@ tall-floorplan-faults: tall-place
 # Sign-off
 # ============================================================================
 
-# The own checks of the block on the derivative's layout, with release 1.5's
+# The own checks of the block on the derivative's layout, with release 1.9's
 # RTL and run list, the floorplan check, the spares held to their places at
 # placement, the directed tests on its routed netlist and its abstract. Each
 # runs after a failure of another, so that every result is seen.

@@ -7,8 +7,8 @@
         wide-floorplan-check wide-checks wide-signoff
 
 WIDE_DIR         := build/ifu_wide_data
-WIDE_RTL_LIST    := wide/files.f
-WIDE_DESIGN      := wide/design.json
+WIDE_RTL_LIST    := fix/wide/files.f
+WIDE_DESIGN      := fix/wide/design.json
 WIDE_SIGNOFF     := signoff/ifu_wide_data.toml
 WIDE_SIGNOFF_DIR := build/signoff/ifu_wide_data
 WIDE_CHECK_DIR   := build/checks-wide
@@ -34,15 +34,20 @@ wide:
 # RTL and early checks
 # ============================================================================
 
-# Every file of the list but the data array's wrapper and the cache unit must
-# be release 1.5's, by the checksums in wide/release_1.5.sha256.
-wide-files-check:
-	python3 scripts/wide_files.py --list $(WIDE_RTL_LIST) --release-list metal/files.f --sums wide/release_1.5.sha256
+# The list must be the block's, entry for entry, with only the data array's
+# wrapper and the cache unit replaced.
+WIDE_BLOCK_LIST     := fix/files.f
+WIDE_FILES_REPLACED := --replace rtl/sram_256x128.sv wide/sram_256x256.sv --replace fix/icache.sv fix/wide/icache.sv
 
-# Bad inputs of the list check
+wide-files-check:
+	python3 scripts/wide_files.py --list $(WIDE_RTL_LIST) --release-list $(WIDE_BLOCK_LIST) $(WIDE_FILES_REPLACED)
+
+# Bad inputs of the list check. The checksum runs take release 1.7's list,
+# whose shared files are held to release 1.5's checksums.
 WIDE_FILES_CASES     := tests/cases/wide_files
 WIDE_FILES_FAULT_DIR := build/wide_files_faults
 WIDE_FILES_SUMS      := wide/release_1.5.sha256
+WIDE_RELEASE_LIST    := wide/files.f
 
 # Each run on a bad input must fail with its result line and the fault line
 # named beside it. The copied tree must pass before one of its files is
@@ -76,11 +81,11 @@ wide-files-faults:
 	expect_failure changed_entry "files_changed_queue.f line 24: rtl/fetch_target_queue.sv in place of eco/fetch_target_queue.sv" \
 	    --list $(WIDE_FILES_CASES)/files_changed_queue.f --sums $(WIDE_FILES_SUMS); \
 	mkdir -p $$dir/root; \
-	for file in $$(sed -e 's|//.*||' $(WIDE_RTL_LIST)); do \
+	for file in $$(sed -e 's|//.*||' $(WIDE_RELEASE_LIST)); do \
 	    mkdir -p $$dir/root/$$(dirname $$file); \
 	    cp $$file $$dir/root/$$file; \
 	done; \
-	if run_check --list $(WIDE_RTL_LIST) --sums $(WIDE_FILES_SUMS) --root $$dir/root > $$dir/copied_tree.log 2>&1; then \
+	if run_check --list $(WIDE_RELEASE_LIST) --sums $(WIDE_FILES_SUMS) --root $$dir/root > $$dir/copied_tree.log 2>&1; then \
 	    echo "copied_tree: $$(tail -1 $$dir/copied_tree.log)" >> $$summary; \
 	else \
 	    echo "copied_tree: fails before any change, see $$dir/copied_tree.log" >> $$summary; status=1; \
@@ -88,22 +93,29 @@ wide-files-faults:
 	cp -r $$dir/root $$dir/root_missing; \
 	rm $$dir/root_missing/rtl/btb.sv; \
 	expect_failure missing_file "rtl/btb.sv: cannot be read" \
-	    --list $(WIDE_RTL_LIST) --sums $(WIDE_FILES_SUMS) --root $$dir/root_missing; \
+	    --list $(WIDE_RELEASE_LIST) --sums $(WIDE_FILES_SUMS) --root $$dir/root_missing; \
 	sed -f $(WIDE_FILES_CASES)/return_stack_one_character.sed rtl/return_stack.sv > $$dir/root/rtl/return_stack.sv; \
 	if test "$$(cmp -l rtl/return_stack.sv $$dir/root/rtl/return_stack.sv | wc -l)" = 1; then \
 	    expect_failure one_character "rtl/return_stack.sv: sha256" \
-	        --list $(WIDE_RTL_LIST) --sums $(WIDE_FILES_SUMS) --root $$dir/root; \
+	        --list $(WIDE_RELEASE_LIST) --sums $(WIDE_FILES_SUMS) --root $$dir/root; \
 	else \
 	    not_made one_character; \
 	fi; \
 	grep -v '  rtl/btb.sv$$' $(WIDE_FILES_SUMS) > $$dir/missing_entry.sha256; \
 	if test $$(wc -l < $$dir/missing_entry.sha256) = $$(($$(wc -l < $(WIDE_FILES_SUMS)) - 1)); then \
-	    expect_failure missing_entry "rtl/btb.sv: no entry in" --list $(WIDE_RTL_LIST) --sums $$dir/missing_entry.sha256; \
+	    expect_failure missing_entry "rtl/btb.sv: no entry in" --list $(WIDE_RELEASE_LIST) --sums $$dir/missing_entry.sha256; \
 	else \
 	    not_made missing_entry; \
 	fi; \
 	expect_failure no_sums "not run: $$dir/absent.sha256 cannot be read" \
-	    --list $(WIDE_RTL_LIST) --sums $$dir/absent.sha256; \
+	    --list $(WIDE_RELEASE_LIST) --sums $$dir/absent.sha256; \
+	sed 's|^fix/next_select.sv$$|metal/next_select.sv|' $(WIDE_RTL_LIST) > $$dir/files_release_unit.f; \
+	if cmp -s $$dir/files_release_unit.f $(WIDE_RTL_LIST); then \
+	    not_made release_unit; \
+	else \
+	    expect_failure release_unit "files_release_unit.f line 16: metal/next_select.sv in place of fix/next_select.sv" \
+	        --list $$dir/files_release_unit.f --release-list $(WIDE_BLOCK_LIST) $(WIDE_FILES_REPLACED); \
+	fi; \
 	cat $$summary; \
 	exit $$status
 

@@ -306,6 +306,8 @@ foreach trial {estimate final} {
         set core_side   $released_core_side
         set core_width  $released_core_side
         set core_height $released_core_side
+    } elseif {$released_core_size ne ""} {
+        lassign $released_core_size core_width core_height
     } elseif {$die_aspect ne ""} {
         # Die height over width a with margin m on each side:
         # height = a * width + 2m(a - 1), and width * height = core area

@@ -94,6 +94,10 @@ set core_margin       2.16
 # Height over width of the die; empty keeps the core square.
 set die_aspect        ""
 
+# Core width and height of a released outline, which a derivative keeps;
+# empty sizes the core from the cell area.
+set released_core_size ""
+
 # Macro layout: square as in the block, or tall with the predictors in a
 # row of their own under the data array
 set macro_layout      square
@@ -520,6 +524,11 @@ if {$base eq "tall"} {
     # centre's registers that dec_ready reaches.
     set scaled_pin_shift   {west 76.68}
     set die_aspect         1.5
+
+    # Release 1.8's outline, 169.074 by 253.530 um, which the core variant's
+    # floorplan holds. Sizing from the cell area would move it with every
+    # change of the netlist.
+    set released_core_size {164.754 249.210}
     set macro_layout       tall
 
     # Same row area as the block's 45 um band on the taller core

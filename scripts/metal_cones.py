@@ -13,13 +13,15 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_patch  # noqa: E402
 
 
-def patch_registers(path):
-    """Registers that the hand patch names in its metal_registers list."""
+def patch_registers(path, variable="metal_registers", required=True):
+    """Registers that the hand patch names in one of its lists."""
     with open(path) as handle:
         text = handle.read()
-    match = re.search(r"^set metal_registers \{(.*?)^\}", text, re.S | re.M)
+    match = re.search(r"^set " + variable + r" \{(.*?)^\}", text, re.S | re.M)
     if not match:
-        raise ValueError(f"{path} sets no metal_registers")
+        if required:
+            raise ValueError(f"{path} sets no {variable}")
+        return []
     names = []
     for line in match.group(1).splitlines():
         line = line.split("#", 1)[0].strip()
@@ -60,6 +62,8 @@ def main():
     expected_group = parser.add_mutually_exclusive_group(required=True)
     expected_group.add_argument("--patch", help="hand patch with its metal_registers list")
     expected_group.add_argument("--registers", nargs="+", help="the registers that must change")
+    parser.add_argument("--new-registers", nargs="+", default=[],
+                        help="registers of the changed synthesis that spare flops serve, with --registers")
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -78,6 +82,8 @@ def main():
 
     try:
         expected = patch_registers(arguments.patch) if arguments.patch else sorted(arguments.registers)
+        expected_new = (patch_registers(arguments.patch, "metal_new_registers", required=False) if arguments.patch
+                        else sorted(arguments.new_registers))
         library = eco_patch.read_liberty(arguments.liberty)
         start = eco_patch.Netlist(arguments.start)
         changed = eco_patch.Netlist(arguments.changed)
@@ -107,11 +113,16 @@ def main():
         changed_cone = cone(changed, changed_model, changed_ends[key])
         log(f"    {key:50s} cone gates: base {len(start_cone)}, changed synthesis {len(changed_cone)}")
 
-    registers = sorted({key.rsplit("/", 1)[0] for key in differing + only_changed})
+    registers = sorted({key.rsplit("/", 1)[0] for key in differing})
+    new_registers = sorted({key.rsplit("/", 1)[0] for key in only_changed})
     log(f"registers that the patch names: {' '.join(expected)}" if arguments.patch
         else f"registers that must change: {' '.join(expected)}")
-    if only_changed:
-        log(f"endpoints only in the change, which a metal patch cannot serve: {' '.join(only_changed[:10])}")
+    log(f"new registers that the patch names: {' '.join(expected_new) or 'none'}")
+
+    # A register that only the change has must be one that the patch builds
+    # from a spare flop.
+    if new_registers != expected_new:
+        log(f"the new registers differ from the patch's: {' '.join(new_registers) or 'none'}")
         return finish("FAIL")
     if registers != expected:
         log(f"the changed registers differ from the patch's: {' '.join(registers)}" if arguments.patch

@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 # ============================================================================
 # wide_files.py
-# Holds the derivative's RTL list to release 1.5
+# Holds the derivative's RTL list to the block's
 # ============================================================================
 #
-# The derivative's list must be release 1.5's list, entry for entry and in
-# the same order, with only the data array's wrapper and the cache unit
-# replaced. Every other file must match release 1.5's checksum. The release
-# list is held to its own checksum too, since the comparison rests on it.
+# The derivative's list must be the block's list, entry for entry and in the
+# same order, with only the data array's wrapper and the cache unit replaced.
+# With --sums, every other file must match release 1.5's checksum, and the
+# release list is held to its own checksum too, since the comparison rests on
+# it. Without it, both lists are read from the same tree, so the shared
+# entries are the same files.
 
 import argparse
 import difflib
@@ -97,11 +99,11 @@ def read_sums(path):
 # ============================================================================
 
 def compare_lists(list_name, entries, lines, release_entries):
-    """Faults of the derivative's list against release 1.5's with the replacements."""
+    """Faults of the derivative's list against the block's with the replacements."""
     faults = []
     for name in REPLACEMENTS:
         if name not in release_entries:
-            faults.append(f"release list: {name}, which the derivative replaces, is not listed")
+            faults.append(f"block's list: {name}, which the derivative replaces, is not listed")
     expected = [REPLACEMENTS.get(name, name) for name in release_entries]
     matcher = difflib.SequenceMatcher(a=expected, b=entries, autojunk=False)
     for tag, expected_low, expected_high, low, high in matcher.get_opcodes():
@@ -130,7 +132,7 @@ def check_files(root, entries, sums, sums_path):
         except OSError as error:
             faults.append(f"{name}: cannot be read ({error.strerror or error})")
             continue
-        if name in REPLACEMENTS.values():
+        if name in REPLACEMENTS.values() or sums is None:
             continue
         if name not in sums:
             faults.append(f"{name}: no entry in {sums_path}")
@@ -142,13 +144,13 @@ def check_files(root, entries, sums, sums_path):
 
 
 def run_check(arguments):
-    print(f"RTL: {arguments.list} against {arguments.release_list}, sums {arguments.sums}, root {arguments.root}")
+    print(f"RTL: {arguments.list} against {arguments.release_list}, sums {arguments.sums or 'none'}, root {arguments.root}")
     faults = []
     try:
         entries, lines, list_faults = parse_list(read_text(arguments.list), arguments.list)
         release_text = read_text(arguments.release_list)
         release_entries, _, release_faults = parse_list(release_text, arguments.release_list)
-        sums, sums_faults = read_sums(arguments.sums)
+        sums, sums_faults = read_sums(arguments.sums) if arguments.sums else (None, [])
     except FilesError as error:
         print(f"not run: {error}")
         print(f"CHECK {CHECK_NAME} FAIL 1 0")
@@ -157,7 +159,9 @@ def run_check(arguments):
 
     release_name = os.path.normpath(arguments.release_list)
     release_sum = file_sum(arguments.release_list)
-    if release_name not in sums:
+    if sums is None:
+        pass
+    elif release_name not in sums:
         faults.append(f"{release_name}: no entry in {arguments.sums}")
     elif sums[release_name] != release_sum:
         faults.append(f"{release_name}: sha256 {release_sum} differs from release 1.5's {sums[release_name]}")
@@ -169,7 +173,10 @@ def run_check(arguments):
     for line in faults:
         print(line)
     replaced = sum(1 for name in entries if name in REPLACEMENTS.values())
-    print(f"{len(entries)} files listed, {held} equal to release 1.5, {replaced} replaced")
+    if sums is None:
+        print(f"{len(entries)} files listed, {replaced} replaced, the others shared with {release_name}")
+    else:
+        print(f"{len(entries)} files listed, {held} equal to release 1.5, {replaced} replaced")
     verdict = "FAIL" if faults else "PASS"
     print(f"CHECK {CHECK_NAME} {verdict} {len(faults)} 0")
     return 1 if faults else 0
@@ -205,15 +212,23 @@ def write_sums(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="holds the derivative's RTL list to release 1.5")
+    parser = argparse.ArgumentParser(description="holds the derivative's RTL list to the block's")
     parser.add_argument("--list", help="the derivative's RTL list")
-    parser.add_argument("--release-list", required=True, help="release 1.5's RTL list")
-    parser.add_argument("--sums", required=True, help="sha256 of release 1.5's files")
+    parser.add_argument("--release-list", required=True, help="the block's RTL list")
+    parser.add_argument("--sums", help="sha256 of release 1.5's files")
+    parser.add_argument("--replace", nargs=2, action="append", metavar=("BLOCK", "DERIVATIVE"),
+                        help="an entry of the block's list and the derivative's file in its place")
     parser.add_argument("--root", default=".", help="folder that the listed paths start from")
     parser.add_argument("--write", action="store_true", help=f"write the sums from commit {RELEASE_COMMIT}")
     arguments = parser.parse_args()
 
+    if arguments.replace:
+        REPLACEMENTS.clear()
+        REPLACEMENTS.update({os.path.normpath(block): os.path.normpath(derivative)
+                             for block, derivative in arguments.replace})
     if arguments.write:
+        if not arguments.sums:
+            parser.error("--write needs --sums")
         try:
             return write_sums(arguments)
         except (FilesError, OSError, UnicodeDecodeError) as error:

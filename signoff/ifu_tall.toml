@@ -3,9 +3,9 @@
 # Sign-off configuration of the derivative on a tall outline
 # ============================================================================
 
-include  = ["signoff/ifu_tall.limits.toml", "signoff/ifu_tall.sources.toml", "signoff/ifu.common.toml", "signoff/ifu.modes.toml"]
+include  = ["signoff/ifu_tall.limits.toml", "signoff/ifu_tall.sources.toml", "signoff/ifu.common.toml", "signoff/ifu.modes.toml", "signoff/ifu.fix.toml"]
 name     = "ifu_tall"
-design   = "metal/design.json"
+design   = "fix/design.json"
 patience = 3
 
 # ----------------------------------------------------------------------------
@@ -33,7 +33,7 @@ start  = "$start/6_final.def"
 reason = "the derivative takes the block's place in a core variant with a taller slot, so each port keeps its edge and its order along it, as in release 1.4's base"
 
 # ----------------------------------------------------------------------------
-# Directed tests of releases 1.5 and 1.6
+# Directed tests of releases 1.5, 1.6 and 1.9
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
@@ -56,20 +56,38 @@ top      = "fault_reset_tb"
 files    = ["tests/fault_reset/fault_reset_tb.sv"]
 plusargs = ["+seed=1", "+part=owed +seed=2"]
 
+[[extra_bench]]
+top      = "itlb_rhythm_tb"
+files    = ["tests/itlb_rhythm/itlb_rhythm_tb.sv"]
+plusargs = ["+part=rhythm +seed=1", "+part=third +seed=2", "+part=walk +seed=3"]
+
 # ----------------------------------------------------------------------------
-# Faults of release 1.4
+# Faults of releases 1.4 and 1.8
 # ----------------------------------------------------------------------------
 
-# Each fault puts one of release 1.4's lines back into release 1.5's RTL, and
-# the directed tests must fail on it.
+# Each fault puts one line of an earlier release back into the RTL of
+# release 1.9, and the directed tests or the counter read check must fail on
+# it.
 [[fault]]
 name    = "refill_owed_from_start"
-patch   = "tests/cases/faults/refill_owed_from_start.patch"
+patch   = "tests/cases/faults/fix_refill_owed_from_start.patch"
 command = "make directed-check"
 says    = "CHECK directed FAIL"
 
 [[fault]]
 name    = "owed_ok_at_15"
-patch   = "tests/cases/faults/owed_ok_at_15.patch"
+patch   = "tests/cases/faults/fix_owed_ok_at_15.patch"
 command = "make directed-check"
 says    = "CHECK directed FAIL"
+
+[[fault]]
+name    = "found_mark_ignored"
+patch   = "tests/cases/faults/found_mark_ignored.patch"
+command = "make directed-check"
+says    = "CHECK directed FAIL"
+
+[[fault]]
+name    = "counter_dropped_ignored"
+patch   = "tests/cases/faults/counter_dropped_ignored.patch"
+command = "make check-counter-reset"
+says    = "CHECK counter_reset FAIL"

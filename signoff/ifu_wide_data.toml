@@ -3,9 +3,9 @@
 # Sign-off configuration of the derivative with 256x256 data macros
 # ============================================================================
 
-include  = ["signoff/ifu_wide_data.limits.toml", "signoff/ifu.sources.toml", "signoff/ifu.common.toml"]
+include  = ["signoff/ifu_wide_data.limits.toml", "signoff/ifu.sources.toml", "signoff/ifu.common.toml", "signoff/ifu.fix.toml"]
 name     = "ifu_wide_data"
-design   = "wide/design.json"
+design   = "fix/wide/design.json"
 patience = 3
 
 # ----------------------------------------------------------------------------
@@ -89,7 +89,7 @@ start  = "$start/6_final.def"
 reason = "the derivative drops into the core's floorplan in place of the released block, so its outline, ports, pins and pin order are those of release 1.4's base"
 
 # ----------------------------------------------------------------------------
-# Directed tests of releases 1.5 and 1.6
+# Directed tests of releases 1.5, 1.6 and 1.9
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
@@ -112,21 +112,38 @@ top      = "fault_reset_tb"
 files    = ["tests/fault_reset/fault_reset_tb.sv"]
 plusargs = ["+seed=1", "+part=owed +seed=2"]
 
+[[extra_bench]]
+top      = "itlb_rhythm_tb"
+files    = ["tests/itlb_rhythm/itlb_rhythm_tb.sv"]
+plusargs = ["+part=rhythm +seed=1", "+part=third +seed=2", "+part=walk +seed=3"]
+
 # ----------------------------------------------------------------------------
-# Faults of release 1.4
+# Faults of releases 1.4 and 1.8
 # ----------------------------------------------------------------------------
 
-# Each fault puts one of release 1.4's lines back into a file of wide/files.f,
-# and the directed tests on the derivative's RTL must fail on it. The
-# next-set select is release 1.5's file, so its patch is the block's.
+# Each fault puts one line of an earlier release back into the RTL of
+# release 1.9, and the directed tests or the counter read check must fail on
+# it.
 [[fault]]
 name    = "refill_owed_from_start"
-patch   = "tests/cases/faults/refill_owed_from_start.patch"
+patch   = "tests/cases/faults/fix_refill_owed_from_start.patch"
 command = "make wide-directed-check"
 says    = "CHECK directed FAIL"
 
 [[fault]]
 name    = "owed_ok_at_15"
-patch   = "tests/cases/faults/wide_owed_ok_at_15.patch"
+patch   = "tests/cases/faults/fix_wide_owed_ok_at_15.patch"
 command = "make wide-directed-check"
 says    = "CHECK directed FAIL"
+
+[[fault]]
+name    = "found_mark_ignored"
+patch   = "tests/cases/faults/wide_found_mark_ignored.patch"
+command = "make wide-directed-check"
+says    = "CHECK directed FAIL"
+
+[[fault]]
+name    = "counter_dropped_ignored"
+patch   = "tests/cases/faults/counter_dropped_ignored.patch"
+command = "make check-counter-reset"
+says    = "CHECK counter_reset FAIL"
