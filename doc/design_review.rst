@@ -1232,3 +1232,132 @@ routed layouts (runs/tall-2.rst).
      - The decode pins move 76.7 um north along the west edge, in their order, so that
        their middle stands level with the array's (section 16.3).
      - The Liberty check on tall-2d: 0.57 ps (runs/tall-2.rst).
+
+12. Review of release 1.9
+=========================
+
+The plan of release 1.9 (specification, sections 2.4, 2.5, 4 and 17, and interface
+sections 2.4, 4.3 and 4.5) was given with the requirements to a reviewer who had no part
+in it. The review read only those documents and ran nothing. Rows R101 to R113 are its
+findings. Where the RTL already held the case and only the text was unclear, the row
+says so and names the test that holds it.
+
+.. list-table:: Findings of the review of release 1.9
+   :header-rows: 1
+   :widths: 6 10 30 27 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R101
+     - serious
+     - As written, ``saved_found`` was set in the compare cycle and held while a saved
+       position waited, with no rule that clears it when F0 saves another position. A
+       hit issued at once, followed by a cycle in which F0 saves the NLP successor,
+       would pass the mark to a block that no way-find checked.
+     - The RTL keeps the mark only while the saved position is valid, so it is 0 for
+       every position saved in RUN. Section 17.2 now says so.
+     - ``tests/found_mark``, part ``wait``, which stalls decode after a restart so that
+       positions wait in the saved register, and checks every delivered block.
+   * - R102
+     - serious
+     - The mark bypassed the tag parity check of F4, so a tag upset between the
+       way-find's compare and the block's own read would deliver another line's words.
+     - The way-find counts only valid tags with correct parity as hits, and F4 now
+       requires the marked block's own tag read to be valid with correct parity
+       (sections 2.4 and 2.5).
+     - ``tests/found_mark``, part ``upset``, which flips a tag bit while a hit waits,
+       on RTL.
+   * - R103
+     - serious
+     - The plan gave no rule for the owed count of a marked block delivered before its
+       own response, so with a walk of two cycles and a resteer after the block, the
+       late response could be taken as the next way-find's own.
+     - The owed count already takes every accepted block request whose response does
+       not come at the block's F4, whether the block is delivered, restarted or
+       dropped. Section 2.5 and interface section 2.4 now say so.
+     - ``tests/found_mark``, part ``resteer``: every jump resteers, walks of two and
+       three cycles, pages that alias in the sets.
+   * - R104
+     - serious
+     - In the metal-only change no start cell can take a new input, so the mark cannot
+       join the F4 result at its last gate, and a spare gate after it costs the F4 path
+       a level and a wire. The plan gave the ECOs no timing aim.
+     - Section 17.3 gives both ECOs their aims and asks their records for the cost on
+       the F4 path and the move of the ``itlb_resp_`` arcs.
+     - The records of the two ECOs (runs/metal-fix-1.rst, runs/grade-fix-1.rst) and
+       their sign-off runs.
+   * - R105
+     - serious
+     - The plan did not say which clock the ECOs' new flops take. On a gated leaf a
+       waiting mark would not be cleared while the gate is off, and ``counter_dropped``
+       on an ``hclk`` leaf would sample ``take_baseline`` without a synchroniser.
+     - Every new flop takes a leaf of ``clk`` that no clock gate stops, and is listed
+       as a new sink (section 17.3).
+     - The equivalence proof of each patched netlist, the sign-off's frozen and
+       crossings checks, and the directed tests on the routed netlists.
+   * - R106
+     - minor
+     - A marked block whose own check is answered with a fault had two readings.
+     - A fault stops fetch at its block, with or without the mark (section 2.4,
+       interface section 2.4).
+     - ``tests/found_mark``, part ``fault``.
+   * - R107
+     - minor
+     - If the acknowledge toggle were reset with the core, a read taken just before a
+       core reset could be acknowledged by a short pulse or twice.
+     - The toggles, the held value and the mark are not reset by ``rst_n`` (section
+       4), and interface section 4.3 now states the outcome of a read cut by a core
+       reset in port terms.
+     - ``tests/counter_reset`` and ``tests/counter_reset_top``, which sweep the reset
+       across reads and allow ERROR or the taken value, never an earlier read's.
+   * - R108
+     - minor
+     - If the core side could see a read's request before ``fabric_running`` after a
+       fabric reset, the baseline would mark a good read as dropped.
+     - The request toggles at least one ``hclk`` cycle after ``fabric_running`` rises,
+       and both cross through like synchronisers bounded to one core period, so the
+       request is never first (section 4).
+     - The argument of section 4 alone. No test delays the request's crossing against
+       ``fabric_running``'s after a fabric reset, which release history lists as a weak
+       point.
+   * - R109
+     - serious
+     - The tests of section 17.4 checked progress only, and the counter test could not
+       run on the flat routed netlists.
+     - ``tests/found_mark`` checks every delivered block in the cases of R101 to R103,
+       R106 and R111, and ``tests/counter_reset_top`` runs the counter case on the
+       whole block, on RTL and on routed netlists.
+     - ``make directed-check`` and ``make directed-netlist-check``, and the counter
+       checks of ``directed.mk``.
+   * - R110
+     - minor
+     - The interface said version 1.2, called every other block's check the block
+       check, required a response one cycle after acceptance for every block, said
+       the refused request falls, counted owed responses for flushed blocks only, and
+       omitted an older block's restart from section 4.5.
+     - Each statement is corrected, and the waiting hit against a tag write has a row
+       in interface section 4.3.
+     - None needed.
+   * - R111
+     - remark
+     - Only one tag write was named as clearing a waiting mark; the refill's invalidate
+       step must clear it too, or the victim's new line could be delivered for the
+       waiting block.
+     - Every tag write clears it, and section 2.5 names the invalidate and install
+       steps and the sweep.
+     - ``tests/found_mark``, part ``refill``.
+   * - R112
+     - remark
+     - ``f1_found_mark`` and ``saved_found`` were read as late paths from the I-TLB
+       response.
+     - Both come from the restart state and the registered tag write (section 17.3).
+     - The sign-off's setup check.
+   * - R113
+     - remark
+     - The fault patches of the 256x256 derivative named files of ``wide/files.f``.
+     - Every sign-off configuration of release 1.9 plants its faults in the files of
+       ``fix/``.
+     - The sign-off's faults check.

@@ -7,7 +7,7 @@
 Hairstreak IFU: ports and registers
 =========================================
 
-This is version 1.2 of the interface, which releases 1.2 and 1.3 of the block implement. The
+This is version 1.3 of the interface, which release 1.9 of the block implements. The
 versions are listed in section 5.
 
 1. Conventions
@@ -147,8 +147,8 @@ itlb_resp_fault    in   1      the page may not be fetched
 
 The I-TLB gives exactly one response for every accepted request, in request order, one
 cycle after acceptance on a hit and later after a walk. There is no ready on the
-response. The block keeps count of responses that it still owes to flushed blocks and
-drops them when they arrive. No more than 15 responses are ever outstanding, and
+response. The block keeps count of responses that it still owes, to dropped blocks and
+to blocks that did not wait for them, and drops them when they arrive. No more than 15 responses are ever outstanding, and
 ``itlb_req_valid`` may stay low while 14 or more are owed. ``itlb_req_ready`` may be 0 in
 any cycle, for any number of cycles.
 
@@ -162,16 +162,19 @@ restart lookup         ``itlb_req_valid`` stays 1 with the same page until the
                        request is taken. It falls without a transfer only when a
                        redirect, resteer or way restart replaces the restart, while
                        a flush sweep runs, or while 14 or more responses are owed.
-block check (F3)       offered in one cycle only. ``itlb_req_valid`` falls in the
-                       next cycle without a transfer, and no response is owed.
+block check (F3)       offered in one cycle only and not held. In the next cycle
+                       ``itlb_req_valid`` carries the next request, if there is one,
+                       and no response is owed for the refused one.
 =====================  ============================================================
 
 A restart lookup is made for the block at a redirect target or restart address, and
 its response is compared with all four tags of the block's set. The block check is
-made for every other block, and its response must come one cycle after acceptance. A
-block whose check is refused or answered late is restarted at its own address. A block
-that a restart lookup found is delivered on that lookup's translation, whether or not
-the response to its own check has come. A response that comes later is dropped as owed.
+made for every block, the restarted block included, when it reaches F3. A block that a
+restart lookup found is delivered on that lookup's translation, whether or not the
+response to its own check has come, and a response that comes later is dropped as
+owed. Every other block needs the response to its check one cycle after acceptance,
+and a block whose check is refused or answered later is restarted at its own address.
+A check answered with a fault stops fetch at its block in either case.
 
 2.5 Refill (``rfl_``, east edge)
 --------------------------------
@@ -327,8 +330,14 @@ are listed below.
    * - Access to FLUSH or a counter during a core reset
      - ERROR response, no effect.
    * - Counter read while the core enters reset
-     - ERROR response for a read that the core side has not taken, whatever the order
-       in which the reset and the request cross into ``hclk``.
+     - A read whose request reaches the core side after ``rst_n`` has fallen ends with
+       ERROR, whatever the order in which the reset and the acknowledge reach the bus
+       side. A read whose request was taken before ends OKAY with the value at that
+       moment, or with ERROR when the reset is seen first. No read returns the value of
+       an earlier read.
+   * - Way-find hit waiting for a credit, against a refill tag step or a sweep
+     - The block loses the way-find mark and is checked at F4 as any other block, so a
+       refused or late check restarts it with one more restart lookup.
 
 4.4 Resets
 ----------
@@ -379,9 +388,9 @@ updates are forgotten by a core reset.
 Fetch goes on under every I-TLB that takes each restart lookup in the end and answers
 every request that it takes, whatever the pattern of ``itlb_req_ready`` and whatever the
 walk latency, while decode and the branch unit keep taking blocks and updates. When a
-restart lookup hits, the block at the restart address reaches decode unless a redirect
-or flush comes first, because it is delivered on the lookup's translation (section
-2.4). The throughput falls as the I-TLB refuses or walks more.
+restart lookup hits, the block at the restart address reaches decode unless a
+redirect, a flush, or the way restart or fault stop of an older block comes first,
+because it is delivered on the lookup's translation (section 2.4). The throughput falls as the I-TLB refuses or walks more.
 With an I-TLB that takes every request and answers one cycle later, fetch runs one block
 a cycle, as section 4.1 states.
 

@@ -133,16 +133,17 @@ of the next slot onto the return stack. A return at the exit slot pops it.
 
 F4 takes the I-TLB response of its block. The block is delivered when the response has
 arrived, is not a fault, and its page equals the valid tag of the predicted way with
-correct parity, or when the block carries the way-find mark (section 2.5). Then the
-instruction queue is written, or the decode output register when the queue is empty. The compare result gates only the valid bits, never the
+correct parity, or when the block carries the way-find mark (section 2.5) and that tag
+is valid with correct parity. Then the instruction queue is written, or the decode
+output register when the queue is empty. The compare result gates only the valid bits, never the
 256-bit write enables, because the response has about 550 ps to cross to the west band
 (488 ps in the 950 MHz grade, section 11).
 
 - No response yet (a walk), a request that was not accepted, or a tag mismatch, for a
   block without the mark: the block restarts at its own address. The history, return stack and FTQ tail return to the
   checkpoint taken before the block, and all younger blocks are dropped.
-- A fault: the block is delivered with dec_page_fault and no valid slot, the younger
-  blocks are dropped, and fetch waits for a redirect.
+- A fault, with or without the mark: the block is delivered with dec_page_fault and no
+  valid slot, the younger blocks are dropped, and fetch waits for a redirect.
 
 2.5 Restart sequence and way-find
 ---------------------------------
@@ -173,12 +174,17 @@ delivers it on the way-find's translation, whether or not the response to its ow
 request has come. A restarted block therefore never waits on a second answer in one
 exact cycle, and fetch goes on under an I-TLB that refuses in any rhythm or walks on
 every request. The F3 request is still made, so that its response keeps its place in
-request order, and a response that comes after F4 is dropped as owed. The mark holds
-because the block's own tag read at F1 returns the tags that the way-find compared:
-no tag is written between the two reads when the block is issued at c2, since that
-cycle is not a write cycle. A hit that waits in the saved position register keeps its
-mark only while no tag write (refill tag step or sweep) comes, and a block issued
-without the mark is checked at F4 as any other.
+request order. Every accepted block request whose response does not come at the
+block's F4 is counted as owed, whether the block is delivered, restarted or dropped,
+so a late response to a marked block is dropped when it comes and is never taken by
+the next way-find. The way-find counts a way as a hit only when its tag is valid with
+correct parity. The mark holds because the block's own tag read at F1 returns the tags
+that the way-find compared: no tag is written between the two reads when the block is
+issued at c2, since that cycle is not a write cycle. A hit that waits in the saved
+position register keeps its mark only while no tag is written (the refill's invalidate
+or install step, or a sweep step), and a block issued without the mark is checked at
+F4 as any other. F4 still requires the marked block's own tag read to be valid with
+correct parity, so a tag upset between the two reads is caught.
 
 2.6 Miss and refill
 -------------------
@@ -425,7 +431,13 @@ crosses into ``hclk`` as a level. A counter request that arrives while the core 
 takes its baseline (in or just after a core reset) is acknowledged with a held mark,
 loaded a cycle before the acknowledge as the held value is, and the bus side ends that
 read in ERROR. The outcome therefore does not depend on which of the core-reset level
-and the acknowledge crosses first.
+and the acknowledge crosses first. The request and acknowledge toggles, the held value
+and the mark are not reset by ``rst_n``, so a read that the core side took just before a
+core reset is acknowledged once, with its value. After a fabric reset the request
+toggles at least one ``hclk`` cycle after ``fabric_running`` rises, and both levels cross
+through like synchronisers bounded to one core period, so a request never reaches the
+core side before ``fabric_running`` does, and the core side takes the baseline of a
+fabric reset without marking a read.
 
 Each reset asserts asynchronously and is released through a ``reset_sync`` of two
 stages. Registers after it reset synchronously, because no ASAP7 scan flop has an
@@ -1837,12 +1849,14 @@ AHB slave.
 ========================  ===================================================================
 Signal                    Next state or function
 ========================  ===================================================================
-``f1_found_mark``         in RUN, the saved position's mark when that position is issued;
-                          otherwise 1 in the way-find compare cycle
-``saved_found``           in the compare cycle, 1 unless a tag is written in it; then held
-                          while the saved position waits and no tag is written
+``f1_found_mark``         1 for the block issued in a way-find compare cycle, and for a
+                          saved position issued with ``saved_found`` at 1; else 0
+``saved_found``           1 after a compare cycle with no tag write, then kept only while
+                          the saved position is valid and no tag is written, so it is 0
+                          for every position that F0 saves in RUN
 ``f2`` to ``f4_found``    the mark of the stage before
-``verify_deliver``        also 1 for a live F4 block with the mark
+``verify_deliver``        also 1 for a live F4 block with the mark and a valid tag read
+                          with correct parity
 ``counter_dropped``       ``take_baseline`` when a new counter request arrives
 ``counter_refused``       a finished counter read whose mark is set: ERROR, as when
                           ``core_running`` has fallen
@@ -1851,10 +1865,18 @@ Signal                    Next state or function
 17.3 Timing
 -----------
 
-The mark reaches ``verify_deliver`` from a register, early in the cycle, so it must join
-the F4 result after the late I-TLB compare at the last gate and add no level to the
-path from ``itlb_resp_ppn``. The other marks are register to register and need only
-hold margin at FF. ``counter_dropped`` crosses into ``hclk`` without a synchroniser, as
+The mark reaches ``verify_deliver`` from a register, early in the cycle, so it should
+join the F4 result after the late I-TLB compare at the last gate and add no level to
+the path from ``itlb_resp_ppn``. The two derivatives are synthesized with it. In the
+metal-only change no start cell can take a new input, so the mark joins through a
+spare gate after the F4 result, which adds a level and the wire to its cluster, and the
+``itlb_resp_`` arcs of the views move. The two ECOs aim at no setup slack below 0 ps at
+SS, as close to their start's as the gates allow, and at +8 ps of hold at FF, and their
+records give the cost on the F4 path. ``f1_found_mark`` and ``saved_found`` come from
+the restart state register and the registered tag write, not from the I-TLB response.
+The other marks are register to register and need only hold margin at FF. Every new
+flop of an ECO is clocked from a leaf of ``clk`` that no clock gate stops, and is listed
+as a new sink of the tree. ``counter_dropped`` crosses into ``hclk`` without a synchroniser, as
 the held counter value does. It is loaded one ``clk`` cycle before the acknowledge
 toggles, and the bus side reads it only after the acknowledge has passed its two-flop
 synchroniser, so the existing bound of one core period on every path between the
