@@ -280,6 +280,7 @@ set dbu [$block getDbUnitsPerMicron]
 set strays [stray_trunk_nets]
 puts "trunk nets off the trunk layers: [lmap net $strays {$net getName}]"
 set trunk_rounds 0
+set held {}
 while {[llength $strays] && $trunk_rounds < $eco_rounds} {
     incr trunk_rounds
     remove_fillers
