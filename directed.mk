@@ -32,6 +32,16 @@ DIRECTED_GAP_RUNS := flush_miss:+seed=1 flush_miss:+seed=2 \
 DIRECTED_RHYTHM_RUNS := itlb_rhythm:+part=rhythm,+seed=1 itlb_rhythm:+part=third,+seed=2 \
                         itlb_rhythm:+part=walk,+seed=3
 
+# The way-find mark of release 1.9 where it could deliver a wrong block: a
+# hit waiting in the saved position, a flush, a refill of its way, late
+# answers on aliased pages, a fault on its own check and an upset tag. The
+# upset part writes into the tag macro's model, so the netlist check leaves
+# it out.
+DIRECTED_MARK_RUNS := found_mark:+part=wait,+seed=1 found_mark:+part=flush,+seed=2 \
+                      found_mark:+part=refill,+seed=3 found_mark:+part=resteer,+seed=4 \
+                      found_mark:+part=fault,+seed=5 found_mark:+part=upset,+seed=6
+DIRECTED_MARK_NETLIST_RUNS := $(filter-out found_mark:+part=upset%,$(DIRECTED_MARK_RUNS))
+
 # The line that each test gives on the RTL before its mend: release 1.4's for
 # the first two, release 1.8's for itlb_rhythm
 DIRECTED_FAULT_redirect_miss := ^BENCH FAIL: access fault on block .* returned no beat error
@@ -91,7 +101,7 @@ endef
 # Every test on the RTL of release 1.9, or on another list
 directed-check:
 	@echo "RTL: $(DIRECTED_RTL_LIST)"
-	$(call directed_runs,directed,$(RTL_SIMULATE),models/*.sv -f $(DIRECTED_RTL_LIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS))
+	$(call directed_runs,directed,$(RTL_SIMULATE),models/*.sv -f $(DIRECTED_RTL_LIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS) $(DIRECTED_MARK_RUNS))
 
 # The tests of release 1.5 must stop at their fault line on release 1.4's
 # RTL, which shows that they see the faults that release 1.5 mends.
@@ -103,8 +113,8 @@ directed-release-check:
 directed-netlist-check: $(CELL_MODELS)
 	@echo "netlist: $(DIRECTED_NETLIST)"
 	@test -f $(DIRECTED_NETLIST) \
-	|| { echo "not run: no netlist $(DIRECTED_NETLIST)"; echo "CHECK directed_netlist FAIL 0 $(words $(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS))"; exit 1; }
-	$(call directed_runs,directed_netlist,$(NETLIST_SIMULATE),$(CELL_MODELS) $(MACRO_MODELS) $(DIRECTED_NETLIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS))
+	|| { echo "not run: no netlist $(DIRECTED_NETLIST)"; echo "CHECK directed_netlist FAIL 0 $(words $(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS) $(DIRECTED_MARK_NETLIST_RUNS))"; exit 1; }
+	$(call directed_runs,directed_netlist,$(NETLIST_SIMULATE),$(CELL_MODELS) $(MACRO_MODELS) $(DIRECTED_NETLIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS) $(DIRECTED_MARK_NETLIST_RUNS))
 
 # The I-TLB rhythm runs must stop at their fault line on release 1.8's RTL.
 directed-1.8-check:
@@ -165,3 +175,65 @@ check-counter-reset:
 # Release 1.8's slave must end a read that the core side did not take OKAY.
 check-counter-reset-1.8:
 	$(call counter_reset_run,counter_reset_1.8,rtl/ahb_registers.sv,fault)
+
+# ============================================================================
+# Counter reads cut off by a core reset, whole block
+# ============================================================================
+
+.PHONY: check-counter-reset-top check-counter-reset-top-1.8 check-counter-reset-netlist
+
+COUNTER_RESET_TOP_RTL        ?= fix/files.f
+COUNTER_RESET_NETLIST        ?= build/ifu_metal_fix/6_final.v
+COUNTER_RESET_NETLIST_EXPECT ?= pass
+COUNTER_RESET_NETLIST_DIR     = counter_reset_netlist/$(notdir $(patsubst %/,%,$(dir $(COUNTER_RESET_NETLIST))))
+
+# $(call counter_reset_top_run,CHECK,SIMULATE,SOURCES,PATHS,EXPECT) runs the
+# block of SOURCES with a log in DIRECTED_DIR/CHECK. The bench reaches the
+# synchroniser flops through the paths that crossing_paths.py finds from
+# PATHS (--rtl LIST or --netlist FILE). EXPECT is pass, or fault for a block
+# that must stop at COUNTER_RESET_FAULT.
+define counter_reset_top_run
+	@mkdir -p $(DIRECTED_DIR)/$(1)
+	@log=$(DIRECTED_DIR)/$(1)/counter_reset_top.log; \
+	paths=$(DIRECTED_DIR)/$(1)/crossing_paths.svh; \
+	python3 tests/counter_reset_top/crossing_paths.py $(4) --output $$paths \
+	|| { echo "CHECK counter_reset_top FAIL 0 0"; exit 1; }; \
+	start=$$(date +%s%N); \
+	exit_code=0; \
+	$(2) $(3) $$paths tests/counter_reset_top/counter_reset_top_tb.sv $(call simulation_tops,counter_reset_top_tb) \
+	    < /dev/null > $$log 2>&1 || exit_code=$$?; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN {printf "%.1f", (end - start) / 1e9}'); \
+	grep -E '^(BENCH FAIL|not run|cut reads|core_running fall|requests at)' $$log || true; \
+	echo "$$seconds s, log $$log"; \
+	result=$$(grep -E '^CHECK counter_reset_top (PASS|FAIL)' $$log | tail -1 || true); \
+	if test $(5) = pass; then \
+	    if test $$exit_code = 0 && echo "$$result" | grep -q '^CHECK counter_reset_top PASS'; then \
+	        echo "$$result"; \
+	    else \
+	        echo "$${result:-CHECK counter_reset_top FAIL 0 0}" | sed 's/ PASS / FAIL /'; exit 1; \
+	    fi; \
+	else \
+	    if grep -Eq '$(COUNTER_RESET_FAULT)' $$log; then \
+	        echo "CHECK counter_reset_top PASS: the fault line was given"; \
+	    else \
+	        echo "CHECK counter_reset_top FAIL: no fault line, $${result:-no result line}"; exit 1; \
+	    fi; \
+	fi
+endef
+
+# The block of COUNTER_RESET_TOP_RTL with its core_running crossing skewed
+check-counter-reset-top:
+	@echo "RTL: $(COUNTER_RESET_TOP_RTL)"
+	$(call counter_reset_top_run,counter_reset_top,$(RTL_SIMULATE),models/*.sv -f $(COUNTER_RESET_TOP_RTL),--rtl $(COUNTER_RESET_TOP_RTL),pass)
+
+# Release 1.8's block must end a read that the core side did not take OKAY.
+check-counter-reset-top-1.8:
+	@echo "RTL: metal/files.f"
+	$(call counter_reset_top_run,counter_reset_top_1.8,$(RTL_SIMULATE),models/*.sv -f metal/files.f,--rtl metal/files.f,fault)
+
+# A routed netlist on the kit's cell models and the macro models
+check-counter-reset-netlist: $(CELL_MODELS)
+	@echo "netlist: $(COUNTER_RESET_NETLIST)"
+	@test -f $(COUNTER_RESET_NETLIST) \
+	|| { echo "not run: no netlist $(COUNTER_RESET_NETLIST)"; echo "CHECK counter_reset_top FAIL 0 0"; exit 1; }
+	$(call counter_reset_top_run,$(COUNTER_RESET_NETLIST_DIR),$(NETLIST_SIMULATE),$(CELL_MODELS) $(MACRO_MODELS) $(COUNTER_RESET_NETLIST),--netlist $(COUNTER_RESET_NETLIST),$(COUNTER_RESET_NETLIST_EXPECT))
