@@ -84,7 +84,8 @@ tall-floorplan-faults: tall-place
 
 # The own checks of the block on the derivative's layout, with release 1.9's
 # RTL and run list, the floorplan check, the spares held to their places at
-# placement, the directed tests on its routed netlist and its abstract. Each
+# placement, the directed tests and the counter read check on its routed
+# netlist and its abstract. Each
 # runs after a failure of another, so that every result is seen.
 tall-checks:
 	status=0; \
@@ -94,6 +95,8 @@ tall-checks:
 	$(TALL_MAKE) check-spares CHECK_DIR=$(TALL_CHECK_DIR) || status=1; \
 	$(MAKE) --no-print-directory tall-floorplan-check || status=1; \
 	$(MAKE) directed-netlist-check DIRECTED_NETLIST=$(TALL_DIR)/6_final.v CHECK_DIR=$(TALL_CHECK_DIR) \
+	    DIRECTED_DIR=build/directed_tall || status=1; \
+	$(MAKE) check-counter-reset-netlist COUNTER_RESET_NETLIST=$(TALL_DIR)/6_final.v CHECK_DIR=$(TALL_CHECK_DIR) \
 	    DIRECTED_DIR=build/directed_tall || status=1; \
 	$(MAKE) --no-print-directory tall-lef-check || status=1; \
 	exit $$status

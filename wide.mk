@@ -144,7 +144,8 @@ wide-floorplan-check: wide-place
 
 # The own checks of the block on the derivative's layout, with its RTL and
 # run list, utilization held to the released core, the spares held to their
-# places at placement and the directed tests on its routed netlist.
+# places at placement and the directed tests and the counter read check on
+# its routed netlist.
 wide-checks:
 	$(WIDE_MAKE) checks CHECK_DIR=$(WIDE_CHECK_DIR) SIGNOFF_SPEF=$(WIDE_SIGNOFF_DIR)/parasitics/SS.spef \
 	    BENCH_RTL_LIST=$(WIDE_RTL_LIST) BENCH_DESIGN=$(WIDE_DESIGN) XCHECK_RTL_LIST=$(WIDE_RTL_LIST) \
@@ -152,6 +153,8 @@ wide-checks:
 	$(WIDE_MAKE) check-cells CHECK_DIR=$(WIDE_CHECK_DIR)
 	$(WIDE_MAKE) check-spares CHECK_DIR=$(WIDE_CHECK_DIR)
 	$(MAKE) directed-netlist-check DIRECTED_NETLIST=$(WIDE_DIR)/6_final.v CHECK_DIR=$(WIDE_CHECK_DIR) \
+	    DIRECTED_DIR=build/directed_wide
+	$(MAKE) check-counter-reset-netlist COUNTER_RESET_NETLIST=$(WIDE_DIR)/6_final.v CHECK_DIR=$(WIDE_CHECK_DIR) \
 	    DIRECTED_DIR=build/directed_wide
 	$(MAKE) wide-lef-check
 
