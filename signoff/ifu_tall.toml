@@ -61,6 +61,12 @@ top      = "itlb_rhythm_tb"
 files    = ["tests/itlb_rhythm/itlb_rhythm_tb.sv"]
 plusargs = ["+part=rhythm +seed=1", "+part=third +seed=2", "+part=walk +seed=3"]
 
+[[extra_bench]]
+top      = "found_mark_tb"
+files    = ["tests/found_mark/found_mark_tb.sv"]
+plusargs = ["+part=wait +seed=1", "+part=flush +seed=2", "+part=refill +seed=3", "+part=resteer +seed=4",
+            "+part=fault +seed=5", "+part=upset +seed=6"]
+
 # ----------------------------------------------------------------------------
 # Faults of releases 1.4 and 1.8
 # ----------------------------------------------------------------------------
