@@ -205,3 +205,49 @@ tall-lef-faults:
 	expect_failure released '^FAIL size [^ ]+ BY [^ ]+ equals the released size$$' $(TALL_LEF_RELEASED); \
 	expect_failure missing '^not run: ' $$dir/absent.lef; \
 	exit $$status
+
+# ============================================================================
+# Abstracts of the derivatives against their first releases
+# ============================================================================
+
+.PHONY: released-lef-check released-lef-faults
+
+# Both derivatives are laid out again from release 1.9's RTL on the outline,
+# pins, macros and grid of their first release, so each LEF must equal that
+# release's by checksum (runs/released_lefs.sha256).
+RELEASED_LEF_SUMS       := runs/released_lefs.sha256
+RELEASED_LEFS           := ifu_wide_data:$(WIDE_DIR)/views/ifu.lef ifu_tall:$(TALL_DIR)/views/ifu.lef
+RELEASED_LEF_FAULT_DIR  := build/released_lef_faults
+
+# $(call released_lef_run,LAYOUT:LEF ...) compares each LEF with its sum.
+define released_lef_run
+	@status=0; \
+	for entry in $(1); do \
+	    name=$${entry%%:*}; lef=$${entry#*:}; \
+	    sum=$$(awk -v name=$$name '$$2 == name {print $$1}' $(RELEASED_LEF_SUMS)); \
+	    if test -z "$$sum"; then echo "$$name: not run, no sum in $(RELEASED_LEF_SUMS)"; status=1; continue; fi; \
+	    if ! test -r $$lef; then echo "$$name: not run, $$lef cannot be read"; status=1; continue; fi; \
+	    built=$$(sha256sum $$lef | cut -d' ' -f1); \
+	    if test "$$built" = "$$sum"; then echo "$$name: $$lef equals its release's LEF ($$(echo $$sum | cut -c1-8))"; \
+	    else echo "$$name: $$lef differs from its release's LEF (sha256 $$built against $$sum)"; status=1; fi; \
+	done; \
+	if test $$status = 0; then echo "CHECK released_lefs PASS 0 0"; else echo "CHECK released_lefs FAIL - 0"; fi; \
+	exit $$status
+endef
+
+released-lef-check:
+	$(call released_lef_run,$(RELEASED_LEFS))
+
+# A copy of the tall LEF with one pin's shape moved by one grid step must fail.
+released-lef-faults:
+	rm -rf $(RELEASED_LEF_FAULT_DIR)
+	mkdir -p $(RELEASED_LEF_FAULT_DIR)
+	awk '$$1 == "RECT" && !done {$$2 = sprintf("%.3f", $$2 + 0.001); done = 1} {print}' $(TALL_DIR)/views/ifu.lef \
+	    > $(RELEASED_LEF_FAULT_DIR)/moved.lef
+	! cmp -s $(RELEASED_LEF_FAULT_DIR)/moved.lef $(TALL_DIR)/views/ifu.lef
+	if $(MAKE) --no-print-directory released-lef-check RELEASED_LEFS=ifu_tall:$(RELEASED_LEF_FAULT_DIR)/moved.lef \
+	    > $(RELEASED_LEF_FAULT_DIR)/moved.log 2>&1; then \
+	    echo "moved: passed a bad input"; exit 1; \
+	fi
+	grep -q '^CHECK released_lefs FAIL' $(RELEASED_LEF_FAULT_DIR)/moved.log
+	grep -m1 'differs' $(RELEASED_LEF_FAULT_DIR)/moved.log

@@ -85,8 +85,9 @@ tall-floorplan-faults: tall-place
 # The own checks of the block on the derivative's layout, with release 1.9's
 # RTL and run list, the floorplan check, the spares held to their places at
 # placement, the directed tests and the counter read check on its routed
-# netlist and its abstract. Each
-# runs after a failure of another, so that every result is seen.
+# netlist and its abstract, against release 1.5's block and release 1.8's
+# derivative. Each runs after a failure of another, so that every result is
+# seen.
 tall-checks:
 	status=0; \
 	$(TALL_MAKE) checks CHECK_DIR=$(TALL_CHECK_DIR) SIGNOFF_SPEF=$(TALL_SIGNOFF_DIR)/parasitics/SS.spef \
@@ -99,6 +100,7 @@ tall-checks:
 	$(MAKE) check-counter-reset-netlist COUNTER_RESET_NETLIST=$(TALL_DIR)/6_final.v CHECK_DIR=$(TALL_CHECK_DIR) \
 	    DIRECTED_DIR=build/directed_tall || status=1; \
 	$(MAKE) --no-print-directory tall-lef-check || status=1; \
+	$(MAKE) --no-print-directory released-lef-check RELEASED_LEFS=ifu_tall:$(TALL_DIR)/views/ifu.lef || status=1; \
 	exit $$status
 
 # The frozen check compares the derivative's ports and their order with the

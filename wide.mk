@@ -144,8 +144,9 @@ wide-floorplan-check: wide-place
 
 # The own checks of the block on the derivative's layout, with its RTL and
 # run list, utilization held to the released core, the spares held to their
-# places at placement and the directed tests and the counter read check on
-# its routed netlist.
+# places at placement, the directed tests and the counter read check on its
+# routed netlist, and its abstract against release 1.5's block and release
+# 1.7's derivative.
 wide-checks:
 	$(WIDE_MAKE) checks CHECK_DIR=$(WIDE_CHECK_DIR) SIGNOFF_SPEF=$(WIDE_SIGNOFF_DIR)/parasitics/SS.spef \
 	    BENCH_RTL_LIST=$(WIDE_RTL_LIST) BENCH_DESIGN=$(WIDE_DESIGN) XCHECK_RTL_LIST=$(WIDE_RTL_LIST) \
@@ -157,6 +158,7 @@ wide-checks:
 	$(MAKE) check-counter-reset-netlist COUNTER_RESET_NETLIST=$(WIDE_DIR)/6_final.v CHECK_DIR=$(WIDE_CHECK_DIR) \
 	    DIRECTED_DIR=build/directed_wide
 	$(MAKE) wide-lef-check
+	$(MAKE) released-lef-check RELEASED_LEFS=ifu_wide_data:$(WIDE_DIR)/views/ifu.lef
 
 # The frozen check compares the derivative with the base's routed DEF, which
 # metal-start-check rebuilds and holds to its checksum.
