@@ -554,6 +554,12 @@ if {$base eq "tall"} {
     set tree_slew          41
     set macro_clock_tap    branch
 
+    # Release 1.9's netlist spread the registers more thinly, and with 50 um
+    # clusters 155 of 411 leaves held only 23 sinks, so the tree took an
+    # eleventh level and 338.6 ps of insertion. Clusters of up to 60 um fill
+    # the leaves towards their 32 sinks.
+    set cluster_diameter   60
+
     # The first layout's VDD drop was 2.39% at a clock leaf in the loop
     # channel, with one M7 strap in its 14 um. At half the pitch every point of
     # the rows lies within 5.4 um of an M7 strap (runs/tall-2.rst).
