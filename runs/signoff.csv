@@ -119,35 +119,35 @@ ifu_tall,bench_idle_start_ns,3909.61
 ifu_tall,bench_instructions_per_ns,6.8027
 ifu_tall,bench_load_end_ns,3861.4
 ifu_tall,bench_load_start_ns,3108.76
-ifu_tall,cell_area_um2,7227
+ifu_tall,cell_area_um2,7175.04
 ifu_tall,core_area_um2,41058.3
 ifu_tall,die_area_um2,42865.3
-ifu_tall,excepted_endpoints,464
+ifu_tall,excepted_endpoints,512
 ifu_tall,exceptions,16
-ifu_tall,hold_slack_ns,0.011195
+ifu_tall,hold_slack_ns,0.011852
 ifu_tall,max_delays_ns,14.276
 ifu_tall,period_ns,1.176
-ifu_tall,power_mw,117.473
-ifu_tall,setup_slack_ns,0.081297
-ifu_tall,synth_cells,33478
-ifu_tall,timed_endpoints,37776
-ifu_tall,wire_length_um,455719
+ifu_tall,power_mw,117.427
+ifu_tall,setup_slack_ns,0.086573
+ifu_tall,synth_cells,33786
+ifu_tall,timed_endpoints,37800
+ifu_tall,wire_length_um,438561
 ifu_wide_data,bench_cycles,3645
 ifu_wide_data,bench_idle_end_ns,4285.93
 ifu_wide_data,bench_idle_start_ns,3909.61
 ifu_wide_data,bench_instructions_per_ns,6.8027
 ifu_wide_data,bench_load_end_ns,3861.4
 ifu_wide_data,bench_load_start_ns,3108.76
-ifu_wide_data,cell_area_um2,7195.62
+ifu_wide_data,cell_area_um2,7035.46
 ifu_wide_data,core_area_um2,41115.7
 ifu_wide_data,die_area_um2,42886.3
-ifu_wide_data,excepted_endpoints,464
+ifu_wide_data,excepted_endpoints,512
 ifu_wide_data,exceptions,16
-ifu_wide_data,hold_slack_ns,0.010007
+ifu_wide_data,hold_slack_ns,0.009707
 ifu_wide_data,max_delays_ns,14.276
 ifu_wide_data,period_ns,1.176
-ifu_wide_data,power_mw,108.098
-ifu_wide_data,setup_slack_ns,0.070429
-ifu_wide_data,synth_cells,32649
-ifu_wide_data,timed_endpoints,37696
-ifu_wide_data,wire_length_um,485650
+ifu_wide_data,power_mw,108.052
+ifu_wide_data,setup_slack_ns,0.080719
+ifu_wide_data,synth_cells,32162
+ifu_wide_data,timed_endpoints,37720
+ifu_wide_data,wire_length_um,454720
