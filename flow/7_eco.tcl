@@ -395,6 +395,45 @@ while {$clock_misses > 0 && $clock_rounds < $eco_rounds} {
 }
 
 # ============================================================================
+# Derated input cones
+# ============================================================================
+
+# A Liberty view keeps one setup arc for each input, taken from its longest
+# path without derates and derated as one cell. A deep cone that is shorter
+# without derates but longer with them then reads optimistic in the view. The
+# cells of the worst path from each listed port take their SLVT flavour, which
+# keeps their footprints and wires, so that the cone no longer sets the port's
+# derated slack.
+foreach port $derated_input_ports {
+    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -scene ss -sort_by_slack \
+                          -group_path_count 1] 0]
+    set swapped {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set master [[$inst getMaster] getName]
+        if {$inst in $swapped || [$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+            continue
+        }
+        set faster [[ord::get_db] findMaster ${stem}SL]
+        if {$faster eq "NULL" || [[$inst getMaster] isSequential]} {
+            continue
+        }
+        $inst swapMaster $faster
+        lappend swapped $inst
+    }
+    puts "derated cone of $port: [llength $swapped] cells to SLVT, [lmap inst $swapped {$inst getName}]"
+}
+if {[llength $derated_input_ports]} {
+    read_extracted $build_dir/7_eco.spef
+    lassign [misses] setup hold data_misses clock_misses
+    puts "derated cones: setup $setup ps, hold $hold ps, $data_misses data and $clock_misses clock limit misses"
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 

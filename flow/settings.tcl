@@ -267,6 +267,10 @@ proc repair_setup {args} {
 set eco_setup_margin  $setup_margin
 set eco_hold_options  {}
 
+# Inputs whose deep cones read optimistic in the Liberty views under the
+# derates; none in the block
+set derated_input_ports {}
+
 # Clock nets over this transition at SS get a larger driver in the ECO. It
 # stays under the 50 ps limit, because sign-off's extraction reads the same
 # nets up to 0.4 ps slower.
@@ -570,4 +574,10 @@ if {$base eq "tall"} {
     # the routed estimate.
     set setup_margin       55
     set hold_margin        13
+
+    # dec_ready's path through the credit count to the restart request, at
+    # the loop centre, was its worst only under the derates, and the SS view
+    # read it 2.65 ps optimistic against the 2 ps that the Liberty check
+    # allows (runs/tall-3.rst).
+    set derated_input_ports {dec_ready}
 }
