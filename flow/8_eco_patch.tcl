@@ -21,6 +21,13 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A start read back from a DEF, as an ECO after a held route is, keeps no
+# supply rules, so the grid's own are set again for the new cells.
+if {[llength [$block getGlobalConnects]] == 0} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+}
+
 set_dont_use $dont_use_cells
 
 # An ECO may keep its new wires below the clock trunks' layers.
@@ -643,8 +650,233 @@ foreach inst $site_insts {
 # other wire, since this session's router also moves neighbours and trunks.
 set held_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"}]
 
+# ============================================================================
+# New cells off held wires
+# ============================================================================
+
+# A held wire cannot move, so with ECO_CLEAR_WIRES=1 no new cell may stand
+# where another net's wire or via lies within the spacing of its own shapes
+# on M1, or within the end-of-line reach on M2, where a scan flop's pins and
+# obstructions would short it. Each of its pins on M1 alone must also keep
+# an M2 track over it that no held wire takes, and two pins may not depend on
+# one such track, so that the router can reach them. The place of any other
+# cell is blocked and the new cells are legalized again.
+set clear_wires [expr {$held_route && [info exists ::env(ECO_CLEAR_WIRES)] && $::env(ECO_CLEAR_WIRES) eq "1"}]
+set clear_halo  {M1 18 M2 35}
+set access_layer [[[ord::get_db] getTech] findLayer M2]
+set access_tracks [[$block findTrackGrid $access_layer] getGridY]
+set access_reach [expr {[$access_layer getWidth] / 2 + [$access_layer getSpacing]}]
+
+# Placed shapes of a cell on M1 and M2, each as {pin layer box}; obstructions
+# have no pin.
+proc placed_shapes {inst} {
+    set master    [$inst getMaster]
+    set transform [$inst getTransform]
+    set shapes    [lmap shape [$master getObstructions] {list - $shape}]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    lappend shapes [list [$mterm getName] $shape]
+                }
+            }
+        }
+    }
+    set placed {}
+    foreach entry $shapes {
+        lassign $entry pin shape
+        set layer [[$shape getTechLayer] getName]
+        if {$layer in {M1 M2}} {
+            set box [$shape getBox]
+            $transform apply $box
+            lappend placed [list $pin $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+    }
+    return $placed
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+    lassign $box bx1 by1 bx2 by2
+    return [expr {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1}]
+}
+
+# Wires and vias of held nets on M1 and M2 near each cell, each as {net
+# layers box}. Only nets with a pin within 10 um of a cell are walked.
+proc held_shapes_near {insts skip_nets} {
+    set reach [expr {10 * $::dbu}]
+    set halo  [dict get $::clear_halo M2]
+    set near_shapes [dict create]
+    set areas {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        dict set near_shapes [$inst getName] {}
+        lappend areas [list $inst [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set shape [odb::dbShape]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [dict exists $skip_nets [$net getName]] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set near 0
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            foreach area $areas {
+                lassign $area inst x1 y1 x2 y2
+                if {[overlaps $pin_box [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] \
+                        [expr {$y2 + $reach}]]} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [[$shape getVia] getTechVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            if {"M1" ni $layers && "M2" ni $layers} {
+                continue
+            }
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            foreach area $areas {
+                lassign $area inst x1 y1 x2 y2
+                if {[overlaps $box $x1 $y1 $x2 $y2]} {
+                    dict lappend near_shapes [$inst getName] [list [$net getName] $layers $box]
+                }
+            }
+        }
+    }
+    return $near_shapes
+}
+
+# Cells that a held wire meets or whose M1 pins it cuts off, with the reason
+proc crossed_cells {insts skip_nets} {
+    set near_shapes [held_shapes_near $insts $skip_nets]
+    set access_halo [dict get $::clear_halo M2]
+    set crossed [dict create]
+    foreach inst $insts {
+        set held [dict get $near_shapes [$inst getName]]
+        set pin_boxes [dict create]
+        foreach entry [placed_shapes $inst] {
+            lassign $entry pin layer box
+            lassign $box x1 y1 x2 y2
+            set halo [dict get $::clear_halo $layer]
+            foreach shape $held {
+                lassign $shape net layers held_box
+                if {$layer in $layers && [overlaps $held_box [expr {$x1 - $halo}] [expr {$y1 - $halo}] \
+                        [expr {$x2 + $halo}] [expr {$y2 + $halo}]]} {
+                    dict set crossed [$inst getName] "$net meets it on $layer"
+                }
+            }
+            if {$pin ne "-"} {
+                dict lappend pin_boxes $pin [list $layer $box]
+            }
+        }
+
+        # Free M2 tracks over each pin that stands on M1 alone
+        set sole_tracks [dict create]
+        dict for {pin boxes} $pin_boxes {
+            if {"M2" in [lmap entry $boxes {lindex $entry 0}]} {
+                continue
+            }
+            set free {}
+            foreach entry $boxes {
+                lassign [lindex $entry 1] x1 y1 x2 y2
+                foreach track $::access_tracks {
+                    if {$track < $y1 || $track > $y2 || $track in $free} {
+                        continue
+                    }
+                    set taken 0
+                    foreach shape $held {
+                        lassign $shape net layers held_box
+                        if {"M2" in $layers && [overlaps $held_box [expr {$x1 - $access_halo}] \
+                                [expr {$track - $::access_reach}] [expr {$x2 + $access_halo}] \
+                                [expr {$track + $::access_reach}]]} {
+                            set taken 1
+                            break
+                        }
+                    }
+                    if {!$taken} {
+                        lappend free $track
+                    }
+                }
+            }
+            if {![llength $free]} {
+                dict set crossed [$inst getName] "held M2 wires cover every track over pin $pin"
+            } elseif {[llength $free] == 1} {
+                if {[dict exists $sole_tracks $free]} {
+                    dict set crossed [$inst getName] "pins [dict get $sole_tracks $free] and $pin share one free M2 track"
+                }
+                dict set sole_tracks $free $pin
+            }
+        }
+    }
+    return $crossed
+}
+
+proc place_off_held_wires {changed} {
+    set skip_nets [dict create]
+    foreach net $changed {
+        dict set skip_nets [$net getName] 1
+    }
+    set insts {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::start_cells [$inst getName]] && $inst ni $::site_insts} {
+            lappend insts $inst
+        }
+    }
+    set blockages {}
+    set moved [dict create]
+    for {set round 0} {$round < 10} {incr round} {
+        set crossed [crossed_cells $insts $skip_nets]
+        if {![dict size $crossed]} {
+            break
+        }
+        dict for {name reason} $crossed {
+            puts "placed off held wires: $name, since $reason"
+            set box [[$::block findInst $name] getBBox]
+            lappend blockages [odb::dbBlockage_create $::block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict set moved $name 1
+        }
+        lock_start_cells
+        foreach inst $::site_insts {
+            $inst setPlacementStatus FIRM
+        }
+        detailed_placement
+        release_start_cells
+        foreach inst $::site_insts {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    if {[dict size $crossed]} {
+        error "held wires still cross new cells after $round rounds: [dict keys $crossed]"
+    }
+    return [dict size $moved]
+}
+
 if {$held_route} {
     set changed [changed_nets $start_pins]
+    if {$clear_wires} {
+        set cleared_cells [place_off_held_wires $changed]
+    }
     set rerouted [dict create]
     foreach net $changed {
         dict set rerouted [$net getName] 1
@@ -843,6 +1075,9 @@ puts $report "cells resized      [llength $resized]"
 puts $report "nets removed       $removed_nets"
 puts $report "nets rerouted      [dict size $rerouted]"
 puts $report "largest move um    [format %.3f $displacement] ($displaced_cell)"
+if {$clear_wires} {
+    puts $report "placed off wires   $cleared_cells"
+}
 puts $report "repair rounds      $rounds"
 puts $report "limit misses       $limit_misses"
 puts $report "router violations  $drc_count"

@@ -22,12 +22,13 @@ def listed_in_patch(report_path):
 
 def main():
     parser = argparse.ArgumentParser(description="compares or writes the frozen exceptions of the ECO")
-    parser.add_argument("--report", required=True, help="the patch report")
+    parser.add_argument("--report", required=True, nargs="+",
+                        help="the patch report, and those of the earlier ECOs that the start carries")
     parser.add_argument("--config", required=True, help="the ECO's sign-off configuration")
     parser.add_argument("--write", action="store_true", help="write the list into the configuration")
     arguments = parser.parse_args()
 
-    wanted = listed_in_patch(arguments.report)
+    wanted = sorted({name for report in arguments.report for name in listed_in_patch(report)})
     with open(arguments.config) as stream:
         config = stream.read()
     pattern = re.compile(r"^except\s*=\s*\[(.*?)\]", re.M | re.S)

@@ -17,6 +17,13 @@ class PatchError(ValueError):
     pass
 
 
+# New flops are the layout's scan flop, whose scan pins the layout joins to
+# a chain, and take the clock net of their reference register.
+FLOP_MASTER = "SDFHx1_ASAP7_75t_L"
+FLOP_PINS = {"D", "QN"}
+SCAN_PINS = {"SE", "SI"}
+
+
 def read_edits(path):
     """The patch's lists as scripts/patch_dump.tcl writes them."""
     edits = {"instance": [], "flop": [], "net": [], "connection": [], "removed": [], "site": []}
@@ -40,8 +47,6 @@ def signal_pins(library, master):
 
 def apply(start, library, edits):
     """The start with the patch applied, and the rewired start pins."""
-    if edits["flop"]:
-        raise PatchError("the patch adds flops, which this check does not handle")
     work = copy.deepcopy(start)
     new_cells = {}
     for name, master in edits["instance"]:
@@ -50,6 +55,18 @@ def apply(start, library, edits):
         work.cells[name] = master
         work.pins[name] = {pin: [direction, None] for pin, direction in signal_pins(library, master).items()}
         new_cells[name] = master
+    flops = {}
+    for name, reference in edits["flop"]:
+        if name in work.cells:
+            raise PatchError(f"the name {name} is taken")
+        clock = start.pins.get(reference, {}).get("CLK")
+        if reference not in start.cells or clock is None or clock[1] is None:
+            raise PatchError(f"reference register {reference} is no clocked start cell")
+        work.cells[name] = FLOP_MASTER
+        work.pins[name] = {pin: [direction, None] for pin, direction in signal_pins(library, FLOP_MASTER).items()}
+        work.pins[name]["CLK"][1] = clock[1]
+        new_cells[name] = FLOP_MASTER
+        flops[name] = reference
     nets = {net for pins in start.pins.values() for _, net in pins.values() if net is not None}
     nets |= start.port_nets
     for (name,) in edits["net"]:
@@ -66,6 +83,8 @@ def apply(start, library, edits):
             raise PatchError(f"{cell} has no pin {pin}")
         if net not in nets:
             raise PatchError(f"no net {net}")
+        if cell in flops and pin not in FLOP_PINS:
+            raise PatchError(f"new flop {cell} may only take D and QN, not {pin}")
         direction, old = work.pins[cell][pin]
         if cell in new_cells:
             if old is not None:
@@ -85,10 +104,10 @@ def apply(start, library, edits):
     for name, start_cell in edits["site"]:
         if name not in new_cells or start_cell not in removed_names:
             raise PatchError(f"{name} cannot take the site of {start_cell}, which the patch does not remove")
-    return work, new_cells, rewired, removed
+    return work, new_cells, flops, rewired, removed
 
 
-def structure_faults(start, work, new_cells, removed):
+def structure_faults(start, work, new_cells, flops, removed):
     faults = []
     drivers = {}
     for cell, pins in work.pins.items():
@@ -101,6 +120,8 @@ def structure_faults(start, work, new_cells, removed):
     loads = work.loads()
     for cell in new_cells:
         for pin, (direction, net) in work.pins[cell].items():
+            if net is None and cell in flops and pin in SCAN_PINS:
+                continue
             if net is None:
                 faults.append(f"new pin {cell}/{pin} is not connected")
             elif direction == "INPUT" and net not in drivers and net not in inputs:
@@ -151,16 +172,19 @@ def main():
         start = eco_patch.Netlist(arguments.start)
         changed = eco_patch.Netlist(arguments.changed)
         edits = read_edits(arguments.edits)
-        work, new_cells, rewired, removed = apply(start, library, edits)
+        work, new_cells, flops, rewired, removed = apply(start, library, edits)
     except (OSError, ValueError, KeyError) as error:
         log(f"not run: {error}")
         return finish("FAIL")
 
     log(f"start: {len(start.cells)} cells, changed synthesis: {len(changed.cells)} cells")
-    log(f"cells added: {len(new_cells)}, flops added: 0, cells removed: {len(removed)}, "
+    log(f"cells added: {len(new_cells) - len(flops)}, flops added: {len(flops)}, cells removed: {len(removed)}, "
         f"start pins rewired: {len(rewired)}")
     for cell, master in new_cells.items():
-        log(f"    added   {cell} {master}")
+        if cell not in flops:
+            log(f"    added   {cell} {master}")
+    for cell, reference in flops.items():
+        log(f"    flop    {cell} {FLOP_MASTER} on the clock of {reference}")
     for cell, master in removed:
         log(f"    removed {cell} {master}")
     for cell, pin, old, net in rewired:
@@ -168,7 +192,7 @@ def main():
     for name, start_cell in edits["site"]:
         log(f"    site    {name} in the place of {start_cell}")
 
-    faults = structure_faults(start, work, new_cells, removed)
+    faults = structure_faults(start, work, new_cells, flops, removed)
     for fault in faults:
         log(f"structure: {fault}")
     if faults:

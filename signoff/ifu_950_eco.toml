@@ -1,11 +1,11 @@
 # ============================================================================
 # ifu_950_eco.toml
-# Sign-off configuration of the functional ECO on the grade
+# Sign-off configuration of the functional ECOs on the grade
 # ============================================================================
 
-include  = ["signoff/ifu_950_eco.limits.toml", "signoff/ifu.sources.toml", "signoff/ifu.common.toml"]
+include  = ["signoff/ifu_950_eco.limits.toml", "signoff/ifu.sources.toml", "signoff/ifu.common.toml", "signoff/ifu.fix.toml"]
 name     = "ifu_950_eco"
-design   = "metal/design_950.json"
+design   = "fix/design_950.json"
 patience = 3
 
 # ----------------------------------------------------------------------------
@@ -13,7 +13,7 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [vars]
-build   = "build/ifu_950_eco"
+build   = "build/ifu_950_fix"
 start   = "build/ifu_950"
 sources = "signoff/ifu.sources.toml"
 
@@ -77,15 +77,23 @@ to_ns    = "load_end_ns"
 # Start
 # ----------------------------------------------------------------------------
 
-# The list of exceptions is written by scripts/eco_except.py from the patch
-# report (make grade-eco-except), and make grade-eco-checks compares it with
-# the patch.
+# Release 1.9's ECO is made on release 1.6's, and both are judged against
+# the grade's released DEF. The list of exceptions holds the start cell that
+# release 1.6's patch removed and the flops that release 1.9's patch adds to
+# the clock tree, as their patch reports give them; make grade-fix-checks
+# compares it with both reports.
 [frozen]
 except = [
     "_44410_",
+    "u_address_check.f2_found_mark$_DFF_P_",
+    "u_address_check.f3_found_mark$_DFF_P_",
+    "u_address_check.f4_found_mark$_DFF_P_",
+    "u_ahb_registers.counter_dropped$_DFFE_PP_",
+    "u_next_select.f1_found_mark$_DFF_P_",
+    "u_next_select.saved_found$_DFF_P_",
 ]
 start  = "$start/6_final.def"
-reason = "the grade of release 1.3 is handed off, so its outline, ports, pins, cell places and clock tree stay; the cells listed are the start cells that the patch removes, since the change left their outputs without loads"
+reason = "the grade of release 1.3 is handed off, so its outline, ports, pins, cell places and clock tree stay; _44410_ is the start cell that release 1.6's patch removed, since the change left its output without loads, and the six flops are the registers that release 1.9's RTL adds (the way-find mark through F1 to F4, saved_found and counter_dropped), each a new sink on a leaf of the free-running core clock beside the flops of its unit"
 
 # ----------------------------------------------------------------------------
 # Directed tests
@@ -115,16 +123,43 @@ top      = "fault_reset_tb"
 files    = ["tests/fault_reset/fault_reset_tb.sv"]
 plusargs = ["+seed=1 +period_ns=1.052", "+part=owed +seed=2 +period_ns=1.052"]
 
-# Each fault puts one of release 1.4's lines back into release 1.5's RTL,
-# and the directed tests must fail on it.
+# Fetch under a refusing or walking I-TLB, and the way-find mark's safety
+# cases (tests/itlb_rhythm and tests/found_mark)
+[[extra_bench]]
+top      = "itlb_rhythm_tb"
+files    = ["tests/itlb_rhythm/itlb_rhythm_tb.sv"]
+plusargs = ["+part=rhythm +seed=1 +period_ns=1.052", "+part=third +seed=2 +period_ns=1.052",
+            "+part=walk +seed=3 +period_ns=1.052"]
+
+[[extra_bench]]
+top      = "found_mark_tb"
+files    = ["tests/found_mark/found_mark_tb.sv"]
+plusargs = ["+part=wait +seed=1 +period_ns=1.052", "+part=flush +seed=2 +period_ns=1.052",
+            "+part=refill +seed=3 +period_ns=1.052", "+part=resteer +seed=4 +period_ns=1.052",
+            "+part=fault +seed=5 +period_ns=1.052", "+part=upset +seed=6 +period_ns=1.052"]
+
+# Each fault puts one line of release 1.4 or 1.8 back into release 1.9's RTL,
+# and the directed tests or the counter read check must fail on it.
 [[fault]]
 name    = "refill_owed_from_start"
-patch   = "tests/cases/faults/refill_owed_from_start.patch"
+patch   = "tests/cases/faults/fix_refill_owed_from_start.patch"
 command = "make directed-check"
 says    = "CHECK directed FAIL"
 
 [[fault]]
 name    = "owed_ok_at_15"
-patch   = "tests/cases/faults/owed_ok_at_15.patch"
+patch   = "tests/cases/faults/fix_owed_ok_at_15.patch"
 command = "make directed-check"
 says    = "CHECK directed FAIL"
+
+[[fault]]
+name    = "found_mark_ignored"
+patch   = "tests/cases/faults/found_mark_ignored.patch"
+command = "make directed-check"
+says    = "CHECK directed FAIL"
+
+[[fault]]
+name    = "counter_dropped_ignored"
+patch   = "tests/cases/faults/counter_dropped_ignored.patch"
+command = "make check-counter-reset"
+says    = "CHECK counter_reset FAIL"
