@@ -22,7 +22,7 @@ holds the instruction at ``{VA[38:5], s, 2'b00}``.
 
 The parameter ``FTQ_DEPTH`` (12 to 24, default 21) sets the number of fetch target
 queue entries. FTQ identifiers are 5 bits wide for every depth and count from 0 to
-``FTQ_DEPTH - 1``, wrapping to 0.
+``FTQ_DEPTH - 1``, wrapping to 0. The first block after a core reset gets identifier 0.
 
 2. Ports
 ========
@@ -100,8 +100,11 @@ bru_update_target      in   37     its target ``VA[38:2]``
 A redirect names the FTQ entry ``k`` and slot ``s`` of an instruction that has resolved
 differently from the prediction, or that traps. Entry ``k`` stays allocated with its
 slots up to ``s``. Every entry younger than ``k`` is released, and fetch continues at
-``bru_redirect_pc``. Redirects may arrive in any order of age. Entry ``k`` must be one
-that decode has taken and that no update has released yet, so ``k`` is below
+``bru_redirect_pc``. The global history becomes entry ``k``'s history shifted by
+``bru_redirect_taken``. The return stack takes entry ``k``'s pointer and top, then pushes
+the address of slot ``s`` + 1 when ``bru_redirect_call`` is 1, or else pops when
+``bru_redirect_ret`` is 1. Redirects may arrive in any order of age. Entry ``k`` must
+be one that decode has taken and that no update has released yet, so ``k`` is below
 ``FTQ_DEPTH``. For a larger ``k`` the block reads entry 0, and the identifiers and
 restores that follow are not specified until a core reset.
 
@@ -114,7 +117,8 @@ that names its entry, the restore finds the entry released, the younger entries 
 allocated, and the identifiers and updates that follow are not specified until a core
 reset. The outcome of both at one edge is given in section 4.3.
 The update trains the direction counters with each executed conditional branch
-and, for a taken indirect jump whose predicted target was wrong, writes the BTB.
+and, for a taken indirect jump that the block did not predict taken at that slot with that
+target, writes the BTB.
 
 An exception or an interrupt is sent as a redirect that names the entry and slot of the
 instruction that traps or is interrupted, with ``bru_redirect_taken`` at 1 and the
@@ -126,7 +130,7 @@ its entry slot, so its update has both masks at 0. The queue therefore never kee
 entry that no update will release.
 
 ``bru_redirect_ready`` is 1 from the end of the initialisation sweep on, and 0 during a
-core reset. ``bru_update_ready`` is 0 while a predictor write waits in each of the two
+core reset. ``bru_update_ready`` is 0 while a predictor write waits in either of the two
 write buffers (section 4.3), which lasts at most three cycles.
 
 2.4 I-TLB (``itlb_req_``, ``itlb_resp_``, east edge)
@@ -193,9 +197,10 @@ rfl_beat_data      in   256    32 bytes of the line, beat 0 first (bytes 0 to 31
 rfl_beat_error     in   1      the memory side could not read this beat
 =================  ===  =====  ==========================================================
 
-At most one line is requested at a time. The memory side returns exactly two beats for
-it, in order. ``rfl_beat_ready`` is 0 outside a refill and while the victim line is
-being invalidated.
+At most one line is requested at a time. ``rfl_req_valid`` stays 1 with the same
+``rfl_req_paddr`` until the memory side takes the request. The memory side returns
+exactly two beats for it, in order. ``rfl_beat_ready`` is 0 outside a refill and while
+the victim line is being invalidated.
 
 2.6 AHB-Lite slave (``ahb_``, north edge)
 -----------------------------------------
@@ -227,12 +232,13 @@ ignore writes.
 Offset  Name      Side  Reset  Fields
 ======  ========  ====  =====  =======================================================
 0x00    CTRL      hclk  0x7    [0] fetch_en, [1] nlp_en, [2] bpred_en; read and write
-0x04    FLUSH     clk   0x0    write [0] = 1 starts a flush; read [0] is 1 while one runs
+0x04    FLUSH     clk   0x0    write [0] = 1 starts a flush; read [0] is 1 from the end
+                               of the write that starts a flush until its sweep has ended
 0x08    STATUS    hclk  0x0    [0] core_ready: core out of reset and initialised; read only
 0x10    BLOCKS    clk   0x0    blocks taken by decode; read only
 0x14    RESTEERS  clk   0x0    resteers by the backing predictor; read only
 0x18    REDIRECT  clk   0x0    redirects taken from the branch unit; read only
-0x1C    MISSES    clk   0x0    miss requests sent; read only
+0x1C    MISSES    clk   0x0    refill requests taken by the memory side; read only
 ======  ========  ====  =====  =======================================================
 
 The counters count modulo 2^32 in the core domain and return to 0 with ``rst_n``.
@@ -251,7 +257,8 @@ The CTRL fields take effect in the core domain within four core cycles of the wr
   sequential one.
 - bpred_en = 0 makes the backing predictor ignore the BTB and the counters. Conditional
   branches are then predicted not taken and indirect jumps are not predicted. Direct
-  jumps and returns are still predicted.
+  jumps and returns are still predicted. Updates still train the BTB and the counters,
+  from the raw entries read with the block.
 
 A change in any cycle leaves the stream correct, since every prediction is checked.
 
@@ -362,12 +369,13 @@ ahb_hresp                       0
 ==============================  =================================================
 
 A core reset (``rst_n``) alone empties the pipeline, the FTQ and the queues, forgets an
-outstanding miss and all owed I-TLB responses, and clears the counters. The AHB slave
-keeps running: CTRL keeps its value, and accesses to ``clk`` registers end with ERROR
-until the sweep after the reset has ended.
+outstanding miss and all owed I-TLB responses, and clears the counters, the global
+history and the return stack. The AHB slave keeps running: CTRL keeps its value, and
+accesses to ``clk`` registers end with ERROR until the sweep after the reset has ended.
 
 A fabric reset (``hresetn``) alone returns CTRL to 0x7 and ends any AHB transfer. The
-core side keeps running and sees the new enables within four cycles.
+core side keeps running and sees the new enables within four cycles. ``hclk`` may stop
+while the core runs, and the core keeps the enables that it last received.
 
 ``hresetn`` must be released after a rising edge of ``hclk``, as the AHB protocol requires,
 and reach the port within the AHB input delay of 800 ps. The slave then takes every

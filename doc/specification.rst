@@ -115,9 +115,10 @@ other                             never          none
 ================================  =============  ===================================
 
 A BTB hit at slot ``s`` needs a valid entry whose slot field is ``s`` and whose partial
-tag equals ``VA[31:12]``. With bpred_en at 0 there are no BTB hits and every counter
-reads 0. The first taken slot is the exit slot, and VA(n+1) is its target. With no taken
-slot the exit slot is 7 and VA(n+1) is the next block at slot 0.
+tag equals ``VA[31:12]``. Where two ways hit at one slot, the lower way gives the target.
+With bpred_en at 0 there are no BTB hits and every counter reads 0. The first taken slot
+is the exit slot, and VA(n+1) is its target. With no taken slot the exit slot is 7 and
+VA(n+1) is the next block at slot 0.
 
 F3 then compares the exit with the NLP prediction that the block carries (taken, exit
 slot, next index, next entry slot; the sequential defaults where the entry was invalid).
@@ -125,8 +126,8 @@ On a mismatch it resteers: the blocks in F1 and F2 are dropped, the FTQ tail ret
 the entry after this block, the history is set to this block's history shifted by its
 real exit bit, and the restart sequence starts at VA(n+1).
 
-A call (``jal`` or ``jalr`` with ``rd`` of x1 or x5) at the exit slot pushes the address
-of the next slot onto the return stack. A return at the exit slot pops it.
+A call (``jal`` or ``jalr`` with ``rd`` of x1 or x5) at a taken exit slot pushes the
+address of the next slot onto the return stack, and a return there pops it.
 
 2.4 F4 verify
 -------------
@@ -240,11 +241,14 @@ The NLP, BTB and counter arrays are single-port, and each has a one-entry write 
   cycle a write cycle.
 - Counters: an update whose conditional branches would change a counter of the block's
   snapshot waits in the buffer. In the next cycle without an F1 read the row is read
-  again, and in the following one it is written with the changes applied to that fresh
-  row. Counters saturate at 0 and 3.
-- BTB: an update whose exit is a taken indirect jump with a wrong predicted target or
-  slot writes the entry ``{valid, VA[31:12], slot, kind, target}`` into the way that hit
-  at that slot, else into the way named by a round-robin counter.
+  again, and in the following one it is written with the counter of each executed
+  conditional branch of the update stepped toward its outcome in that fresh row.
+  Counters saturate at 0 and 3.
+- BTB: an update whose exit is a taken indirect jump that the block did not predict
+  taken at that slot with that target writes the entry
+  ``{valid, VA[31:12], slot, kind, target}`` into the way that hit at that slot, else
+  into the way named by one round-robin counter for the whole BTB, which steps at each
+  write that no way hit.
 - A BTB or counter write that has waited one cycle makes F0 leave a gap in the next
   cycle, so that F1 is empty one cycle later.
 
@@ -255,13 +259,15 @@ After ``rst_n`` ends, a sweep of 256 cycles writes every tag and NLP entry inval
 BTB entry invalid, and every counter row to 0x5555_5555 (weakly not taken). No core-side
 port is ready before the sweep ends. Fetch then waits for the first redirect.
 
-A flush from the AHB slave waits for F0, then runs the same sweep over the tags and NLP
-entries only, and fetch goes on from the saved position. Blocks issued before the sweep
-are delivered from the old contents. Every block issued after it reads the cleared
-tags, misses and is refilled. The one exception is a line whose miss falls in the cycle
-in which the flush is taken or one cycle before: its refill is not marked as flushed,
-and when its tag write comes after the sweep has passed its set, the line stays valid.
-Its data was requested after the flush was taken, so it is current.
+A flush from the AHB slave is taken as soon as its request reaches the core side, also
+while F0 cannot issue. It runs the same sweep over the tags and NLP entries only, which
+takes the loop arrays after refill steps and ahead of F0, and fetch goes on from the
+saved position. Blocks issued before the sweep are delivered from the old contents.
+Every block issued after it reads the cleared tags, misses and is refilled. The one
+exception is a line whose miss falls in the cycle in which the flush is taken or one
+cycle before: its refill is not marked as flushed, and when its tag write comes after
+the sweep has passed its set, the line stays valid. Its data was requested after the
+flush was taken, so it is current.
 
 2.10 Timing of internal steps
 -----------------------------
