@@ -169,8 +169,8 @@ bench-check:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # The ECO's changed RTL and its run list, which the grade and the base hold.
-# Its mutants, coverage and depths run on the RTL of release 1.5, which
-# differs from it in two lines (metal-bench-check).
+# Mutants, coverage and depths run on release 1.9's RTL alone
+# (metal-fix-bench-check).
 eco-bench-check:
 	signoff run signoff/ifu_eco.toml --only lock,design,bench --out build/signoff/eco_bench
 
@@ -206,10 +206,11 @@ endef
 # The RTL checks of every layout, then the placements and syntheses, then
 # the early sign-off runs and placed equivalence proofs, then the floorplan
 # checks. Release 1.1's layout, the base and the grade are placed and checked
-# by make signoff. The grade's bench runs on release 1.5's RTL, which its ECO
+# by make signoff. The grade's bench runs on release 1.9's RTL, which its ECO
 # carries.
-ci: bench-check check-bench-depths eco-bench-check metal-bench-check directed-check directed-release-check \
-    spare-bench-check grade-eco-bench-check wide-files-check wide-files-faults wide-bench-check wide-directed-check \
+ci: bench-check check-bench-depths eco-bench-check metal-fix-bench-check directed-check directed-release-check \
+    directed-1.8-check check-counter-reset check-counter-reset-1.8 check-counter-reset-top check-counter-reset-top-1.8 \
+    spare-bench-check grade-fix-bench-check wide-files-check wide-files-faults wide-bench-check wide-directed-check \
     ci-placements ci-placed-checks ci-floorplan-checks
 
 ci-placements:
@@ -221,28 +222,31 @@ ci-placed-checks:
 ci-floorplan-checks:
 	$(call side_by_side,$(addsuffix -floorplan-check,$(CI_LAYOUTS)))
 
-# Release 1.8: the rebuilds of release 1.1's layout and of the base with
+# Release 1.9: the rebuilds of release 1.1's layout and of the base with
 # spares side by side, each checked by the checksum of its routed DEF, then
-# side by side the metal-only change on the base (metal.mk), the rebuild of
-# the 950 MHz grade, checked by its checksum, with its functional ECO
-# (grade_eco.mk), the derivative with 256x256 data macros (wide.mk) and the
-# derivative on a tall outline (tall.mk), each to GDS and the hand-off views
-# and each signed off with its own checks. The four sign-off runs share the
-# two slots. A failure of one does not stop the others. Release 1.1's
-# layout, release 1.2's ECO, the base and the unpatched grade are superseded:
-# they are rebuilt byte for byte and not signed off again (make
-# signoff-start, eco-signoff, spare-signoff and grade-signoff sign them off).
-# A release run passes SIGNOFF_ARGS=--release, so that each layout of the
-# release is signed off once, with the release bars.
+# side by side the rebuild of release 1.5's metal change (metal.mk) with the
+# metal change of release 1.9 on it (metal_fix.mk), the rebuild of the 950
+# MHz grade and its release 1.6 ECO (grade_eco.mk) with the ECO of release 1.9
+# on it (grade_fix.mk), and the two derivatives laid out from release 1.9's
+# RTL (wide.mk, tall.mk), each to GDS and the hand-off views, and each layout
+# of the release signed off with its own checks. Each start is checked by the
+# checksum of its routed DEF. The four sign-off runs share the two slots, and
+# a failure of one does not stop the others. Release 1.1's layout, release
+# 1.2's ECO, the base, the unpatched grade, release 1.5's metal change and
+# release 1.6's ECO are superseded: they are rebuilt byte for byte and not
+# signed off again. A release run passes SIGNOFF_ARGS=--release, so that each
+# layout of the release is signed off once, with the release bars.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-start-check & start=$$!; \
 	$(MAKE) --no-print-directory metal-start-check & base=$$!; \
 	wait $$start || status=1; wait $$base || status=1; \
 	test $$status = 0 || exit 1; \
-	$(MAKE) --no-print-directory START_READY=1 metal-signoff & metal=$$!; \
+	$(MAKE) --no-print-directory START_READY=1 metal && \
+	    $(MAKE) --no-print-directory START_READY=1 metal-fix-signoff & metal=$$!; \
 	$(MAKE) --no-print-directory grade-pins-check START_READY=1 && \
-	    $(MAKE) --no-print-directory grade-eco-signoff & grade=$$!; \
+	    $(MAKE) --no-print-directory grade-eco && \
+	    $(MAKE) --no-print-directory START_READY=1 grade-fix-signoff & grade=$$!; \
 	$(MAKE) --no-print-directory START_READY=1 wide-signoff & wide=$$!; \
 	$(MAKE) --no-print-directory START_READY=1 tall-signoff & tall=$$!; \
 	wait $$metal || status=1; wait $$grade || status=1; wait $$wide || status=1; wait $$tall || status=1; \
@@ -327,6 +331,12 @@ include tall.mk
 # ============================================================================
 
 include grade_eco.mk
+
+# ============================================================================
+# Metal-only change of release 1.9 on the metal change
+# ============================================================================
+
+include metal_fix.mk
 
 # ============================================================================
 # Functional ECO of release 1.9 on the grade's ECO

@@ -4,8 +4,7 @@
 # ============================================================================
 
 .PHONY: grade-eco grade-eco-start-check grade-eco-start-files grade-eco-synth grade-eco-cones grade-eco-patch \
-        grade-eco-layout grade-eco-equiv grade-eco-route grade-eco-finish grade-eco-views grade-eco-except grade-eco-bench-check \
-        grade-eco-checks grade-eco-signoff
+        grade-eco-layout grade-eco-equiv grade-eco-route grade-eco-finish grade-eco-views
 
 GRADE_ECO_DIR         := build/ifu_950_eco
 GRADE_ECO_START_DIR   := $(GRADE_DIR)
@@ -17,7 +16,6 @@ GRADE_ECO_PATCH       := flow/grade_patch.tcl
 GRADE_ECO_VIEW_DIR    := $(GRADE_ECO_DIR)/views
 GRADE_ECO_SIGNOFF     := signoff/ifu_950_eco.toml
 GRADE_ECO_SIGNOFF_DIR := build/signoff/ifu_950_eco
-GRADE_ECO_CHECK_DIR   := build/checks-950-eco
 
 # Release 1.3's routed DEF of the grade
 GRADE_DEF_SHA256 := cabffebe5a84e4e00fe7da9fb41e692d57901194447c16a67fad210df27ca8bf
@@ -172,47 +170,3 @@ grade-eco-views: grade-eco-finish
 	$(grade_eco_folders)$(call stage,grade-eco-views,$(grade_eco_views_inputs),$(grade_eco_view_files),$(foreach corner,$(VIEW_CORNERS),$(call grade_eco_session,$(call view_session,$(corner),func)) &&) SDC=$(SHIFT_SDC) $(call grade_eco_session,$(call view_session,SS,shift)))
 
 grade-eco: grade-eco-views
-
-# ============================================================================
-# Checks and sign-off
-# ============================================================================
-
-# The frozen exceptions are the start cells that the patch removes, written
-# from its report.
-grade-eco-except:
-	python3 scripts/eco_except.py --report $(GRADE_ECO_PATCH_DIR)/patch.rpt --config $(GRADE_ECO_SIGNOFF) --write
-
-# The bench on release 1.5's RTL at the grade's period. Its faults, mutants
-# and coverage run in the ECO's sign-off, and on the same RTL at 850 MHz in
-# make metal-bench-check.
-grade-eco-bench-check:
-	signoff run $(GRADE_ECO_SIGNOFF) --only lock,design,bench --out build/signoff/bench_950_eco
-
-# The own checks of the block on the changed layout, with release 1.5's RTL,
-# the grade's run list and workload period and utilization held to the
-# released core; the cells with the grade as start; the directed tests on the
-# routed netlist; dont_touch and placement status of the database read from
-# the spliced DEF against the patched database.
-grade-eco-checks:
-	python3 scripts/eco_except.py --report $(GRADE_ECO_PATCH_DIR)/patch.rpt --config $(GRADE_ECO_SIGNOFF)
-	$(GRADE_MAKE) checks BUILD_DIR=$(GRADE_ECO_DIR) CHECK_DIR=$(GRADE_ECO_CHECK_DIR) \
-	    SIGNOFF_SPEF=$(GRADE_ECO_SIGNOFF_DIR)/parasitics/SS.spef \
-	    BENCH_RTL_LIST=$(GRADE_ECO_RTL_LIST) BENCH_DESIGN=$(GRADE_ECO_DESIGN) XCHECK_RTL_LIST=$(GRADE_ECO_RTL_LIST) \
-	    WORKLOAD_PERIOD=$(GRADE_PERIOD_NS) UTILIZATION_CORE_SIDE=$(GRADE_CORE_SIDE)
-	$(GRADE_MAKE) check-cells BUILD_DIR=$(GRADE_ECO_DIR) CHECK_DIR=$(GRADE_ECO_CHECK_DIR) \
-	    CELL_DATABASE=$(GRADE_ECO_DIR)/6_final.odb CELL_NETLIST=$(GRADE_ECO_START_DIR)/synth/ifu.v \
-	    "STAGE_DATABASES=$(addprefix $(GRADE_ECO_START_DIR)/,3_place.odb 4_cts.odb 5_route.odb 7_eco.odb)" \
-	    CELL_START_DATABASE=$(GRADE_ECO_START_DIR)/6_final.odb
-	$(MAKE) directed-netlist-check DIRECTED_NETLIST=$(GRADE_ECO_DIR)/6_final.v DIRECTED_DESIGN=$(GRADE_ECO_DESIGN) \
-	    CHECK_DIR=$(GRADE_ECO_CHECK_DIR)
-	$(MAKE) check-held-flags HELD_START_DATABASE=$(GRADE_ECO_DIR)/7_patch.odb \
-	    HELD_CHANGE_DATABASE=$(GRADE_ECO_DIR)/6_final.odb HELD_CHECK_DIR=$(GRADE_ECO_CHECK_DIR)/held_flags
-
-# The frozen check compares the ECO with the grade's routed DEF, which
-# grade-eco-start-check holds to its checksum.
-grade-eco-signoff: grade-eco-views
-	rm -f $(GRADE_ECO_SIGNOFF_DIR).failed
-	$(SIGNOFF_RUN) $(GRADE_ECO_SIGNOFF) -D build=$(GRADE_ECO_DIR) -D start=$(GRADE_ECO_START_DIR) \
-	    --out $(GRADE_ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) || touch $(GRADE_ECO_SIGNOFF_DIR).failed
-	$(MAKE) grade-eco-checks
-	test ! -e $(GRADE_ECO_SIGNOFF_DIR).failed

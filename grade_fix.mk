@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: grade-fix grade-fix-start-check grade-fix-start-files grade-fix-synth grade-fix-cones grade-fix-patch \
-        grade-fix-layout grade-fix-equiv grade-fix-route grade-fix-finish grade-fix-views grade-fix-checks \
+        grade-fix-layout grade-fix-equiv grade-fix-route grade-fix-finish grade-fix-views grade-fix-bench-check grade-fix-checks \
         grade-fix-signoff
 
 GRADE_FIX_DIR         := build/ifu_950_fix
@@ -174,6 +174,12 @@ grade-fix: grade-fix-views
 # The frozen exceptions are the flops that this patch adds and the start
 # cells that it or release 1.6's patch removes.
 GRADE_FIX_EXCEPT_REPORTS := $(GRADE_FIX_START_DIR)/patch/patch.rpt $(GRADE_FIX_PATCH_DIR)/patch.rpt
+
+# The bench on release 1.9's RTL at the grade's period. Its faults, mutants
+# and coverage run in the ECO's sign-off, and on the same RTL at 850 MHz in
+# make metal-fix-bench-check.
+grade-fix-bench-check:
+	signoff run $(GRADE_ECO_SIGNOFF) --only lock,design,bench --out build/signoff/bench_950_eco
 
 # The own checks of the block on the changed layout, with release 1.9's RTL,
 # the grade's run list and workload period and utilization held to the

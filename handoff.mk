@@ -5,38 +5,40 @@
 
 .PHONY: handoff handoff-one
 
-# Release 1.8 hands off four layouts, each with its sign-off: the metal-only
-# change on the base, compared file by file with the base of release 1.4,
-# whose LEF it must equal, with its spare list and a comparison of its masks
-# with the base's GDS, where a changed base layer fails; the functional ECO on
-# the 950 MHz grade, compared with release 1.3's grade, whose LEF it must
-# equal, with a mask comparison that lists the base layers that the added and
-# removed cells change; the derivative with 256x256 data macros, compared
-# with the metal-only change of release 1.5, with its spare list and its own
-# overlay. The derivative's LEF cannot equal release 1.5's, since its supply
-# pins draw the block's grid, which follows the macros; wide-lef-check holds
-# every other part of it to release 1.5's (tb/pending). The derivative on a
-# tall outline is compared with release 1.5's block, with its spare list, and
-# tall-lef-check holds each port of its new abstract to its released edge and
-# order.
+# Release 1.9 hands off four layouts, each with its sign-off: the metal-only
+# change on release 1.5's metal change, compared file by file with that
+# change, whose LEF it must equal, with its spare list and a comparison of its
+# masks with the base's GDS, where a changed base layer fails; the functional
+# ECO on release 1.6's ECO of the 950 MHz grade, compared with that ECO, whose
+# LEF it must equal, with a mask comparison against release 1.3's grade that
+# lists the base layers that the added and removed cells change; the
+# derivative with 256x256 data macros, compared with the block, with its
+# spare list and its own overlay; and the derivative on a tall outline,
+# compared with the block, with its spare list. The derivative's LEF cannot
+# equal the block's, since its supply pins draw the block's grid, which
+# follows the macros; wide-lef-check holds every other part of it to release
+# 1.5's (tb/pending). tall-lef-check holds each port of the tall abstract to
+# its released edge and order, and released-lef-check holds both derivatives'
+# LEFs to their first releases'.
 # HANDOFF_BUILD=$(BUILD_DIR) HANDOFF_SIGNOFF=build/signoff/ifu
 # HANDOFF_PREVIOUS= with make handoff-one hands off release 1.1,
 # HANDOFF_BUILD=$(ECO_DIR) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) release 1.2, and
 # HANDOFF_BUILD=$(GRADE_DIR) HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_DIR) release 1.3's grade.
 handoff:
-	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(METAL_DIR) HANDOFF_SIGNOFF=$(METAL_SIGNOFF_DIR) \
-	    HANDOFF_PREVIOUS=$(SPARE_DIR) HANDOFF_EQUAL=views/ifu.lef HANDOFF_SPARES=1 \
+	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(METAL_FIX_DIR) HANDOFF_SIGNOFF=$(METAL_FIX_SIGNOFF_DIR) \
+	    HANDOFF_PREVIOUS=$(METAL_DIR) HANDOFF_EQUAL=views/ifu.lef HANDOFF_SPARES=1 \
 	    HANDOFF_MASKS_PREVIOUS=$(SPARE_DIR)/6_final.gds
-	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(GRADE_ECO_DIR) HANDOFF_SIGNOFF=$(GRADE_ECO_SIGNOFF_DIR) \
-	    HANDOFF_PREVIOUS=$(GRADE_DIR) HANDOFF_EQUAL=views/ifu.lef \
+	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(GRADE_FIX_DIR) HANDOFF_SIGNOFF=$(GRADE_ECO_SIGNOFF_DIR) \
+	    HANDOFF_PREVIOUS=$(GRADE_ECO_DIR) HANDOFF_EQUAL=views/ifu.lef \
 	    HANDOFF_MASKS_PREVIOUS=$(GRADE_DIR)/6_final.gds HANDOFF_MASK_OPTIONS=--base-may-change
 	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(WIDE_DIR) HANDOFF_SIGNOFF=$(WIDE_SIGNOFF_DIR) \
-	    HANDOFF_PREVIOUS=$(METAL_DIR) HANDOFF_SPARES=1 \
+	    HANDOFF_PREVIOUS=$(METAL_FIX_DIR) HANDOFF_SPARES=1 \
 	    HANDOFF_OVERLAY=grade_overlay_wide.sdc HANDOFF_RTL_LIST=$(WIDE_RTL_LIST)
 	$(MAKE) --no-print-directory wide-lef-check
 	$(MAKE) --no-print-directory handoff-one HANDOFF_BUILD=$(TALL_DIR) HANDOFF_SIGNOFF=$(TALL_SIGNOFF_DIR) \
-	    HANDOFF_PREVIOUS=$(METAL_DIR) HANDOFF_SPARES=1
+	    HANDOFF_PREVIOUS=$(METAL_FIX_DIR) HANDOFF_SPARES=1
 	$(MAKE) --no-print-directory tall-lef-check
+	$(MAKE) --no-print-directory released-lef-check
 
 HANDOFF_BUILD    ?= $(ECO_DIR)
 HANDOFF_SIGNOFF  ?= $(ECO_SIGNOFF_DIR)

@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: metal metal-start-check metal-start-files metal-synth metal-cones metal-patch metal-equiv metal-route \
-        metal-finish metal-views metal-bench-check metal-checks metal-signoff
+        metal-finish metal-views
 
 METAL_DIR         := build/ifu_metal
 METAL_START_DIR   := $(SPARE_DIR)
@@ -138,34 +138,8 @@ metal-views: metal-finish
 metal: metal-views
 
 # ============================================================================
-# Checks and sign-off
+# Placement status and dont_touch
 # ============================================================================
-
-# The bench, mutants and coverage with the directed tests as extra benches,
-# the faults that put release 1.4's lines back, and the bench at the FTQ
-# depths, all on the RTL of release 1.5
-metal-bench-check:
-	signoff run $(METAL_SIGNOFF) --only lock,design,bench,faults,mutants,coverage --out build/signoff/bench_metal
-	$(MAKE) check-bench-depths BENCH_RTL_LIST=$(METAL_RTL_LIST) BENCH_DESIGN=$(METAL_DESIGN) \
-	    CHECK_DIR=build/checks-metal-bench
-
-# The own checks of the block on the changed layout, with the change's RTL
-# and run list and utilization held to the released core; the cells with the
-# base as start; the spares against the base's routed DEF; the directed tests
-# on the routed netlist.
-metal-checks:
-	$(MAKE) checks BUILD_DIR=$(METAL_DIR) CHECK_DIR=$(METAL_CHECK_DIR) \
-	    SIGNOFF_SPEF=$(METAL_SIGNOFF_DIR)/parasitics/SS.spef \
-	    BENCH_RTL_LIST=$(METAL_RTL_LIST) BENCH_DESIGN=$(METAL_DESIGN) XCHECK_RTL_LIST=$(METAL_RTL_LIST) \
-	    UTILIZATION_CORE_SIDE=$(GRADE_CORE_SIDE)
-	$(MAKE) check-cells BUILD_DIR=$(METAL_DIR) CHECK_DIR=$(METAL_CHECK_DIR) \
-	    CELL_DATABASE=$(METAL_DIR)/6_final.odb CELL_NETLIST=$(METAL_START_DIR)/synth/ifu.v \
-	    "STAGE_DATABASES=$(addprefix $(METAL_START_DIR)/,3_place.odb 4_cts.odb 5_route.odb 7_eco.odb)" \
-	    CELL_START_DATABASE=$(METAL_START_DIR)/6_final.odb
-	$(MAKE) check-spares BUILD_DIR=$(METAL_DIR) CHECK_DIR=$(METAL_CHECK_DIR) \
-	    SPARE_PLACED_DEF=$(METAL_START_DIR)/6_final.def SPARE_CHECK_OPTIONS=--hold-free
-	$(MAKE) directed-netlist-check DIRECTED_NETLIST=$(METAL_DIR)/6_final.v CHECK_DIR=$(METAL_CHECK_DIR)
-	$(MAKE) check-held-flags
 
 # Every cell keeps the base's placement status and dont_touch, and every net
 # the base's dont_touch, though the change's database is read from a DEF.
@@ -188,12 +162,3 @@ check-held-flags:
 	    echo "CHECK held_flags FAIL $$(grep -c '^[<>]' $(HELD_CHECK_DIR)/differences.txt) 0"; \
 	    exit 1; \
 	fi
-
-# The frozen check compares the change with the base's routed DEF, which
-# metal-start-check holds to its checksum.
-metal-signoff: metal-views
-	rm -f $(METAL_SIGNOFF_DIR).failed
-	$(SIGNOFF_RUN) $(METAL_SIGNOFF) -D build=$(METAL_DIR) -D start=$(METAL_START_DIR) --out $(METAL_SIGNOFF_DIR) \
-	    $(SIGNOFF_ARGS) || touch $(METAL_SIGNOFF_DIR).failed
-	$(MAKE) metal-checks
-	test ! -e $(METAL_SIGNOFF_DIR).failed

@@ -974,7 +974,7 @@ of R63 (tb/README.rst, section 11).
        as it is, and the new cells stand by ``refill_owed``'s flop and by the tag
        match's gates.
      - The route's report (no violation). The hold-buffer room is not checked, and the
-       weak points of *Hairstreak IFU: release history*, section 12, list it.
+       weak points of *Hairstreak IFU: release history*, section 13, list it.
    * - R75
      - minor
      - The change's database is read from the spliced DEF, as the metal change's is,

@@ -1046,3 +1046,94 @@ its equivalence check against ``metal/files.f``, its DRC and LVS on the merged G
 grid analysis with its own bumps over the new outline, its memory test for the 20
 macros and its scan stitching, since the chains hold the same flops in another order
 (``scan/scan_chains.txt``).
+
+19. The layouts of release 1.9
+==============================
+
+Release 1.9 brings every layout of release 1.8 to the RTL of ``fix/`` (specification,
+section 17). A block that a way-find hit issues is delivered at F4 on the way-find's
+translation, so fetch goes on under an I-TLB that refuses in any rhythm or walks on every
+request, and a counter read that the core side did not take ends in ERROR whatever the
+order of its crossings. The interface is version 1.3, whose sections 2.4, 4.3 and 4.5
+state both. No port changes. Each layout takes the place of its release 1.8 layout, as
+listed below with the run that signed it off.
+
+===============  ==========================================  ============  ============
+Configuration    Layout                                      Sign-off run  LEF
+===============  ==========================================  ============  ============
+ifu_metal        metal-only change on release 1.5's change   signoff-25    release 1.5's
+ifu_950_eco      functional ECO on release 1.6's ECO         signoff-26    release 1.3's
+ifu_wide_data    laid out anew from ``fix/wide/files.f``     signoff-22    release 1.7's
+ifu_tall         laid out anew from ``fix/files.f``          signoff-24    release 1.8's
+===============  ==========================================  ============  ============
+
+Each LEF equals the one named by checksum, so the core's floorplans, pin assignments,
+grids and feed points stay as they are.
+
+19.1 Hand-off
+-------------
+
+``make handoff`` collects the four layouts into ``build/ifu_metal_fix/handoff``,
+``build/ifu_950_fix/handoff``, ``build/ifu_wide_data/handoff`` and
+``build/ifu_tall/handoff``, with the same names as in section 2.1. The manifest of the
+metal-only change compares each file with release 1.5's change and that of the grade's
+ECO with release 1.6's ECO, and both fail if the LEF differs. Those of both derivatives
+compare with the 850 MHz block, and ``make released-lef-check`` holds their LEFs to
+their first releases'. The scan chains of the 850 MHz block and of both derivatives
+hold the flops of release 1.8. The grade's ECO adds its six new flops to chains 2 and
+3, which grow from 1,178 to 1,180 and from 1,179 to 1,183 flops, so its
+``scan/scan_chains.txt`` differs from release 1.6's.
+
+19.2 Masks to re-make
+---------------------
+
+The metal-only change differs from release 1.4's base in M1, V1, M2, V2, M3, V3 and M4
+alone, as release 1.5's change does, and every base layer and every mask from V4 up
+equals the base's. Wafers held before M1 can take it. The grade's ECO differs from
+release 1.3's grade in every base layer and in M1 to M7 and V1 to V6, since it adds
+cells. V7, M8, V8, M9 and the pin shapes on M4, M5 and M7 equal the grade's. Both
+derivatives are laid out anew, so every mask of each is new.
+
+19.3 Timing, power and clocks
+-----------------------------
+
+The sign-off figures of the four layouts are listed below beside those of the layouts
+that they replace (release-1.8).
+
+====================================  ================  ================  ================  ================
+Figure                                ifu_metal         ifu_950_eco       ifu_wide_data     ifu_tall
+====================================  ================  ================  ================  ================
+Setup slack at SS, ``func``           +52.7 -> +53.0    +45.2 -> +45.8    +70.4 -> +80.7    +81.3 -> +86.6
+Hold slack at FF (ps)                 +9.8 -> +9.8      +9.0 -> +9.0      +10.0 -> +9.7     +11.2 -> +11.9
+Power, workload (mW)                  117.8 -> 117.8    131.9 -> 131.9    108.1 -> 108.1    117.5 -> 117.4
+Static IR drop                        1.59% -> 1.59%    1.81% -> 1.82%    1.49% -> 1.49%    1.13% -> 1.13%
+Insertion delay at SS (ps)            323.3 -> 323.3    309.3 -> 309.5    285.8 -> 295.6    314.7 -> 304.4
+====================================  ================  ================  ================  ================
+
+Setup slacks are in ps. Both SDC files of the metal-only change and of the grade's ECO
+equal those of their starts. The metal-only change keeps its tree, and its six new
+flops hang on leaves of the free-running clock. The grade's ECO adds its six flops to
+four leaves, whose worst slew rose from 22.0 to 33.9 ps at SS in the flow's timing.
+
+The Liberty views are written again from each layout. In the metal-only change the
+I-TLB response now reaches the queue through the mark's gates, so the setup arcs of
+``itlb_resp_valid`` and ``itlb_resp_fault`` rise by up to 22.6 ps at SS, 13.8 ps at TT
+and 8.7 ps at FF, the hold arc of ``itlb_resp_fault`` falls by up to 11.4 ps at SS, and
+the minimum period of ``hclk`` rises by 15.1 ps, against release 1.5's views. In the
+grade's ECO the arcs of ``bru_redirect_pc``, whose flops sit on the changed leaves, move
+by up to 7.5 ps less setup and 6.9 ps more hold at SS, and the other arcs by up to 3.7
+ps, against release 1.6's views. Every arc of both derivatives moves, since their cells
+are placed anew: at SS the output arcs by -99 to +115 ps in the 256x256 derivative and
+-42 to +116 ps in the tall one, and the setup arcs of the inputs by -94 to +126 ps and
+-83 to +105 ps. The block's own port budgets hold at every corner in each run, and the
+Liberty check holds each layout's views within 2 ps of the block.
+
+19.4 What the core reruns
+-------------------------
+
+The core takes each layout's GDS, netlist, SPEF and Liberty views in place of release
+1.8's, and keeps the LEF. It reruns its timing with the new views at every corner, its
+equivalence check against the RTL of ``fix/`` (``fix/files.f``, or ``fix/wide/files.f``
+for the 256x256 derivative), and its DRC and LVS on the merged GDS. With the grade's
+ECO it also reruns its scan patterns, since two chains grew. Its floorplan, grid, feed
+points and memory test need no change.

@@ -56,106 +56,128 @@ are rebuilt byte for byte and not signed off again.
 The build folder ``build/`` may be a link to a cache folder. Stages rerun when the
 content of their inputs changes, never on dates. The make targets are listed below.
 
-==========================  ======================================================
-Target                      Result
-==========================  ======================================================
-``make ci``                 the test command: bench, mutants and coverage on release
-                            1.1's RTL, the bench on the ECO's RTL, and on the RTL of
-                            release 1.5 the bench, mutants, coverage and the faults
-                            of the change, the directed tests (and release 1.4's
-                            RTL seen failing those of release 1.5), the bench at
-                            FTQ depths 12 and 24 and the bench at the grade's
-                            period; the bench of the base; the derivative's list
-                            check and its bad inputs, bench, bench depths and
-                            directed tests on its RTL; the placements of the two
-                            derivatives with early sign-off, floorplan check and
-                            placed equivalence, and the early sign-off of the
-                            base's and the grade's synthesized netlists. Its layout
-                            jobs run two at a time with half of the machine's cores
-                            each
-``make place``              synthesis, floorplan, power grid, scan, placement
-``make route``              clock tree and routing
-``make finish``             GDS, DEF, netlist and the hand-off views
-``make signoff``            the whole rebuild from a clean checkout: release 1.1's
-                            layout and the base with spares side by side, each held
-                            to its DEF checksum and the base to its floorplan
-                            check, then side by side the metal change (metal.mk),
-                            the grade, held to its DEF checksum and floorplan
-                            check, with its ECO (grade_eco.mk), the 256x256
-                            derivative (wide.mk) and the tall derivative (tall.mk),
-                            each with its sign-off and own checks. The four
-                            sign-off runs share two slots, since three at once run
-                            the machine out of memory. Superseded layouts are
-                            rebuilt byte for byte and not signed off again
-``make release``            ``make signoff`` with ``SIGNOFF_ARGS=--release``, so that
-                            each layout of the release is signed off once with the
-                            release bars, then ``make handoff``
-``make signoff-start``      the sign-off and own checks of release 1.1, the start
-``make metal``              the metal change alone on the built base, in
-                            ``build/ifu_metal``: start check, synthesis of
-                            ``metal/``, the changed registers, the patch, its
-                            equivalence proof, the route of the changed nets, finish
-                            and views
-``make metal-signoff``      the change's sign-off and own checks, the spares, the
-                            held flags and the directed tests on its netlist among
-                            them
-``make directed-check``     the directed tests on the RTL of release 1.5;
-                            ``directed-release-check`` sees them fail on release
-                            1.4's, ``directed-netlist-check`` runs them on a netlist
-``make wide``               the derivative alone to GDS and views, in
-                            ``build/ifu_wide_data``; ``make BASE=wide place`` and
-                            the other stage targets run single stages of it
-``make wide-signoff``       the derivative's sign-off and own checks, the spares,
-                            the directed tests on its netlist and its abstract
-                            against release 1.5's (``wide-lef-check``) among them
-``make tall``               the tall derivative alone to GDS and views, in
-                            ``build/ifu_tall``; ``make BASE=tall place`` and the
-                            other stage targets run single stages of it
-``make tall-signoff``       the tall derivative's sign-off and own checks, its
-                            floorplan check with the outline and pin order, the
-                            directed tests on its netlist and its abstract
-                            (``tall-lef-check``) among them;
-                            ``tall-floorplan-faults`` and ``tall-lef-faults`` show
-                            the two checks failing on bad inputs
-``make spare``              the base with spares alone to GDS and views, in
-                            ``build/ifu_spare``; ``make BASE=spare place`` and the
-                            other stage targets run single stages of it
-``make spare-signoff``      the base's sign-off and own checks, the spare list among
-                            them, after the start check of release 1.1
-``make eco-signoff``        release 1.2's ECO: start check, synthesis of ``eco/``,
-                            patch, layout, equivalence proof, finish, views, sign-off
-                            and own checks
-``make grade-eco``          the grade's ECO alone on the built grade, in
-                            ``build/ifu_950_eco``: start check, synthesis of
-                            ``metal/`` with the grade's constraints, the changed
-                            registers, the hand patch's check, the patch placed and
-                            repaired, its equivalence proof, the held route of the
-                            changed nets, finish and views
-``make grade-eco-signoff``  the ECO's sign-off and own checks, the held flags and
-                            the directed tests on its netlist among them
-``make grade``              the 950 MHz grade alone to GDS and views, in
-                            ``build/ifu_950``; ``make GRADE=950 place`` and the
-                            other stage targets run single stages of it
-``make grade-signoff``      the grade's sign-off and own checks, after the start
-                            check of release 1.1 and the check of the pin file
-``make checks``             the project's own checks on the routed design
-``make check-cells``        the placed cells by the step that made them
-``make handoff``            the hand-off folders of the metal change, of the grade's
-                            ECO and of the two derivatives, each with a manifest that
-                            compares each file with its start's, and a macro list.
-                            The changes' LEFs must equal their starts', and their
-                            GDS files are compared layer by layer: the change's
-                            fails on a changed base layer and holds its spare list,
-                            with the used spare marked; the ECO's lists the base
-                            layers that it changes. The derivative's is compared
-                            with release 1.5's block, holds its spare list and its
-                            own overlay, and its abstract is held to release 1.5's
-                            by ``wide-lef-check``. The tall derivative's is compared
-                            with release 1.5's block and holds its spare list, and
-                            ``tall-lef-check`` holds each port of its new abstract
-                            to its released edge and order (doc/integration.rst,
-                            sections 2 and 15 to 18)
-==========================  ======================================================
+==============================  ======================================================
+Target                          Result
+==============================  ======================================================
+``make ci``                     the test command: bench, mutants and coverage on release
+                                1.1's RTL, the bench on the ECO's RTL, and on the RTL of
+                                release 1.9 the bench, mutants, coverage and the faults
+                                of the block, the directed tests (release 1.4's RTL
+                                seen failing those of release 1.5, and release 1.8's
+                                those of release 1.9), the counter read checks on the
+                                slave alone and on the block, the bench at FTQ depths
+                                12 and 24 and the bench at the grade's period; the bench
+                                of the base; the derivative's list check and its bad
+                                inputs, bench, bench depths and directed tests on its
+                                RTL; the placements of the two
+                                derivatives with early sign-off, floorplan check and
+                                placed equivalence, and the early sign-off of the
+                                base's and the grade's synthesized netlists. Its layout
+                                jobs run two at a time with half of the machine's cores
+                                each
+``make place``                  synthesis, floorplan, power grid, scan, placement
+``make route``                  clock tree and routing
+``make finish``                 GDS, DEF, netlist and the hand-off views
+``make signoff``                the whole rebuild from a clean checkout: release 1.1's
+                                layout and the base with spares side by side, each held
+                                to its DEF checksum and the base to its floorplan
+                                check, then side by side release 1.5's metal change
+                                (metal.mk) with release 1.9's on it (metal_fix.mk), the
+                                grade, held to its DEF checksum and floorplan check,
+                                with release 1.6's ECO (grade_eco.mk) and release 1.9's
+                                on it (grade_fix.mk), the 256x256 derivative (wide.mk)
+                                and the tall derivative (tall.mk), each start held to
+                                its DEF checksum and each layout of the release with
+                                its sign-off and own checks. The four
+                                sign-off runs share two slots, since three at once run
+                                the machine out of memory. Superseded layouts are
+                                rebuilt byte for byte and not signed off again
+``make release``                ``make signoff`` with ``SIGNOFF_ARGS=--release``, so that
+                                each layout of the release is signed off once with the
+                                release bars, then ``make handoff``
+``make signoff-start``          the sign-off and own checks of release 1.1, the start
+``make metal``                  the metal change alone on the built base, in
+                                ``build/ifu_metal``: start check, synthesis of
+                                ``metal/``, the changed registers, the patch, its
+                                equivalence proof, the route of the changed nets, finish
+                                and views
+``make metal-fix``              release 1.9's metal change alone on release 1.5's, in
+                                ``build/ifu_metal_fix``: start check, synthesis of
+                                ``fix/``, the changed and new registers, the patch, its
+                                equivalence proof, the route of the changed nets, finish
+                                and views
+``make metal-fix-signoff``      its sign-off and own checks, the spares, the held flags,
+                                the directed tests and the counter read check on its
+                                netlist among them
+``make directed-check``         the directed tests on the RTL of release 1.9;
+                                ``directed-release-check`` sees those of release 1.5
+                                fail on release 1.4's RTL, ``directed-1.8-check`` those
+                                of release 1.9 on release 1.8's, and
+                                ``directed-netlist-check`` runs them on a netlist
+``make check-counter-reset``    the counter read cut off by a core reset, on the slave
+                                alone; ``check-counter-reset-top`` on the block's RTL,
+                                ``check-counter-reset-netlist`` on a routed netlist, and
+                                the ``-1.8`` targets see release 1.8's fail
+``make wide``                   the derivative alone to GDS and views, in
+                                ``build/ifu_wide_data``; ``make BASE=wide place`` and
+                                the other stage targets run single stages of it
+``make wide-signoff``           the derivative's sign-off and own checks, the spares,
+                                the directed tests on its netlist and its abstract
+                                against release 1.5's (``wide-lef-check``) among them
+``make tall``                   the tall derivative alone to GDS and views, in
+                                ``build/ifu_tall``; ``make BASE=tall place`` and the
+                                other stage targets run single stages of it
+``make tall-signoff``           the tall derivative's sign-off and own checks, its
+                                floorplan check with the outline and pin order, the
+                                directed tests on its netlist and its abstract
+                                (``tall-lef-check``) among them;
+                                ``tall-floorplan-faults`` and ``tall-lef-faults`` show
+                                the two checks failing on bad inputs
+``make spare``                  the base with spares alone to GDS and views, in
+                                ``build/ifu_spare``; ``make BASE=spare place`` and the
+                                other stage targets run single stages of it
+``make spare-signoff``          the base's sign-off and own checks, the spare list among
+                                them, after the start check of release 1.1
+``make eco-signoff``            release 1.2's ECO: start check, synthesis of ``eco/``,
+                                patch, layout, equivalence proof, finish, views, sign-off
+                                and own checks
+``make grade-eco``              the grade's ECO alone on the built grade, in
+                                ``build/ifu_950_eco``: start check, synthesis of
+                                ``metal/`` with the grade's constraints, the changed
+                                registers, the hand patch's check, the patch placed and
+                                repaired, its equivalence proof, the held route of the
+                                changed nets, finish and views
+``make grade-fix``              release 1.9's ECO alone on release 1.6's, in
+                                ``build/ifu_950_fix``, with the same steps as
+                                ``make grade-eco``
+``make grade-fix-signoff``      its sign-off and own checks, the held flags, the
+                                directed tests and the counter read check on its netlist
+                                among them
+``make grade``                  the 950 MHz grade alone to GDS and views, in
+                                ``build/ifu_950``; ``make GRADE=950 place`` and the
+                                other stage targets run single stages of it
+``make grade-signoff``          the grade's sign-off and own checks, after the start
+                                check of release 1.1 and the check of the pin file
+``make checks``                 the project's own checks on the routed design
+``make check-cells``            the placed cells by the step that made them
+``make handoff``                the hand-off folders of release 1.9's metal change, of
+                                its ECO of the grade and of the two derivatives, each
+                                with a manifest that compares each file with its
+                                start's, and a macro list.
+                                The changes' LEFs must equal their starts', and their
+                                GDS files are compared layer by layer: the change's
+                                fails on a changed base layer and holds its spare list,
+                                with the used spare marked; the ECO's lists the base
+                                layers that it changes. The derivative's is compared
+                                with release 1.9's block, holds its spare list and its
+                                own overlay, and its abstract is held to release 1.5's
+                                by ``wide-lef-check``. The tall derivative's is compared
+                                with release 1.9's block and holds its spare list, and
+                                ``tall-lef-check`` holds each port of its new abstract
+                                to its released edge and order. ``released-lef-check``
+                                holds both derivatives' LEFs to their first releases'
+                                (doc/integration.rst, sections 2 and 15 to 19)
+==============================  ======================================================
 
 ``make checks`` includes the check of the Liberty views against the routed block
 (``check-liberty``). It times a top that holds one instance of the block with its
@@ -170,7 +192,46 @@ Python 3, Tcl, git, Verilator), and KLayout's Python module with pip. The four t
 of tools/README.rst and ``signoff`` are the machine's own, and the script stops with
 their names when one is missing.
 
-3. Release 1.8
+3. Release 1.9
+==============
+
+Release 1.9 brings every layout of release 1.8 to the RTL of ``fix/`` (specification,
+section 17). A block that a way-find hit issues is delivered at F4 on the way-find's
+translation, so fetch goes on under an I-TLB that refuses in any rhythm or walks on
+every request, and a counter read that the core side did not take ends in ERROR
+whatever the order of its crossings. The interface is version 1.3. The layouts are
+listed below, each with the sign-off run that recorded it.
+
+- the 850 MHz block: release 1.9's metal-only change on release 1.5's, with spare cells
+  alone (``make metal-fix``, runs/metal-fix-1.rst), signed off on
+  ``signoff/ifu_metal.toml`` in run signoff-25. Its frozen check holds every cell,
+  spare and fill cell and every layer from V4 up to the base's routed DEF;
+- the 950 MHz grade: release 1.9's functional ECO on release 1.6's (``make grade-fix``,
+  runs/grade-fix-1.rst), signed off on ``signoff/ifu_950_eco.toml`` in run
+  signoff-26, with its six new flops and release 1.6's removed gate as the frozen
+  check's exceptions;
+- the 256x256 derivative, laid out anew from ``fix/wide/files.f`` with release 1.7's
+  settings (runs/wide-3.rst, run signoff-22);
+- the tall derivative, laid out anew from ``fix/files.f`` on release 1.8's outline,
+  which is now a setting, with leaf clusters of up to 60 um and ``dec_ready``'s derated
+  cone in SLVT (runs/tall-3.rst, run signoff-24).
+
+All four give SIGNOFF PASS in both modes at SS, TT and FF with the grade overlay, and
+every project check passes on each layout. Both derivatives' LEFs equal their first
+releases' by checksum, and both changes' LEFs equal their starts'. Every layout was
+built in an empty build folder from committed files, and the starts of both changes
+were rebuilt byte for byte on the way (4a7cd228... and 0946ac2a...). Runs signoff-24
+to signoff-26 were made in that build folder with ``--record``, and run wide-c signed
+off the rebuilt 256x256 derivative against signoff-22's rows. None of them was made by
+``make signoff`` or a release run. Release 1.5's metal change and release 1.6's ECO are
+now starts, and release 1.7's and 1.8's derivatives are superseded: ``make BASE=wide
+views`` and ``make BASE=tall views`` at commit d654458 build them byte for byte, and
+commit d654458 holds the targets that sign off release 1.5's change and release 1.6's
+ECO (``make metal-signoff``, ``make grade-eco-signoff``). One target stays open in
+tb/pending, the 256x256 derivative's LEF (section 5). The weak points that remain are
+listed in section 13.
+
+4. Release 1.8
 ==============
 
 Release 1.8 is commit d654458, built by run release-1.8 (runs/release-1.8.rst) with
@@ -198,17 +259,17 @@ All four give SIGNOFF PASS with 32 checks in both modes at SS, TT and FF with th
 overlay, and every project check passes on each layout. The tall derivative's figures
 are setup +81.3 ps at SS, hold +11.2 ps at FF, 1.13% of drop, 117.5 mW, 314.7 ps of
 insertion delay, 1.97% SLVT, 10.91% idle power and 48,071 placed cells. One target
-stays open in tb/pending, the 256x256 derivative's LEF (section 4). The weak points
-that remain are listed in section 12.
+stays open in tb/pending, the 256x256 derivative's LEF (section 5). The weak points
+that remain are listed in section 13.
 
-4. Release 1.7
+5. Release 1.7
 ==============
 
 Release 1.7 is commit e323012, built by run release-1.7 (runs/release-1.7.rst):
 ``make signoff``, ``make handoff`` and the sign-off command's release runs, from a clean
 checkout in an empty build folder. It adds the derivative and keeps the metal change of
 release 1.5 and the grade's ECO of release 1.6. ``make signoff-start`` was not run at
-this release (section 12.4). The test command passed on commit
+this release (section 13.4). The test command passed on commit
 27f7622, which adds to e323012 only the tools' notes and its own early sign-off runs
 side by side, in 20.0 minutes with the machine to itself, and before that change on
 commit dd64257 in 26.8 minutes beside a sign-off run. The release holds three layouts
@@ -237,7 +298,7 @@ each layout. One target is open and stands in tb/pending: the derivative's LEF c
 equal release 1.5's block LEF by checksum, because its supply pins carry the block's own
 grid on M1 to M7, whose rails and macro straps follow the new macros. Its size,
 obstructions, signal pins and the supply shapes on M8 and M9 equal release 1.5's (``make
-wide-lef-check``). The weak points that remain are listed in section 12.
+wide-lef-check``). The weak points that remain are listed in section 13.
 
 .. figure:: ../runs/release-1.7.png
    :width: 260px
@@ -245,7 +306,7 @@ wide-lef-check``). The weak points that remain are listed in section 12.
    The derivative's layout in run release-1.7: four 256x256 data macros in two rows
    of facing pairs across one channel, the other macros where the block has them.
 
-4.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 The targets of the specification and the results of the three layouts are listed below,
@@ -422,7 +483,7 @@ wide-checks``) or the bench.
      - 0 and 0
      - yes
 
-4.2 Exit criteria
+5.2 Exit criteria
 -----------------
 
 The three exit criteria of the specification are met by the three layouts of release
@@ -442,7 +503,7 @@ The idle-power ratio holds      11.18% of full       10.73% of full       10.73%
                                 load, limit 15%      load, limit 15%      load, limit 15%
 ==============================  ===================  ===================  ===================
 
-5. Release 1.6
+6. Release 1.6
 ==============
 
 Release 1.6 was built from commit 1d0ee77 by run release-1.6 (runs/release-1.6.rst). It
@@ -453,7 +514,7 @@ byte, and signed off on ``signoff/ifu_950_eco.toml``. ``make signoff`` passed in
 minutes, and the test command passed on the same commit in 31.6 minutes beside it and
 in 20.4 minutes alone. ``make signoff-start`` was not run.
 
-6. Release 1.5
+7. Release 1.5
 ==============
 
 Release 1.5 was built from commit 143361a by run release-1.5 (runs/release-1.5.rst). It
@@ -465,7 +526,7 @@ run when the machine stopped, was run again on commit 7f0b892, which differs fro
 143361a only in records and documents, and gave SIGNOFF PASS with every own check
 passing (release-1.5, section 3).
 
-7. Release 1.4
+8. Release 1.4
 ==============
 
 Release 1.4 was built from commit 8017949 by run release-1.4 (runs/release-1.4.rst),
@@ -475,20 +536,20 @@ spare cells, laid out anew from the same RTL, which ``make signoff`` rebuilds by
 byte as the metal change's start and the derivative's frozen reference (``make
 spare-signoff`` signs it off), beside release 1.2's layout and release 1.3's grade.
 
-8. Release 1.3
+9. Release 1.3
 ==============
 
 Release 1.3 was built from commit 7cdac8b by run release-1.3 (runs/release-1.3.rst),
 with release 1.2's layout as its 850 MHz block and the 950 MHz grade on the same outline
 and pins. ``make signoff`` rebuilds the grade byte for byte as the ECO's start.
 
-9. Release 1.2
-==============
+10. Release 1.2
+===============
 
 Release 1.2 was built from commit 3157d26 by run release-1.2 (runs/release-1.2.rst), an
 ECO on release 1.1's layout, which ``make eco-signoff`` still rebuilds and signs off.
 
-10. Release 1.1
+11. Release 1.1
 ===============
 
 Release 1.1 was built from commit 22ae837 by run release-1.1 (runs/release-1.1.rst), on
@@ -496,7 +557,7 @@ the layout of signoff-9 with the fetch target queue at 21 entries. It is the fro
 reference of release 1.2, the base and the grade: every ``make signoff`` rebuilds its
 routed DEF byte for byte.
 
-11. Release 1.0
+12. Release 1.0
 ===============
 
 Release 1.0 was built from commit a2d2a5f by run release-1.0 (runs/release-1.0.rst),
@@ -504,13 +565,13 @@ with the queue at 16 entries. A rebuild of a2d2a5f gave its routed DEF byte for 
 and a sign-off of that commit now fails its lock check, because the locked outline goal
 has since moved from 42,200 to 43,700 um2.
 
-12. Weak points
+13. Weak points
 ===============
 
 The weak points that are known are listed below. Each is written down in the record or
 document named.
 
-12.1 Derivative
+13.1 Derivative
 ---------------
 
 The derivative's weak points are listed below.
@@ -539,7 +600,7 @@ The derivative's weak points are listed below.
   15.8). The refill fault's patch is shared with the block's sign-off, so a change of
   ``metal/next_select.sv`` moves both.
 
-12.2 Faults and directed tests
+13.2 Faults and directed tests
 ------------------------------
 
 The weak points of the faults that release 1.5 fixed, and of the tests that cover them,
@@ -572,7 +633,7 @@ are listed below.
   do not count at a release, and its faults check runs them through ``make
   directed-check``. On the routed netlists they run only in the changes' own checks.
 
-12.3 Grade's ECO
+13.3 Grade's ECO
 ----------------
 
 The weak points of the functional ECO on the grade are listed below.
@@ -599,7 +660,7 @@ The weak points of the functional ECO on the grade are listed below.
   again, and no wafer of the grade can be held for it (doc/integration.rst, section
   16.2).
 
-12.4 Metal change and base with spares
+13.4 Metal change and base with spares
 --------------------------------------
 
 The weak points of the metal-only change and of the base that it starts from are listed
@@ -626,13 +687,13 @@ below.
   aim (runs/spare-2.rst).
 - The spare flops have their clock pins tied, so a change that uses one must reach a
   leaf of the tree in metal and adds a sink that the tree was not balanced for. Spare
-  flops have no reset and stand in no scan chain (specification, section 12.4).
+  flops have no reset and stand in no scan chain (specification, section 13.4).
 - The spare clusters cover every row outside the macros' halos, so about two thirds of
   them stand where global placement put little logic, the empty north-west among it.
 - The base's trunk ECO needed held buffers in a second round on one placement, and
   another placement may stray on other nets (runs/spare-2.rst).
 
-12.5 950 MHz grade
+13.5 950 MHz grade
 ------------------
 
 The weak points of the 950 MHz grade are listed below.
@@ -652,7 +713,7 @@ The weak points of the 950 MHz grade are listed below.
 - The grade's setup repair may take SLVT on any failing path. The flow bounds its
   count only through the own check (3.21% against 25%).
 
-12.6 Flow, margins and earlier layouts
+13.6 Flow, margins and earlier layouts
 --------------------------------------
 
 The weak points of the flow, of the margins that every layout shares, and of the
@@ -688,7 +749,7 @@ earlier layouts that the build still makes are listed below.
 - The frozen check's exceptions name the 43 removed cells and the new flop one by one,
   so another patch needs ``make eco-except`` and a new commit of signoff/ifu_eco.toml.
 - Release 1.0's commit a2d2a5f now fails its lock check, because the locked outline
-  goal has since moved from 42,200 to 43,700 um2 (section 11).
+  goal has since moved from 42,200 to 43,700 um2 (section 12).
 - The ECO's clock slew repair only upsizes a slow clock net's driver, and reports a net
   whose driver is already the largest clock buffer.
 - The trunk ECO acts only where the router strays. Another run may need it on other
@@ -698,7 +759,7 @@ earlier layouts that the build still makes are listed below.
   block's own sign-off (doc/integration.rst).
 - The macro figures rest on typical-only Liberty views and are estimates.
 
-12.7 Interface, bench and checks
+13.7 Interface, bench and checks
 --------------------------------
 
 The weak points of the interface's rules, the bench and the project's checks are listed
@@ -720,7 +781,7 @@ below.
   unswept (doc/design_review.rst, R4).
 - Some bench thresholds for performance-only mutants are judgement calls (tb/README.rst).
 
-12.8 Tall derivative
+13.8 Tall derivative
 --------------------
 
 The tall derivative's weak points are listed below.
@@ -743,3 +804,40 @@ The tall derivative's weak points are listed below.
   on global routes, since the predictor row stands about 150 um from the loop centre
   (design review, R97), and the FTQ crowds the rows between the predictor row and the
   array, where the global routes exceed the tracks in a few gcells (runs/tall-1.rst).
+
+13.9 Release 1.9
+----------------
+
+The weak points of release 1.9's mend and of its four layouts are listed below.
+
+- The I-TLB patterns of ``tests/itlb_rhythm`` are periodic: one refused cycle in seven
+  at each phase, one ready cycle in three, and fixed walks of 2 to 6 cycles. A pattern
+  drawn at random, or one that refuses in longer runs, is not tried. Decode never
+  stalls there, and the count that each slice of 200 cycles must reach is a floor for
+  progress, not a throughput figure (tests/itlb_rhythm/README.rst, section 8).
+- The refill part of ``tests/found_mark`` reaches the waiting block's way as the
+  victim in four of its 20 rounds, and the upset part, which flips a tag bit while a
+  hit waits, runs on RTL only, since it relies on the macro model's array
+  (tests/found_mark/README.rst, section 8).
+- The counter read tests give the ``core_running`` crossing one skew, one more
+  ``hclk`` cycle and 1.0 ns, and the routed netlists run on the cells' models without
+  the routed delays, so no routed delay of the two crossings is simulated
+  (tests/counter_reset_top/README.rst, section 6). That the request never reaches the
+  core side before ``fabric_running`` after a fabric reset rests on argument alone
+  (design review, R108).
+- F3 still makes the I-TLB request of a marked block and drops its answer, because the
+  locked bench's redirect check expects the request at E5 (specification, section
+  17.4). Every marked block therefore still takes an I-TLB slot.
+- The metal-only change clocks six spare flops from leaves of the free clock. They
+  have no reset and stand in no scan chain, so a fault on the marks or on
+  ``counter_dropped`` is not reached by scan, and the tree was not balanced for them
+  (runs/metal-fix-1.rst).
+- The grade's ECO keeps its new cells off held wires by a rule of thumb for pin
+  access, and its comparison of the start with the synthesis needs the random words of
+  seed 2, since those of seed 1 miss two registers. The arcs of ``bru_redirect_pc``,
+  whose flops sit on the changed leaves, moved by up to 7.5 ps at SS against release
+  1.6's views (runs/grade-fix-1.rst).
+- The tall derivative needs two settings of its own beyond release 1.8's: leaf
+  clusters of up to 60 um, without which the tree took an eleventh level and 338.6 ps
+  of insertion, and SLVT on the derated cone from ``dec_ready``, without which its
+  Liberty view was 2.65 ps optimistic (runs/tall-3.rst).

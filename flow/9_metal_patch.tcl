@@ -135,10 +135,19 @@ set start_pins [net_pins]
 # source pin for each connection, and metal_open_outputs, the output pins
 # that it leaves open. A target is a start cell's input pin, or role/PIN for a spare's
 # input or output; a source names the net to join by a pin on it.
+# Two lists are optional: metal_net_names, a spare's output pin and the name
+# of the net that it starts, and metal_branches, a pin on each net that keeps
+# its wires and gains only new pins, such as a clock leaf that takes a spare
+# flop, whose new pins the router joins by a branch.
 source $patch_file
 foreach name {metal_spares metal_connections metal_open_outputs} {
     if {![info exists $name]} {
         error "patch $patch_file: $name is not set"
+    }
+}
+foreach name {metal_net_names metal_branches} {
+    if {![info exists $name]} {
+        set $name {}
     }
 }
 
@@ -165,12 +174,22 @@ foreach {role master served} $metal_spares {
 }
 
 # Sources are resolved on the start's connections, before any edit.
+set branch_nets [lmap spec $metal_branches {
+    set net [[pin_of $spec] getNet]
+    if {$net eq "NULL"} {
+        error "patch: branch pin $spec has no net"
+    }
+    $net getName
+}]
 set resolved {}
 foreach {target source} $metal_connections {
     set source_iterm [pin_of $source]
     set net [$source_iterm getNet]
     if {$net eq "NULL" && [$source_iterm isOutputSignal]} {
         set net_name metal_[[$source_iterm getInst] getName]_[[$source_iterm getMTerm] getName]
+        if {[dict exists $metal_net_names $source]} {
+            set net_name [dict get $metal_net_names $source]
+        }
         set net [odb::dbNet_create $block $net_name]
         set inst [$source_iterm getInst]
         set hold [$inst isDoNotTouch]
@@ -272,15 +291,31 @@ foreach name $changed_nets {
     }
 }
 
+# A branch net keeps every start pin.
+set branches {}
+foreach name $branch_nets {
+    set start_terms [dict get $start_pins $name]
+    set end_terms [dict get $end_pins $name]
+    set lost [lmap term $start_terms {expr {$term in $end_terms ? [continue] : $term}}]
+    if {[llength $lost]} {
+        error "patch: branch net $name loses [join $lost { }]"
+    }
+    set gained [lmap term $end_terms {expr {$term in $start_terms ? [continue] : $term}}]
+    if {[llength $gained]} {
+        dict set branches $name $gained
+    }
+}
+
 # ============================================================================
 # Outputs
 # ============================================================================
 
 # The changed nets lose their wires; the router of the next stage draws them
-# again with every other wire held.
+# again with every other wire held. A branch net keeps its wires, and the
+# router adds a branch to each new pin.
 foreach name $changed_nets {
     set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && ![dict exists $branches $name]} {
         odb::dbWire_destroy $wire
     }
 }
@@ -288,6 +323,12 @@ foreach name $changed_nets {
 set channel [open $patch_dir/changed_nets.txt w]
 foreach name [lsort $changed_nets] {
     puts $channel $name
+}
+close $channel
+
+set channel [open $patch_dir/branch_nets.txt w]
+foreach name [lsort [dict keys $branches]] {
+    puts $channel "$name [join [dict get $branches $name] " "]"
 }
 close $channel
 
@@ -309,6 +350,9 @@ foreach name [lsort $changed_nets] {
 }
 foreach name [lsort $removed_nets] {
     puts $channel [format "removed net %-40s pins %d -> 0" $name [llength [dict get $start_pins $name]]]
+}
+foreach name [lsort [dict keys $branches]] {
+    puts $channel [format "branch      %-40s wires kept, new %s" $name [join [dict get $branches $name] " "]]
 }
 puts $channel "cells added 0, removed 0, moved 0, resized 0"
 close $channel

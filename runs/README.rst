@@ -67,6 +67,20 @@ tall-2a       finish, sign-off     56.3    0        9.7    0         0    22,722
 tall-2b       finish, sign-off     42.5    0        7.6    0         0    22,814
 tall-2c       finish, sign-off     81.3    0        11.3   0         0    22,800
 tall-2d       finish, sign-off     82.9    0        9.6    0         0    22,736
+wide-3a       finish               --      --       --     --        --   --
+wide-3b       finish, sign-off     76.2    0        9.6    0         0    22,481
+tall-3a       route                --      --       --     --        2    --
+tall-3b       route, ECO stopped   --      --       --     --        --   --
+tall-3c       finish, sign-off     81.5    0        12.1   0         0    --
+tall-3d       finish, sign-off     81.0    0        11.6   0         0    --
+tall-3e       finish, sign-off     81.0    0        11.6   0         0    22,685
+metal-fix-1a  metal patch, finish  47.4    0        10.0   0         0    --
+metal-fix-1b  metal patch, finish  47.0    0        10.0   0         0    --
+grade-fix-1a  grade ECO, route     --      --       --     --        2    --
+grade-fix-1b  grade ECO, route     --      --       --     --        5    --
+grade-fix-1c  grade ECO, route     --      --       --     --        5    --
+grade-fix-1d  grade ECO, finish    36.9    0        8.9    0         0    --
+grade-fix-1e  grade ECO, finish    40.3    0        8.9    0         0    --
 ============  ===================  ======  =======  =====  ========  ===  =========
 
 The whole sign-off runs are listed below. Slacks are the sign-off's, setup at
@@ -120,6 +134,17 @@ release-1.8   metal-1c       52.7   9.8   0           0      PASS, release bars
 release-1.8   grade-eco-1e   45.2   9.0   0           0      PASS, release bars
 release-1.8   wide-2c        70.4   10.0  0           0      PASS, release bars
 release-1.8   tall-2d        81.3   11.2  0           0      PASS, release bars
+wide-b        wide-3b        80.7   9.7   0           0      FAIL, record
+signoff-22    wide-3b        80.7   9.7   0           0      PASS
+tall-d        tall-3c        90.8   11.9  0           0      FAIL, record
+signoff-23    tall-3d        86.6   11.9  0           0      PASS, own check open
+signoff-24    tall-3e        86.6   11.9  0           0      PASS
+grade-fix-1e  grade-fix-1e   45.8   9.0   0           0      FAIL, faults and record
+grade-fix-1e  grade-fix-1e   45.8   9.0   0           0      FAIL, record
+metal-fix-1b  metal-fix-1b   53.0   9.8   0           0      FAIL, frozen and record
+wide-c        wide-3b        80.7   9.7   0           0      PASS
+signoff-25    metal-fix-1b   53.0   9.8   0           0      PASS
+signoff-26    grade-fix-1e   45.8   9.0   0           0      PASS
 ============  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -230,3 +255,12 @@ following.
   signoff-21 passes.
 - release-1.8.rst: release 1.8, ``make release`` on d654458; the four layouts signed off
   once each with the release bars, and every rebuild byte for byte.
+- wide-3.rst: the 256x256 derivative laid out from release 1.9's RTL; signoff-22
+  passes, and wide-c on its rebuild.
+- tall-3.rst: the tall derivative laid out from release 1.9's RTL on release 1.8's
+  outline, with 60 um leaf clusters and dec_ready's derated cone in SLVT; signoff-24
+  passes.
+- metal-fix-1.rst: release 1.9's metal-only change on release 1.5's, 20 spares in four
+  clusters, six of them clocked flops; signoff-25 passes.
+- grade-fix-1.rst: release 1.9's functional ECO on release 1.6's, fifteen gates and six
+  scan flops kept off held wires; signoff-26 passes.

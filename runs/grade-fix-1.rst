@@ -80,9 +80,8 @@ both seeds (``count[0]`` to ``count[2]``, ``bus_error``, ``read_source`` and
 the reports of both ECOs, was seen failing with release 1.9's report alone (``listed,
 but the patch neither removes nor adds it: _44410_``).
 
-Every trial's patched netlist was proved equal to the changed synthesis before routing::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+Every trial's patched netlist was proved equal to the changed synthesis before routing,
+with its certificate checked (the proof's log line is quoted in tools/README.rst).
 
 3. Trials
 =========
@@ -194,12 +193,26 @@ and the figure needs a run with ``--record``. The second run gave::
 Setup at SS is +45.8 ps (``bru_update_target[17]`` to ``u_btb.round_robin[1]``), hold at
 FF +9.0 ps, and the static drop 1.816% on VSS and 1.641% on VDD.
 
+The configuration then took the directed tests of release 1.9 as extra benches at the
+grade's period, and the faults of release 1.8's lines (``found_mark_ignored``,
+``counter_dropped_ignored``). The ECO, built again in an empty build folder from
+``make grade-eco`` on, gave the same routed DEF, and run signoff-26 signed it off with
+``--record``::
+
+   PASS  bench        16 of 16 items passed, 120 s
+   PASS  slack        42 of 42 items passed, 187 s
+   PASS  frozen       7 of 7 items passed, 201 s
+   PASS  ir           2 of 2 items passed, 772 s
+   PASS  faults       4 of 4 items passed, 8 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ifu_950_eco: 31 passed; not applicable: antenna, levels, record
+
 The routed DEF of the ECO has the sha256 4816db496f1bd2e0..., and a later rerun of
 every stage gave it again byte for byte. The frozen check counts 33 cells added against the grade (release 1.6's five and
 release 1.9's 28), one removed (``_44410_``), none resized or moved, and 74 nets
 rerouted. The crossings check passed ``qualified/u_ahb_registers.counter_dropped`` with
 8 crossings. The own checks on the ECO's layout, with the sign-off's SS parasitics,
-gave::
+gave the lines below, in the second run and again in signoff-26::
 
    CHECK eco_except PASS 0 0
    CHECK clock_tree PASS transition=44.7ps,trunk_off_M6_M7=0.0um transition<=50.0ps,trunk_off_M6_M7=0um
@@ -226,8 +239,7 @@ the fault, as it must::
 ============================
 
 The main figures of the ECO are listed below beside those of release 1.6's ECO. Slacks
-are the sign-off's, release 1.6's from signoff-17 and release 1.9's from the second run
-of section 6.
+are the sign-off's, release 1.6's from signoff-17 and release 1.9's from signoff-26.
 
 ====================================  ==============  ==============
 Figure                                Release 1.6     Release 1.9
@@ -260,9 +272,7 @@ routed block within 2 ps.
 8. Not run or not checked
 =========================
 
-The record check fails until a run with ``--record`` renews ``excepted_endpoints``. The
-directed tests of release 1.9 run on the routed netlist in the own checks but are not
-yet extra benches of this configuration. The check of cells off held wires is a rule of
+The upset part of ``tests/found_mark`` runs on RTL only. The check of cells off held wires is a rule of
 thumb for pin access: it gave a clean route here, and the router, not the check, is the
 judge. The GDS of release 1.6's ECO, rebuilt to confirm that the shared scripts leave it
 unchanged, differs from the earlier one only in its time stamps, and its DEF, database,

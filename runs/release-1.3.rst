@@ -159,7 +159,7 @@ nothing to judge, both release runs pass their bars, signoff/pending is
 empty and every own check passes on both layouts. The grade's frozen check
 passes with no exception. Release 1.1's own sign-off (``make
 signoff-start``) was not run at this commit. What stays open is listed in
-the weak points of *Hairstreak IFU: release history*, section 12, among
+the weak points of *Hairstreak IFU: release history*, section 13, among
 them the grade's IR drop of 1.81%
 against 2%, the loop's reliance on the macros' typical-only views, and the
 missing MTBF figure of the synchronisers.

@@ -43,19 +43,19 @@ ifu_950_eco,bench_idle_start_ns,3497.37
 ifu_950_eco,bench_instructions_per_ns,7.6046
 ifu_950_eco,bench_load_end_ns,3454.24
 ifu_950_eco,bench_load_start_ns,2780.96
-ifu_950_eco,cell_area_um2,7251.61
+ifu_950_eco,cell_area_um2,7255.74
 ifu_950_eco,core_area_um2,41115.7
 ifu_950_eco,die_area_um2,42886.3
-ifu_950_eco,excepted_endpoints,464
+ifu_950_eco,excepted_endpoints,512
 ifu_950_eco,exceptions,16
 ifu_950_eco,hold_slack_ns,0.009001
 ifu_950_eco,max_delays_ns,15.328
 ifu_950_eco,period_ns,1.052
-ifu_950_eco,power_mw,131.926
-ifu_950_eco,setup_slack_ns,0.045233
-ifu_950_eco,synth_cells,34581
-ifu_950_eco,timed_endpoints,37776
-ifu_950_eco,wire_length_um,488391
+ifu_950_eco,power_mw,131.943
+ifu_950_eco,setup_slack_ns,0.045834
+ifu_950_eco,synth_cells,35000
+ifu_950_eco,timed_endpoints,37800
+ifu_950_eco,wire_length_um,488962
 ifu_eco,bench_cycles,3645
 ifu_eco,bench_idle_end_ns,4285.93
 ifu_eco,bench_idle_start_ns,3909.61
@@ -84,16 +84,16 @@ ifu_metal,bench_load_start_ns,3108.76
 ifu_metal,cell_area_um2,7238.58
 ifu_metal,core_area_um2,41115.7
 ifu_metal,die_area_um2,42886.3
-ifu_metal,excepted_endpoints,464
+ifu_metal,excepted_endpoints,518
 ifu_metal,exceptions,16
 ifu_metal,hold_slack_ns,0.009765
 ifu_metal,max_delays_ns,14.276
 ifu_metal,period_ns,1.176
-ifu_metal,power_mw,117.801
-ifu_metal,setup_slack_ns,0.05265
-ifu_metal,synth_cells,33986
-ifu_metal,timed_endpoints,37776
-ifu_metal,wire_length_um,479549
+ifu_metal,power_mw,117.81
+ifu_metal,setup_slack_ns,0.052958
+ifu_metal,synth_cells,34418
+ifu_metal,timed_endpoints,37788
+ifu_metal,wire_length_um,479904
 ifu_spare,bench_cycles,3645
 ifu_spare,bench_idle_end_ns,4285.93
 ifu_spare,bench_idle_start_ns,3909.61

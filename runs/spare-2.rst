@@ -123,6 +123,6 @@ Idle over full load (%)            12.64       11.05       11.18
 The setup aim of +50 ps and the hold aim of +8 ps are met. The insertion delay
 keeps 1.7 ps to the 325 ps that the reserve allows, and the clock transition
 2.9 ps to its limit, and both are listed as weak points in *Hairstreak IFU:
-release history*, section 12. The
+release history*, section 13. The
 latest sink at SS is the clock pin of ``u_btb.g_way[0]``, as in the grade
 before its tree was changed (runs/grade-2.rst).

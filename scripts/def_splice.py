@@ -56,6 +56,23 @@ def routed_layers(entry_lines):
     return sorted(layer for layer in layers if layer != "RECT")
 
 
+def branch_entry(patched_entry, routed_entry, name):
+    """A branch net's patched entry, with the routed branch's wiring added to its own."""
+    routed_text = "".join(routed_entry)
+    start = routed_text.find("+ ROUTED")
+    if start < 0:
+        raise SystemExit(f"def_splice: branch net {name} has no routed branch")
+    branch = routed_text[start:].rstrip().rstrip(";").rstrip()
+    text = "".join(patched_entry).rstrip().rstrip(";").rstrip()
+    if "+ ROUTED" in text:
+        branch = "NEW" + branch[len("+ ROUTED"):]
+    if re.search(r"\+ (?!ROUTED)[A-Z]+", branch):
+        raise SystemExit(f"def_splice: the routed entry of branch net {name} holds more than wiring")
+    lines = ["      " + line + "\n" for line in re.split(r"\s+(?=NEW\s)", branch)]
+    lines[-1] = lines[-1].rstrip("\n") + " ;\n"
+    return (text + "\n").splitlines(keepends=True) + lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patched", required=True, help="DEF of the patched database, changed nets unrouted")
@@ -65,6 +82,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--layers", help="the routing layers that the changed nets may use, such as M2-M7")
+    parser.add_argument("--branches", help="nets that keep their patched wiring and gain the routed wiring, "
+                        "one a line with their new pins")
     arguments = parser.parse_args()
     allowed = None
     if arguments.layers:
@@ -77,6 +96,12 @@ def main():
         changed = [unescape(line.strip()) for line in handle if line.strip()]
     if not changed:
         raise SystemExit("def_splice: no changed nets")
+    branches = set()
+    if arguments.branches:
+        with open(arguments.branches) as handle:
+            branches = {unescape(line.split()[0]) for line in handle if line.strip()}
+        if not branches <= set(changed):
+            raise SystemExit(f"def_splice: branch nets {' '.join(sorted(branches - set(changed)))} are not changed")
 
     patched_lines, patched = read_nets(arguments.patched)
     routed_lines, routed = read_nets(arguments.routed)
@@ -99,6 +124,8 @@ def main():
             if outside:
                 raise SystemExit(f"def_splice: net {name} is routed on {' '.join(outside)}, "
                                  f"outside {arguments.layers}")
+        if name in branches:
+            entry = branch_entry(patched_lines[patched[name][0]:patched[name][1] + 1], entry, name)
         replacement[patched[name][0]] = (patched[name][1], entry)
         before = routed_layers(start_lines[start[name][0]:start[name][1] + 1]) if name in start else []
         report.append(f"{name:40s} before {' '.join(before) or '-':40s} after {' '.join(routed_layers(entry)) or '-'}")

@@ -65,7 +65,8 @@ def main():
     parser.add_argument("--new-registers", nargs="+", default=[],
                         help="registers of the changed synthesis that spare flops serve, with --registers")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, nargs="+", default=[1],
+                        help="seeds of the random words; with several, every seed's words are simulated")
     arguments = parser.parse_args()
 
     lines = []
@@ -87,7 +88,7 @@ def main():
         library = eco_patch.read_liberty(arguments.liberty)
         start = eco_patch.Netlist(arguments.start)
         changed = eco_patch.Netlist(arguments.changed)
-        seeds = (arguments.seed,)
+        seeds = tuple(arguments.seed)
 
         # Both netlists see the same words on ports and register outputs.
         changed_model = eco_patch.Model(changed, library)
