@@ -255,6 +255,8 @@ following.
   signoff-21 passes.
 - release-1.8.rst: release 1.8, ``make release`` on d654458; the four layouts signed off
   once each with the release bars, and every rebuild byte for byte.
+- fix-1.rst: release 1.9's RTL; the new tests' failing lines on release 1.8's RTL and
+  the counts before and after.
 - wide-3.rst: the 256x256 derivative laid out from release 1.9's RTL; signoff-22
   passes, and wide-c on its rebuild.
 - tall-3.rst: the tall derivative laid out from release 1.9's RTL on release 1.8's
