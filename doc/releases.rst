@@ -23,6 +23,10 @@ checks are those that passed in the release run, from its record and the run tab
 =======  =======  =============  ============  ===========  =====  =====  ======
 Release  Commit   Configuration  Layout        Run          Setup  Hold   Checks
 =======  =======  =============  ============  ===========  =====  =====  ======
+1.9      b579e17  ifu_metal      metal-fix-1b  release-1.9  +53.0  +9.8   32
+1.9      b579e17  ifu_950_eco    grade-fix-1e  release-1.9  +45.8  +9.0   32
+1.9      b579e17  ifu_wide_data  wide-3b       release-1.9  +80.7  +9.7   32
+1.9      b579e17  ifu_tall       tall-3e       release-1.9  +86.6  +11.9  32
 1.8      d654458  ifu_metal      metal-1c      release-1.8  +52.7  +9.8   32
 1.8      d654458  ifu_950_eco    grade-eco-1e  release-1.8  +45.2  +9.0   32
 1.8      d654458  ifu_wide_data  wide-2c       release-1.8  +70.4  +10.0  32
@@ -218,12 +222,14 @@ listed below, each with the sign-off run that recorded it.
 
 All four give SIGNOFF PASS in both modes at SS, TT and FF with the grade overlay, and
 every project check passes on each layout. Both derivatives' LEFs equal their first
-releases' by checksum, and both changes' LEFs equal their starts'. Every layout was
-built in an empty build folder from committed files, and the starts of both changes
-were rebuilt byte for byte on the way (4a7cd228... and 0946ac2a...). Runs signoff-24
-to signoff-26 were made in that build folder with ``--record``, and run wide-c signed
-off the rebuilt 256x256 derivative against signoff-22's rows. None of them was made by
-``make signoff`` or a release run. Release 1.5's metal change and release 1.6's ECO are
+releases' by checksum, and both changes' LEFs equal their starts'. Release 1.9 is
+commit b579e17, built by run release-1.9 (runs/release-1.9.rst) with ``make release``
+from a clean checkout in an empty build folder in 49.5 minutes. It rebuilt every start
+byte for byte, gave each layout the routed DEF of its recorded run (signoff-22 and
+signoff-24 to signoff-26), and signed off the four layouts once each with the release
+bars, all with SIGNOFF PASS and 32 checks. The test command passed on commit 228be4a,
+which differs from b579e17 in documents alone, in a clean checkout with an empty
+environment and an empty HOME, in 832 s beside the release run. Release 1.5's metal change and release 1.6's ECO are
 now starts, and release 1.7's and 1.8's derivatives are superseded: ``make BASE=wide
 views`` and ``make BASE=tall views`` at commit d654458 build them byte for byte, and
 commit d654458 holds the targets that sign off release 1.5's change and release 1.6's

@@ -1297,9 +1297,9 @@ endpoint under the words of two seeds, each new pin must be driven, and every st
 that the patch leaves without a load must be one that it removes. These checks select
 the patch, and the equivalence proof of section 14.4 judges it.
 
-The removed cell is listed by name under ``except`` in the change's sign-off
-configuration, which ``make grade-eco-except`` writes from the patch report and ``make
-grade-eco-checks`` compares with it.
+The removed cell is listed by name under ``except`` in the grade's sign-off
+configuration, which ``make grade-fix-checks`` compares with the patch reports of both
+ECOs (section 17).
 
 14.4 Placement and repair
 -------------------------

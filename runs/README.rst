@@ -145,6 +145,10 @@ metal-fix-1b  metal-fix-1b   53.0   9.8   0           0      FAIL, frozen and re
 wide-c        wide-3b        80.7   9.7   0           0      PASS
 signoff-25    metal-fix-1b   53.0   9.8   0           0      PASS
 signoff-26    grade-fix-1e   45.8   9.0   0           0      PASS
+release-1.9   metal-fix-1b   53.0   9.8   0           0      PASS, release bars
+release-1.9   grade-fix-1e   45.8   9.0   0           0      PASS, release bars
+release-1.9   wide-3b        80.7   9.7   0           0      PASS, release bars
+release-1.9   tall-3e        86.6   11.9  0           0      PASS, release bars
 ============  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -266,3 +270,6 @@ following.
   clusters, six of them clocked flops; signoff-25 passes.
 - grade-fix-1.rst: release 1.9's functional ECO on release 1.6's, fifteen gates and six
   scan flops kept off held wires; signoff-26 passes.
+- release-1.9.rst: release 1.9, ``make release`` on b579e17; the four layouts signed off
+  once each with the release bars, every start rebuilt byte for byte and each layout
+  equal to its recorded run's.
