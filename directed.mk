@@ -42,6 +42,10 @@ DIRECTED_MARK_RUNS := found_mark:+part=wait,+seed=1 found_mark:+part=flush,+seed
                       found_mark:+part=fault,+seed=5 found_mark:+part=upset,+seed=6
 DIRECTED_MARK_NETLIST_RUNS := $(filter-out found_mark:+part=upset%,$(DIRECTED_MARK_RUNS))
 
+# Direct targets across a 4 MiB boundary, whose upper address bits step up or
+# down, with the next-line predictor on and off
+DIRECTED_FAR_RUNS := far_target:+part=trained,+seed=1 far_target:+part=resteer,+seed=2
+
 # The line that each test gives on the RTL before its mend: release 1.4's for
 # the first two, release 1.8's for itlb_rhythm
 DIRECTED_FAULT_redirect_miss := ^BENCH FAIL: access fault on block .* returned no beat error
@@ -101,7 +105,7 @@ endef
 # Every test on the RTL of release 1.9, or on another list
 directed-check:
 	@echo "RTL: $(DIRECTED_RTL_LIST)"
-	$(call directed_runs,directed,$(RTL_SIMULATE),models/*.sv -f $(DIRECTED_RTL_LIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS) $(DIRECTED_MARK_RUNS))
+	$(call directed_runs,directed,$(RTL_SIMULATE),models/*.sv -f $(DIRECTED_RTL_LIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS) $(DIRECTED_MARK_RUNS) $(DIRECTED_FAR_RUNS))
 
 # The tests of release 1.5 must stop at their fault line on release 1.4's
 # RTL, which shows that they see the faults that release 1.5 mends.
@@ -113,8 +117,8 @@ directed-release-check:
 directed-netlist-check: $(CELL_MODELS)
 	@echo "netlist: $(DIRECTED_NETLIST)"
 	@test -f $(DIRECTED_NETLIST) \
-	|| { echo "not run: no netlist $(DIRECTED_NETLIST)"; echo "CHECK directed_netlist FAIL 0 $(words $(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS) $(DIRECTED_MARK_NETLIST_RUNS))"; exit 1; }
-	$(call directed_runs,directed_netlist,$(NETLIST_SIMULATE),$(CELL_MODELS) $(MACRO_MODELS) $(DIRECTED_NETLIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS) $(DIRECTED_MARK_NETLIST_RUNS))
+	|| { echo "not run: no netlist $(DIRECTED_NETLIST)"; echo "CHECK directed_netlist FAIL 0 $(words $(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS) $(DIRECTED_MARK_NETLIST_RUNS) $(DIRECTED_FAR_RUNS))"; exit 1; }
+	$(call directed_runs,directed_netlist,$(NETLIST_SIMULATE),$(CELL_MODELS) $(MACRO_MODELS) $(DIRECTED_NETLIST),pass,$(DIRECTED_RUNS) $(DIRECTED_GAP_RUNS) $(DIRECTED_RHYTHM_RUNS) $(DIRECTED_MARK_NETLIST_RUNS) $(DIRECTED_FAR_RUNS))
 
 # The I-TLB rhythm runs must stop at their fault line on release 1.8's RTL.
 directed-1.8-check:

@@ -65,6 +65,12 @@ files    = ["tests/found_mark/found_mark_tb.sv"]
 plusargs = ["+part=wait +seed=1", "+part=flush +seed=2", "+part=refill +seed=3", "+part=resteer +seed=4",
             "+part=fault +seed=5", "+part=upset +seed=6"]
 
+# Direct targets across a 4 MiB boundary (tests/far_target)
+[[extra_bench]]
+top      = "far_target_tb"
+files    = ["tests/far_target/far_target_tb.sv"]
+plusargs = ["+part=trained +seed=1", "+part=resteer +seed=2"]
+
 # Each fault puts one line of release 1.4 or 1.8 back into release 1.9's RTL,
 # and the directed tests or the counter read check must fail on it. The
 # sign-off's bench check runs the design's own runs only, so the tests run as
@@ -92,3 +98,11 @@ name    = "counter_dropped_ignored"
 patch   = "tests/cases/faults/counter_dropped_ignored.patch"
 command = "make check-counter-reset"
 says    = "CHECK counter_reset FAIL"
+
+# A one-line fault of release 1.9's own RTL that no run of the main bench
+# reaches, since its programs never cross a 4 MiB boundary
+[[fault]]
+name    = "upper_previous_plus"
+patch   = "tests/cases/faults/fix_upper_previous_plus.patch"
+command = "make directed-check"
+says    = "CHECK directed FAIL"
