@@ -149,6 +149,10 @@ release-1.9   metal-fix-1b   53.0   9.8   0           0      PASS, release bars
 release-1.9   grade-fix-1e   45.8   9.0   0           0      PASS, release bars
 release-1.9   wide-3b        80.7   9.7   0           0      PASS, release bars
 release-1.9   tall-3e        86.6   11.9  0           0      PASS, release bars
+signoff-27    metal-fix-1b   53.0   9.8   0           0      PASS
+signoff-28    grade-fix-1e   45.8   9.0   0           0      PASS
+signoff-29    wide-3b        80.7   9.7   0           0      PASS
+signoff-30    tall-3e        86.6   11.9  0           0      PASS
 ============  =============  =====  ====  ==========  =====  ===================
 
 The records are the following.
@@ -273,3 +277,6 @@ following.
 - release-1.9.rst: release 1.9, ``make release`` on b579e17; the four layouts signed off
   once each with the release bars, every start rebuilt byte for byte and each layout
   equal to its recorded run's.
+- far-target-1.rst: the directed test of direct targets across a 4 MiB boundary, which
+  catches a decrement of the target's upper bits that stepped up; signoff-27 to
+  signoff-30 pass on the four layouts of release 1.9, with their recorded figures.
