@@ -835,8 +835,8 @@ The weak points of release 1.9's mend and of its four layouts are listed below.
   locked bench's redirect check expects the request at E5 (specification, section
   17.4). Every marked block therefore still takes an I-TLB slot.
 - The main bench keeps every program inside one 2 MiB-aligned run of pages, so only
-  ``tests/far_target`` selects the increment and decrement that form ``VA[38:22]`` of a
-  direct target at F3. It checks pc + imm targets alone, with decode always ready and
+  ``tests/far_target`` has taken exits that use the increment and decrement forming
+  ``VA[38:22]`` of a direct target at F3. It checks pc + imm targets alone, with decode always ready and
   the I-TLB answering in one cycle, and never tries ``VA[38:22]`` at 0 or all ones
   (tests/far_target/README.rst, section 8).
 - The metal-only change clocks six spare flops from leaves of the free clock. They

@@ -13,9 +13,9 @@ far-target-1: direct targets across a 4 MiB boundary
 F3 forms the target of a direct jump or branch as pc + imm. Each slot adds the low 20
 bits of the word address, and ``VA[38:22]`` comes from the block's own upper bits, their
 increment or their decrement, chosen by the carry of that sum and the sign of the
-offset. The two steps are selected only by a target across a 4 MiB boundary, and the
-main bench keeps every program inside one 2 MiB-aligned run of pages (tb/README.rst,
-section 12). With the decrement of ``fix/address_check.sv``, line 316, made an increment,
+offset. A taken exit uses either step only where its target lies across a 4 MiB
+boundary, and the main bench keeps every program inside one 2 MiB-aligned run of pages
+(tb/README.rst, section 12). With the decrement of ``fix/address_check.sv``, line 316, made an increment,
 a backward ``jal`` or branch across the boundary predicts a target 8 MiB too high, and
 the test command still passed. On commit 3630c05 with that line changed, ``make
 directed-check`` gave::
@@ -24,8 +24,8 @@ directed-check`` gave::
 
 The sign-off's coverage of ``ifu_metal`` on commit 3630c05, with every bench, directed
 tests included (``signoff run signoff/ifu_metal.toml --only coverage``), listed the
-increment's arm as never reached, and so the decrement's arm was reached there, yet no
-check observed it::
+increment's arm as never reached. The decrement's arm was reached, on slots whose
+result no exit used, so no check could see it::
 
    lines     99.77 %, 869 of 871 covered; not fix/address_check.sv:331, :332
    branches  99.265 %, 405 of 408 covered; not ... fix/address_check.sv:331 (elsif) ...
