@@ -82,6 +82,10 @@ directed_netlist PASS 18 18``, the two runs of ``tests/far_target`` taking 0.6 t
 The record check found every figure equal to runs/signoff.csv, so the slacks, drop,
 power and mutant counts are those of release 1.9.
 
+The test command (``.ci/run``) passed on commit 4efea85 in a clean checkout with an
+empty HOME in 636 s, with ``CHECK directed PASS 19 19`` on release 1.9's RTL and on the
+derivative's list, and the faults check of ``make metal-fix-bench-check`` passing.
+
 .. figure:: far-target-1.png
    :width: 300
 
